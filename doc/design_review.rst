@@ -1,0 +1,166 @@
+Cobh-RTM design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again after changes to it. Each row gives the
+failing case, its severity, the fix that the specification now carries and
+the run or check that covers it. Run names are those of the top-level
+testbench, given in the specification under "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With lane *k* delayed k x 125 ps some lane delivered on every core
+       cycle, so a row was written every cycle and the fill never fell. With
+       ``tx_clk`` 300 ppm fast no SKP add was decided, and the transmit FIFOs
+       ran dry in about 50 us.
+     - high
+     - A row is written only when every active lane offers a word, and those
+       FIFOs are popped together after deskew at a marker.
+     - ``skew_tx_fast``, ``skew_tx_slow``
+   * - R2
+     - A decision sent on one cycle edited SKP set *n* on late lanes and
+       *n*\ +1 on early ones, and the follower block applied it two cycles
+       later.
+     - high
+     - Lane-aligned rows give every lane the same row and decision. The
+       decision carries the count bit of its set, across blocks too.
+     - ``skp_peer``
+   * - R3
+     - ``tx_idle`` from a ``core_clk`` flop reached the PHY 7 to 17 ns before
+       the last EIOS bit and at a random ``tx_clk`` phase. ``phy_rate`` had
+       the same fault.
+     - high
+     - The IDLE marker travels in the tag. ``tx_idle`` comes from a
+       ``tx_clk`` flop after the last bit, and ``phy_rate`` changes only
+       while every ``tx_idle`` is held.
+     - ``idle_rate``, sign-off timing of ``tx_idle_*`` against ``tx_clk``
+   * - R4
+     - Resetting one domain cleared one FIFO pointer. The far side read Gray
+       01101 to 00000 as 26 words and sent stale data.
+     - high
+     - Both sides of a crossing FIFO reset together and stay empty and not
+       ready until both are released.
+     - ``resets``
+   * - R5
+     - A lane that missed relock locked later, filled its transmit FIFO with
+       ``tx_clk`` stopped, stopped every read and overflowed the buffer in
+       about 50 ns.
+     - high
+     - An active mask. A lane outside it is not waited for, its slot is
+       written not valid and its credits are ignored.
+     - ``no_relock``
+   * - R6
+     - The descrambler was held over every ordered set, so every TS1/TS2
+       data rate field decoded wrong at 128b/130b and rate changes failed.
+     - high
+     - Both LFSRs advance over every block except SKP and reload after EIEOS.
+       TS1/TS2 symbols 1 to 15 are descrambled.
+     - ``idle_rate``, model test of the TS rate field
+   * - R7
+     - The register port's 5.0 ns budget landed on ``core_clk`` flops, about
+       -4.2 ns on the inputs and -4.1 ns on ``mgmt_rdata``.
+     - high
+     - ``mgmt_*`` are captured and driven by ``reg_clk`` flops. Only the
+       request and done toggles cross.
+     - Sign-off timing of ``mgmt_*``, ``registers``
+   * - R8
+     - In idle the sequencer heard of a wake-up only through lane status
+       behind the lane gates, so it either never woke or left about 770 flops
+       a lane clocking.
+     - high
+     - ``rx_idle_<i>`` has its own synchronizers on the ungated clock. All
+       gates close once drained, and a lane's reopens when its ``rx_idle``
+       falls.
+     - ``idle_rate`` with the idle-to-full-load power ratio
+   * - R9
+     - Reading whenever a transmit FIFO had room kept it full. The credit loop
+       starved it at depth 8, and at depth 24 the latency was about 43 ns.
+     - medium
+     - Per-lane credits in the top, independent of depth. The specification
+       sets the count from the recomputed loop (row C1).
+     - ``workload`` (``latency_ns``), runs at the smallest and largest depth
+   * - R10
+     - ``lane_gbps`` at 1.0 ns cannot show that the core takes a word every
+       cycle, and an unplanned SKP removal breaks a plain stream comparison.
+     - medium
+     - ``core_words_per_cycle`` from a full-rate run. Streams are compared
+       with SKP set aside, after the fill settles.
+     - ``full_rate``, ``workload``
+   * - R11
+     - An outline sized at 62% of the synthesized area reaches about 65%
+       after the scan swap and 70 to 80% routed.
+     - medium
+     - The outline is sized from the routed estimate, about 53 x 132 um a
+       lane, die about 466 x 170 um.
+     - Floorplan check after the scan swap, utilization script on the
+       routed partition
+   * - R12
+     - SRAM 2 at the middle of the strip sat on the ``core_clk`` pin, the gate
+       cluster and the sequencer, leaving 6 um of rows.
+     - medium
+     - SRAM 2 sits above lane 4, off the middle.
+     - Floorplan check (macro positions, keep-outs), layout picture
+   * - S1
+     - A SKP edit changed the words in a transmit FIFO without changing the
+       credits, so the top over- or under-counted free space by one word for
+       each edit.
+     - high
+     - A removed word returns its credit at once and an added one withholds a
+       credit. At 8b/10b the adjustment is ``floor(e/4)`` of net removed
+       symbols.
+     - ``skew_tx_fast``, ``skew_tx_slow``, ``rate_8b10b``, model test of
+       credit conservation
+   * - S2
+     - Lanes that locked at different times started writing at different
+       markers, so each row mixed words of different times.
+     - high
+     - Once every active lane is locked, all lanes are flushed and arm at the
+       next marker. A spread of first words beyond the allowed skew causes a
+       re-flush.
+     - ``relock_errors``, model test of the re-flush
+   * - S3
+     - A link that went to electrical idle without a readable EIOS never
+       entered DRAIN and never raised ``tx_idle``.
+     - high
+     - Synchronized ``rx_idle`` on an active lane counts as its EIOS. The
+       IDLE marker alone raises ``tx_idle``.
+     - ``idle_rate``, model test of ``rx_idle`` as EIOS
+   * - S4
+     - An aligner that took every 128b/130b block as 130 bits lost framing
+       after a SKP set of other than 16 symbols.
+     - high
+     - A SKP block ends at the word that starts with SKP_END, so sets of 8 to
+       24 symbols are followed.
+     - ``relock_errors``, model test of SKP lengths
+   * - S5
+     - A FIFO side released while the far clock was stopped took its stale
+       pointer as valid when that clock started.
+     - high
+     - A side leaves reset only after it has seen, through a synchronizer,
+       the far side clear its pointer on a clock edge during this reset.
+     - ``resets``, ``idle_rate`` (clocks stopped)
+   * - S6
+     - A lane-domain reset left the other lanes, the buffer and the credits
+       as they were, so the lane restarted out of step with its row slot.
+     - high
+     - Any lane-domain reset makes the sequencer idle all lanes, flush the
+       buffer and crossing FIFOs, reload all credits and restart through
+       relock and refill.
+     - ``resets``, model test of the restart
+   * - C1
+     - The credit loop, counted stage by stage with every boundary registered
+       on both sides and 2.5-cycle synchronizers, is about 14.6 ns. Twelve
+       credits then carry about 0.82 words/ns against the 0.985 needed at
+       32 GT/s.
+     - high
+     - 16 credits a lane. ``FIFO_DEPTH`` is 18 to 24, because the transmit
+       FIFO holds the credits plus the extra word of a 128b/130b insertion.
+     - ``workload`` (``lane_gbps``), model test of credit conservation

@@ -1,0 +1,1038 @@
+Cobh-RTM interfaces
+===================
+
+Cobh-RTM carries one direction of eight PCIe lanes. The top, ``cobh_rtm``,
+holds eight lane partitions (``rtm_lane``, instances ``u_lane0`` to
+``u_lane7``), the lane-aligned buffer, the link sequencer, the peer handshake
+and the register port. This page gives what you see at the ports of both
+levels and in the registers, and what happens wherever two requests meet.
+The behaviour behind it is in the specification.
+
+Every port on ``core_clk``, ``reg_clk``, ``rx_clk`` or ``tx_clk`` is sampled
+or launched on the rising edge. A *cycle* of a clock is the time between two
+of its rising edges, and cycle *t* starts at edge *t*. A reset value holds
+while the domain's reset is asserted and until the logic first changes the
+port after release.
+
+Encodings
+---------
+
+Rate codes
+~~~~~~~~~~
+
+``rate`` in the partition and ``phy_rate_<i>`` at the top use one code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Rate
+     - Encoding
+   * - 0
+     - 2.5 GT/s (reset value)
+     - 8b/10b
+   * - 1
+     - 5.0 GT/s
+     - 8b/10b
+   * - 2
+     - 8.0 GT/s
+     - 128b/130b
+   * - 3
+     - 16.0 GT/s
+     - 128b/130b
+   * - 4
+     - 32.0 GT/s
+     - 128b/130b
+   * - 5 to 7
+     - reserved, taken as 32.0 GT/s
+     - 128b/130b
+
+Line bit order
+~~~~~~~~~~~~~~
+
+A PHY word (``rx_data``, ``tx_data``) carries 32 line bits, bit 0 first on the
+wire. At 8b/10b each symbol goes out as its 10-bit code, bit *a* first. At
+128b/130b each block starts with its 2-bit sync header, ``hdr[0]`` first, and
+each of its 16 symbols follows least significant bit first. A header of
+``2'b10`` marks a data block and ``2'b01`` an ordered-set block. Any other
+header is invalid.
+
+Lane word and tag
+~~~~~~~~~~~~~~~~~
+
+Inside the block a lane word is 40 bits, ``{tag[7:0], data[31:0]}``. It holds
+four symbols, and symbol *n* is ``data[8n+7:8n]``, symbol 0 first in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Tag bits
+     - Name
+     - Meaning
+   * - 39
+     - 7
+     - valid
+     - The slot holds a word.
+   * - 38:36
+     - 6:4
+     - kind
+     - 0 DATA, 1 SKP, 2 EIOS, 3 EIEOS, 4 TS1, 5 TS2, 6 OTHER_OS (FTS, SDS and
+       any other ordered set), 7 IDLE marker.
+   * - 35:32
+     - 3:0
+     - K flags (8b/10b)
+     - Bit *n* is 1 when symbol *n* is a control symbol.
+   * - 35
+     - 3
+     - block start (128b/130b)
+     - First word of a 130-bit block.
+   * - 34
+     - 2
+     - (128b/130b)
+     - Always 0.
+   * - 33:32
+     - 1:0
+     - sync header (128b/130b)
+     - The header of the block, repeated on all four of its words.
+
+At 128b/130b every word of an ordered-set block carries the kind of that
+block, and the words of a data block carry DATA. At 8b/10b only the word that
+holds the COM of an ordered set carries that set's kind, and every other word
+carries DATA. Ordered sets that do not start on a word boundary are normal at
+8b/10b, because a SKP edit upstream shifts the symbols that follow it.
+
+The IDLE marker is a word with valid = 1, kind = 7 and every other bit 0. The
+top writes it in place of a lane's slot, and it tells the transmit path to
+finish the stream and raise ``tx_idle``. It never appears on ``rx_word``.
+
+A SKP ordered set is counted once: at 128b/130b by its block-start word, at
+8b/10b by the word that carries kind SKP.
+
+Top level: ``cobh_rtm``
+-----------------------
+
+The lane ports repeat for *i* = 0 to 7. Lane *i* is served by ``u_lane<i>``,
+placed *i*-th from the left along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Reset value
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     -
+     - Core clock, 1.125 GHz.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     -
+     - Core domain reset, active low.
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     -
+     - Register port clock, 100 MHz.
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     -
+     - Register port reset, active low.
+   * - ``mgmt_req``
+     - 1
+     - in
+     - reg_clk
+     -
+     - Request, four-phase.
+   * - ``mgmt_write``
+     - 1
+     - in
+     - reg_clk
+     -
+     - 1 for a write, 0 for a read.
+   * - ``mgmt_addr``
+     - 12
+     - in
+     - reg_clk
+     -
+     - Byte address. Bits 1:0 are ignored.
+   * - ``mgmt_wdata``
+     - 32
+     - in
+     - reg_clk
+     -
+     - Write data.
+   * - ``mgmt_ack``
+     - 1
+     - out
+     - reg_clk
+     - 0
+     - Acknowledge, four-phase.
+   * - ``mgmt_rdata``
+     - 32
+     - out
+     - reg_clk
+     - 0
+     - Read data, valid while ``mgmt_ack`` is 1 after a read, 0 otherwise.
+   * - ``peer_out``
+     - 8
+     - out
+     - core_clk
+     - 0x00
+     - This block's handshake word to the other three blocks.
+   * - ``peer_in_0`` .. ``peer_in_2``
+     - 8 each
+     - in
+     - core_clk
+     -
+     - The other three blocks' handshake words.
+   * - ``rx_clk_<i>``
+     - 1
+     - in
+     -
+     -
+     - Recovered word clock of lane *i*, 1.0 ns at 32 GT/s and slower at
+       lower rates. It may stop while ``rx_idle_<i>`` is 1.
+   * - ``rx_rst_n_<i>``
+     - 1
+     - in
+     - async
+     -
+     - Receive domain reset of lane *i*, active low.
+   * - ``rx_data_<i>``
+     - 32
+     - in
+     - rx_clk_<i>
+     -
+     - Receive line bits, bit 0 first.
+   * - ``rx_idle_<i>``
+     - 1
+     - in
+     - async
+     -
+     - Electrical idle detected on lane *i*. Synchronized in the top on the
+       ungated ``core_clk``.
+   * - ``tx_clk_<i>``
+     - 1
+     - in
+     -
+     -
+     - Transmit word clock of lane *i*. It may stop while ``tx_idle_<i>`` is 1.
+   * - ``tx_rst_n_<i>``
+     - 1
+     - in
+     - async
+     -
+     - Transmit domain reset of lane *i*, active low.
+   * - ``tx_data_<i>``
+     - 32
+     - out
+     - tx_clk_<i>
+     - 0
+     - Transmit line bits, bit 0 first.
+   * - ``tx_idle_<i>``
+     - 1
+     - out
+     - tx_clk_<i>
+     - 1
+     - The transmitter is in electrical idle.
+   * - ``phy_rate_<i>``
+     - 3
+     - out
+     - static
+     - 0
+     - Rate code for the PHY of lane *i*, from a ``core_clk`` flop. It
+       changes only as described under "Rate change".
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     -
+     - Scan shift enable. 0 in functional mode.
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     -
+     - Holds every reset synchronizer released and enables the clock gates.
+       0 in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - 26 each
+     - in, out
+     - per chain
+     -
+     - Scan chains. Lane *i* owns bits 3i (rx), 3i+1 (core) and 3i+2 (tx).
+       Bit 24 is the top's core chain and bit 25 its reg chain.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Input delay, min to max
+     - Output delay, min to max
+   * - ``rx_data_<i>``
+     - ``rx_clk_<i>`` at the pin
+     - 0.04 to 0.35 ns
+     -
+   * - ``tx_data_<i>``, ``tx_idle_<i>``
+     - ``tx_clk_<i>`` at the pin
+     -
+     - -0.02 to 0.40 ns
+   * - ``peer_in_*``, ``peer_out``
+     - ``core_clk`` at the flops
+     - 0.0 to 0.45 ns
+     - 0.0 to 0.45 ns
+   * - ``mgmt_*``
+     - ``reg_clk``
+     - 0.0 to 5.0 ns
+     - 0.0 to 5.0 ns
+
+``rx_idle_<i>`` is asynchronous, and ``phy_rate_<i>`` is static. Neither is
+timed against a clock. Inputs are driven by ``BUFx2_ASAP7_75t_R``
+(``BUFx4_ASAP7_75t_R`` on clocks), and outputs drive 4 fF.
+
+Lane partition: ``rtm_lane``
+----------------------------
+
+The partition has one parameter, ``FIFO_DEPTH``, the depth of both crossing
+FIFOs. It is even, because the pointers are Gray-coded, and 18 to 24. Every ``core_clk`` port is a flop inside the partition, so an
+input takes effect one cycle after the top drives it, and an output changes
+one cycle after the event behind it. ``core_clk`` is the lane's gated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Reset value
+     - Meaning
+   * - ``rx_clk``, ``rx_rst_n``
+     - 1
+     - in
+     -
+     -
+     - Receive clock and its asynchronous reset.
+   * - ``rx_data``
+     - 32
+     - in
+     - rx_clk
+     -
+     - Receive line bits.
+   * - ``tx_clk``, ``tx_rst_n``
+     - 1
+     - in
+     -
+     -
+     - Transmit clock and its asynchronous reset.
+   * - ``tx_data``
+     - 32
+     - out
+     - tx_clk
+     - 0
+     - Transmit line bits.
+   * - ``tx_idle``
+     - 1
+     - out
+     - tx_clk
+     - 1
+     - Transmitter in electrical idle.
+   * - ``core_clk``, ``core_rst_n``
+     - 1
+     - in
+     -
+     -
+     - Gated core clock of the lane and the core reset.
+   * - ``rx_word``
+     - 40
+     - out
+     - core
+     - 0
+     - Popped receive word. Valid (bit 39) only in the cycle that answers a
+       pop.
+   * - ``rx_level``
+     - 5
+     - out
+     - core
+     - 0
+     - Words in the receive FIFO as seen from the core side. 0 while that
+       side is not ready.
+   * - ``rx_pop``
+     - 1
+     - in
+     - core
+     -
+     - Pop one word.
+   * - ``tx_word``
+     - 40
+     - in
+     - core
+     -
+     - Lane word from the buffer row, or the IDLE marker.
+   * - ``tx_valid``
+     - 1
+     - in
+     - core
+     -
+     - ``tx_word`` and ``skp_cmd`` are present.
+   * - ``tx_credit``
+     - 1
+     - out
+     - core
+     - 0
+     - One transmit credit returned. At most one pulse a cycle.
+   * - ``skp_cmd``
+     - 3
+     - in
+     - core
+     -
+     - ``{count bit, add, remove}``, sampled with ``tx_valid``.
+   * - ``rate``
+     - 3
+     - in
+     - core
+     -
+     - Rate code. Changes only while the lane is idle or flushed.
+   * - ``lane_number``
+     - 4
+     - in
+     - core
+     -
+     - Lane number in the link. Its value modulo 8 selects the scrambler
+       seed. Changes only while the lane is flushed.
+   * - ``lane_flush``
+     - 1
+     - in
+     - core
+     -
+     - Hold both crossing FIFOs, the SKP editor and the credit counter in
+       reset, and clear the sticky status bits.
+   * - ``status``
+     - 16
+     - out
+     - core
+     - 0
+     - Lane status, below.
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     -
+     -
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - 3 each
+     - in, out
+     - per chain
+     - 0
+     - Chains 0 (rx), 1 (core) and 2 (tx). The RTL drives ``scan_out`` to 0,
+       and the chains are stitched in the layout.
+
+Lane status
+~~~~~~~~~~~
+
+Sticky bits are set by the event and cleared only by ``lane_flush`` or a
+reset of the domain that holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - locked
+     - The bit aligner is locked.
+   * - 1
+     - eios
+     - An EIOS was received since the last flush (sticky).
+   * - 2
+     - rx_ready
+     - Core side of the receive FIFO is out of reset and ready.
+   * - 3
+     - tx_ready
+     - Core side of the transmit FIFO is out of reset and ready.
+   * - 4
+     - tx_idle
+     - ``tx_idle``, synchronized into ``core_clk``.
+   * - 7:5
+     - requested_rate
+     - Highest rate whose bit is set in the data rate identifier of the last
+       TS1 or TS2 with the speed change bit set, as a rate code. The current
+       rate if there was none since the last flush.
+   * - 8
+     - rx_overflow
+     - A word found the receive FIFO full and was dropped (sticky).
+   * - 9
+     - tx_underrun
+     - The transmit FIFO ran empty while the transmitter was not idle
+       (sticky).
+   * - 10
+     - symbol_error
+     - A code, disparity or sync header error (sticky).
+   * - 11
+     - ts_seen
+     - A TS1 or TS2 was received (sticky).
+   * - 12
+     - armed
+     - The receive FIFO found its alignment marker and is writing.
+   * - 13
+     - skp_count
+     - Parity of the SKP ordered sets written to the transmit FIFO since the
+       last flush.
+   * - 14
+     - skp_pending
+     - A SKP command is held and not yet used.
+   * - 15
+     - eieos_relock
+     - The aligner moved its block boundary to an EIEOS (sticky).
+
+Receive side
+~~~~~~~~~~~~
+
+The PHY delivers one ``rx_data`` word on every ``rx_clk`` edge. The partition
+never stalls it. After the aligner locks, the receive FIFO stays unarmed
+until the next lane alignment marker:
+
+* at 128b/130b, the first block after an EIEOS;
+* at 8b/10b, the first word whose symbol 0 is the COM of a TS1, TS2 or
+  EIEOS.
+
+Short ordered sets (SKP, EIOS, FTS) are not markers at 8b/10b. They fill a
+single word, so two lanes that armed one such set apart would differ by one
+word, which the sequencer's skew check cannot tell from line skew.
+
+From that word on, every valid word is written, up to and including the last
+word of an EIOS. The FIFO then disarms and writes nothing more until the next
+flush. ``status[12]`` is 1 from the first write until that flush.
+
+The pop timing is fixed. When the top drives ``rx_pop`` = 1 in cycle *t*, the
+partition samples it at edge *t*\ +1, and ``rx_word`` carries the head word in
+cycle *t*\ +2. A pop of an empty FIFO returns a word with valid = 0. The read
+pointer moves at edge *t*\ +2, and ``rx_level`` shows the lower count from
+cycle *t*\ +3. A new write reaches ``rx_level`` after the write pointer's
+two-stage synchronizer and the level flop, so you should count the pops that
+you issued in the last three cycles before trusting ``rx_level``.
+
+Transmit side
+~~~~~~~~~~~~~
+
+When ``tx_valid`` = 1, the partition takes ``tx_word`` and ``skp_cmd``. A word
+with valid = 1 goes through the SKP editor into the transmit FIFO. A word with
+valid = 0 is dropped, and its credit is returned at once. An IDLE marker is
+written like any other word.
+
+``tx_credit`` pulses once for each credit owed to the top. Owed credits are:
+
+* one for each word that the transmit path reads from the transmit FIFO;
+* one at once for each word that a SKP removal saves;
+* minus one for each word that a SKP insertion adds.
+
+At 8b/10b edits are made by the symbol. The partition keeps a net count *e*
+of symbols removed minus symbols added since the last flush, and the credit
+adjustment is ``floor(e/4)``. An insertion withholds a credit when it takes
+*e* to -1, -5, -9 and so on, and a removal returns one when it takes *e* to 4,
+8, 12 and so on. As a result, the credits held by the top, the words held in
+the partition (a partial word of one to three symbols counts as one) and the
+credits owed or on their way back always add up to 16.
+
+The top starts every lane at 16 credits and spends one for each
+``tx_valid``. The transmit FIFO can hold one word more than the credits,
+because a SKP insertion at 128b/130b writes two words for the one credit of
+the SKP_END word, so ``FIFO_DEPTH`` must be at least 17.
+
+SKP commands
+~~~~~~~~~~~~
+
+``skp_cmd`` is ``{count bit, add, remove}``. The top presents each decision
+with exactly one ``tx_valid``, and drives ``skp_cmd[1:0]`` = 0 with every
+other word. The partition latches a command when ``tx_valid`` = 1 and
+``skp_cmd[1:0]`` is 01 or 10, and holds it until it is used or a newer command
+replaces it. The value 11 is ignored.
+
+A held command applies to the next SKP ordered set whose first word is written
+to the transmit FIFO while the command is held, and whose count bit equals
+``skp_cmd[2]``. The count bit of a set is the parity of the SKP sets that the
+lane has written since the last flush, 0 for the first. The command is used
+by that one set, whether or not the set can take the edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Encoding
+     - Remove
+     - Add
+   * - 128b/130b
+     - Drops the word after the block-start word, when that word is four
+       SKP symbols (0xAA). The set must have 12 or more symbols.
+     - Writes one more word of four SKP symbols (0xAA), with the block's tag
+       and block start = 0. The set must have 20 or fewer symbols. Because
+       every such word is the same, the editor writes it just before the
+       SKP_END word, once the length is known.
+   * - 8b/10b
+     - Drops the first SKP symbol after COM. The set must have 2 or more SKP
+       symbols.
+     - Inserts one SKP symbol after the first. The set must have 4 or fewer
+       SKP symbols.
+
+At 8b/10b the editor repacks symbols into four-symbol words. When an IDLE
+marker arrives with one to three symbols waiting, the editor fills that word
+with IDL symbols (K28.3) before it writes the marker. The pad symbols count
+as added symbols in *e*, which leaves the credit adjustment unchanged. The
+marker itself carries no symbols.
+
+Transmit stream and ``tx_idle``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_idle`` comes from a ``tx_clk`` flop. While it is 1, ``tx_data`` is 0.
+
+* ``tx_idle`` is 1 after reset, and while the transmit FIFO's transmit side is
+  not ready (a reset of either domain, or a flush).
+* When the first word after idle reaches the transmit path, ``tx_idle`` falls
+  one to four ``tx_clk`` cycles before the cycle whose ``tx_data`` carries the
+  first bit of that word. The first bit is ``tx_data[0]``, because the
+  gearbox restarts its bit phase when it leaves idle. The 8b/10b encoders
+  restart at negative running disparity, and the 128b/130b scrambler restarts
+  at the lane's seed.
+* When the transmit path reads an IDLE marker, the last bit of the word before
+  it is the last stream bit. Bits above it in that ``tx_data`` word are 0.
+  ``tx_idle`` rises in the next cycle.
+* When the transmit FIFO runs empty while ``tx_idle`` is 0, the missing bits
+  are sent as 0 and ``status[9]`` is set.
+
+The transmit stream is the receive stream with only the SKP edits above.
+At 8b/10b it is the same symbol sequence, re-encoded with the transmitter's
+own running disparity. At 128b/130b the blocks are the same, rescrambled with
+the same LFSR rules, so the forwarded bits are unchanged apart from SKP
+blocks.
+
+Flush
+~~~~~
+
+``lane_flush`` is registered on entry. From the cycle after it is sampled 1
+until it is sampled 0:
+
+* both crossing FIFOs are held in reset on both sides, through the same
+  handshake as a domain reset, so ``status[2]`` and ``status[3]`` are 0;
+* ``rx_pop`` and ``tx_valid`` are ignored, and ``rx_word`` is not valid;
+* the SKP editor, its held command, the count bit and the owed credits are
+  cleared, and the sticky status bits clear;
+* ``tx_idle`` rises once the transmit side has seen the reset.
+
+After the flush, the receive FIFO arms at the next marker. The aligner, the
+decoder and the scrambler state are not touched, so a locked lane stays
+locked.
+
+Crossing FIFO reset
+~~~~~~~~~~~~~~~~~~~
+
+Each FIFO side is in reset while its own domain reset is asserted (on the core
+side also while flushed) or while the far side is in reset, as seen through a
+synchronizer. While in reset, a side clears its pointer on its own clock edge.
+It leaves reset and becomes ready only when its own reset is released and,
+through a synchronizer, it has seen the far side clear its pointer on a clock
+edge during this reset and then leave reset. Until then it is empty and not
+ready: a write side accepts no word, a read side offers none, and no credit is
+counted. If the far clock is stopped, the side stays not ready.
+
+Top to top: peer handshake
+--------------------------
+
+The four blocks of an x16 retimer share ``core_clk``. ``peer_out`` leaves from
+flops, and each ``peer_in_*`` is registered on entry, so a bit that a block
+sets in cycle *t* is seen by the sequencer of another block in cycle *t*\ +1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 7
+     - skp_count
+     - Count bit of the SKP set that the decision in bits 6:5 applies to.
+   * - 6:5
+     - skp_decision
+     - ``{add, remove}``. Nonzero for exactly one cycle for each decision of
+       the SKP leader. A follower drives 00.
+   * - 4
+     - relock_done
+     - 1 while the sequencer is in REFILL or FORWARD.
+   * - 3
+     - drain_done
+     - 1 while the sequencer is in IDLE or RATE_CHANGE.
+   * - 2:0
+     - target_rate
+     - The target rate in IDLE and RATE_CHANGE, the current rate otherwise.
+
+SKP leader and follower
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One block of each direction is the SKP leader (``CONTROL.skp_leader`` = 1) and
+its partner is the follower (``CONTROL.skp_leader`` = 0, with
+``CONTROL.partner`` naming the ``peer_in`` port that carries the leader).
+
+The leader decides from its own buffer fill, drives the decision on
+``peer_out[7:5]`` and applies it to its own lanes in the same cycle. The
+follower never decides from its own fill. It applies every decision seen on
+its partner's ``peer_in[6:5]`` with that word's count bit, one cycle after the
+leader. Because every block counts SKP sets in the rows it reads, both blocks
+edit the set of the same parity. The two blocks' streams must be less than
+half a SKP interval apart for this to pick the same set.
+
+Rate change
+~~~~~~~~~~~
+
+The sequencer moves from IDLE to RATE_CHANGE when its target rate differs from
+the current rate and every ``peer_in_*`` shows drain_done = 1 with the same
+target rate. Each block decides on its own, so the order in which the four
+blocks change is free. A block whose peers never agree stays in IDLE.
+
+``phy_rate_<i>`` and the lanes' ``rate`` change only in RATE_CHANGE, which is
+entered only while every active lane reports ``tx_idle`` = 1. All nine clock
+gates are open during RATE_CHANGE, so every lane takes the new ``rate``. A lane outside
+the active mask is idle too, because it has been sent no valid word since it
+left the mask. The one exception is a core reset, which returns
+``phy_rate_<i>`` to 0 at once. The PHY must treat ``core_rst_n`` as a link
+reset.
+
+Register port
+-------------
+
+Protocol
+~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``:
+
+#. You raise ``mgmt_req`` with ``mgmt_write``, ``mgmt_addr`` and, on a write,
+   ``mgmt_wdata``. Hold all four steady until you sample ``mgmt_ack`` = 1.
+#. The block raises ``mgmt_ack`` within eight ``reg_clk`` cycles of the edge
+   that first samples ``mgmt_req`` = 1, when the core domain is out of
+   reset. A write has taken effect before
+   ``mgmt_ack`` rises. On a read, ``mgmt_rdata`` holds the value from that
+   edge until ``mgmt_ack`` falls, and it is 0 at every other time.
+#. You drop ``mgmt_req``.
+#. The block drops ``mgmt_ack`` within two ``reg_clk`` cycles of sampling
+   ``mgmt_req`` = 0. You may raise the next request once you have sampled
+   ``mgmt_ack`` = 0.
+
+The block starts an access whenever it samples ``mgmt_req`` = 1 while it is
+idle and ``mgmt_ack`` = 0, including on the first edge after ``reg_rst_n`` is
+released. Only a request toggle and a done toggle cross between ``reg_clk``
+and ``core_clk``. The registers live in the core domain on the ungated clock.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide at 4-byte aligned byte addresses. Unmapped
+addresses and unlisted fields read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+   * - 0x000
+     - ID
+     - RO
+     - 0x52544D01
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000001
+   * - 0x008
+     - WATERMARK
+     - RW
+     - 0x00000208
+   * - 0x00C
+     - RELOCK_TIMEOUT
+     - RW
+     - 0x00010000
+   * - 0x010
+     - STATE
+     - RO
+     - 0x00FF0004
+   * - 0x014
+     - LANE_LOCK
+     - RO
+     - 0x00000000
+   * - 0x018
+     - SKP_COUNT
+     - RO
+     - 0x00000000
+   * - 0x01C
+     - ERRORS
+     - RW1C
+     - 0x00000000
+   * - 0x020 + 4i
+     - LANE_STATUS_i, *i* = 0 to 7
+     - RO
+     - 0x00000000
+
+The reset values of STATE and LANE_LOCK are those read in the first cycles
+after ``core_rst_n`` is released. Both follow the hardware from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - CONTROL
+     - 0
+     - skp_leader
+     - 1
+     - This block decides SKP edits and sends them to its peers.
+   * - CONTROL
+     - 2:1
+     - partner
+     - 0
+     - Index of the ``peer_in`` port that carries the leader, for a follower.
+   * - CONTROL
+     - 3
+     - lane_half
+     - 0
+     - Lane numbers are 8 to 15 instead of 0 to 7. Applied at the next flush.
+   * - CONTROL
+     - 4
+     - rate_override_en
+     - 0
+     - Use ``rate_override`` as the target rate in place of the lanes'
+       requested rate.
+   * - CONTROL
+     - 7:5
+     - rate_override
+     - 0
+     - Target rate code when ``rate_override_en`` is 1.
+   * - WATERMARK
+     - 5:0
+     - watermark
+     - 8
+     - Fill in rows that REFILL reaches and that SKP decisions hold.
+   * - WATERMARK
+     - 11:8
+     - hysteresis
+     - 2
+     - Distance in rows from the watermark at which a SKP decision is made.
+   * - RELOCK_TIMEOUT
+     - 19:0
+     - timeout
+     - 0x10000
+     - Core cycles that RELOCK waits for a lane to lock and then to arm.
+   * - STATE
+     - 2:0
+     - state
+     - 4
+     - 0 FORWARD, 1 DRAIN, 2 IDLE, 3 RATE_CHANGE, 4 RELOCK, 5 REFILL.
+   * - STATE
+     - 10:8
+     - rate
+     - 0
+     - Current rate code.
+   * - STATE
+     - 23:16
+     - active
+     - 0xFF
+     - Active lane mask.
+   * - STATE
+     - 30:24
+     - fill
+     - 0
+     - Buffer fill in rows, 0 to 64.
+   * - LANE_LOCK
+     - 7:0
+     - locked
+     - 0
+     - ``status[0]`` of each lane.
+   * - LANE_LOCK
+     - 15:8
+     - rx_idle
+     - 0
+     - ``rx_idle_<i>`` after its synchronizer.
+   * - LANE_LOCK
+     - 23:16
+     - tx_idle
+     - 0
+     - ``status[4]`` of each lane.
+   * - SKP_COUNT
+     - 15:0
+     - removed
+     - 0
+     - Remove decisions sent to this block's lanes, wrapping.
+   * - SKP_COUNT
+     - 31:16
+     - added
+     - 0
+     - Add decisions sent to this block's lanes, wrapping.
+   * - ERRORS
+     - 7:0
+     - rx_overflow
+     - 0
+     - Set when ``status[8]`` of lane *i* rises.
+   * - ERRORS
+     - 15:8
+     - tx_underrun
+     - 0
+     - Set when ``status[9]`` of lane *i* rises.
+   * - ERRORS
+     - 23:16
+     - symbol_error
+     - 0
+     - Set when ``status[10]`` of lane *i* rises.
+   * - ERRORS
+     - 24
+     - buffer_overflow
+     - 0
+     - A row was written while the buffer held 64 rows.
+   * - LANE_STATUS_i
+     - 15:0
+     - status
+     - 0
+     - ``status`` of lane *i*, as last captured by the top. It holds its value
+       while the lane's clock gate is closed.
+
+An ERRORS bit is set on the rise of the lane's sticky bit. That bit clears
+only at a flush, so a second error on the same lane before the next flush
+does not set ERRORS again. LANE_STATUS_i shows the lane's own bits.
+
+SKP_COUNT counts each decision once when the block sends it to its lanes,
+whether the leader made it or the follower took it from its partner. A
+decision whose set could not take the edit is still counted, because the top
+cannot see that.
+
+Resets
+------
+
+Each clock domain has one asynchronous, active-low reset, synchronized in that
+domain (asserted at once, released after two edges). Every port behind a
+domain in reset takes no transfer: inputs are ignored and outputs hold their
+reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What you see
+   * - ``core_rst_n``
+     - Every ``core_clk`` flop resets: registers to their reset values,
+       sequencer, buffer (emptied), credits (16 a lane), gate enables (1, so
+       every region is clocked through release), ``peer_out`` (0) and
+       ``phy_rate_<i>`` (0). Both crossing FIFOs of every lane reset on both
+       sides through the handshake, so every ``tx_idle_<i>`` rises and
+       ``tx_data_<i>`` is 0. The receive paths keep their lock. Rows in the
+       buffer are lost. After release the sequencer starts in RELOCK with all
+       lanes active at rate 0. A register request waits, as below.
+   * - ``reg_rst_n``
+     - The ``reg_clk`` side of the register port resets: ``mgmt_ack`` and
+       ``mgmt_rdata`` are 0 and requests are ignored. The registers and the
+       link are not affected. A request in flight is not acknowledged. Its
+       access is either complete or not made at all, never partly made, and
+       you should issue it again.
+   * - ``rx_rst_n_<i>``
+     - The receive path of lane *i* resets (the aligner loses lock) and both
+       sides of its receive FIFO reset through the handshake. The sequencer
+       sees ``status[2]`` fall and restarts the whole block, as below.
+   * - ``tx_rst_n_<i>``
+     - The transmit path of lane *i* resets, ``tx_idle_<i>`` = 1 and
+       ``tx_data_<i>`` = 0, and both sides of its transmit FIFO reset
+       through the handshake. The sequencer sees ``status[3]`` fall and
+       restarts the whole block, as below.
+
+A lane-domain reset restarts the block. When ``status[2]`` or ``status[3]`` of
+any active lane falls outside a flush, the sequencer leaves whatever state it is in
+and flushes every lane, empties the buffer, reloads every lane's credits to 16
+and clears its SKP count and any outstanding decision. Every transmitter goes
+idle through the flush. The sequencer then enters RELOCK with all lanes
+active at the current rate, and refills. At 128b/130b the receive FIFOs arm
+only after an EIEOS, so the link must retrain (the ports send EIEOS in
+Recovery) before traffic flows again.
+
+A lane outside the active mask carries no traffic, so its resets do not
+restart the block, and it rejoins at the next RELOCK. In IDLE the lane gates
+are closed and the lanes' status is not updated, so a lane-domain reset there
+is cleared by the flush in RELOCK.
+
+A reset of a ``rx_clk`` or ``tx_clk`` domain must be held for at least two
+edges of that clock and two edges of ``core_clk``. The handshake then
+completes as soon as both clocks run.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A register write and a hardware set of the same ERRORS bit in one
+       core cycle
+     - The set wins and the bit reads 1.
+   * - A write to CONTROL, WATERMARK or RELOCK_TIMEOUT while the sequencer
+       uses the field
+     - The new value is used from the next core cycle, except that
+       ``lane_half`` is applied at the next flush, the target rate is latched
+       at IDLE entry, and ``skp_leader`` and ``partner`` apply from the next
+       decision.
+   * - A register request while ``core_rst_n`` is asserted, or one already
+       waiting when it is asserted
+     - The request waits, ``mgmt_ack`` stays 0, and it is carried out once on
+       the registers after the core domain leaves reset (a write lands on
+       the reset values), then acknowledged. A request already acknowledged
+       before the reset is not repeated, and its write is lost to the reset.
+   * - A register request in the first ``reg_clk`` cycle after ``reg_rst_n``
+       or ``core_rst_n`` is released
+     - Carried out as usual. After a core reset it may wait a few cycles
+       longer for the core side.
+   * - A SKP decision and DRAIN
+     - No decision is made outside FORWARD. A decision outstanding at DRAIN
+       entry is applied if its SKP set is read during the drain, and
+       otherwise it is discarded by the flush in RELOCK.
+   * - A new SKP decision while one is outstanding
+     - The leader never makes one. At a follower, the newer decision
+       replaces the older one.
+   * - SKP decisions of two peers
+     - Only the leader's decision is applied. Two blocks that are both set as
+       leaders each apply their own, and their sets may then differ.
+   * - A flush and a pop in flight
+     - Pops sampled while the flush is held are ignored. A pop issued up to
+       two cycles before the flush can still return a word on ``rx_word``.
+       The top discards every ``rx_word`` from the cycle it raises
+       ``lane_flush`` until two cycles after it lowers it, and it empties the
+       buffer.
+   * - A flush and a ``tx_valid`` in flight
+     - The word is dropped and the top reloads its credits to 16.
+   * - A lane-domain reset during DRAIN or RATE_CHANGE
+     - The drain is abandoned without an IDLE marker, drain_done falls, and
+       the block restarts as under "Resets". A reset in RATE_CHANGE leaves
+       the new rate in place.
+   * - A lane-domain reset during IDLE
+     - The lane's status is frozen behind its closed gate, so the sequencer
+       sees nothing until it leaves IDLE. The flush in RELOCK then clears the
+       lane like the others.
+   * - ``rx_idle_<i>`` and an EIOS on the same lane
+     - Either one counts as that lane's EIOS, once.
+   * - ``rx_idle_<i>`` falling during DRAIN
+     - Recorded. The sequencer leaves IDLE for RELOCK as soon as the rate is
+       settled.
+   * - A pop of an empty receive FIFO
+     - Returns a word with valid = 0.
+   * - A receive word that finds the FIFO full
+     - Dropped, and ``status[8]`` is set.

@@ -1,0 +1,636 @@
+Cobh-RTM specification
+======================
+
+Cobh-RTM carries one direction of eight lanes of a PCIe 5.0 retimer, from the
+receive PHY to the transmit PHY, at 2.5 to 32 GT/s. It is built in ASAP7 for
+1.125 GHz at the slow corner (SS, 0.63 V, 100 C). An x16 retimer uses four of
+these blocks, two for each direction. The ports, word formats and registers
+are given in "Cobh-RTM interfaces", which you should read alongside this
+page.
+
+Data flow
+---------
+
+Each lane is a hardened partition, ``rtm_lane``, placed eight times
+(``u_lane0`` to ``u_lane7``, left to right). On its own ``rx_clk`` a lane
+aligns the PHY words to symbols or blocks, decodes or descrambles them, tags
+each 32-bit word with an 8-bit tag and writes it into a receive FIFO that
+crosses into ``core_clk``.
+
+The top, ``cobh_rtm``, pops the receive FIFOs of all active lanes together, so
+that each 320-bit row of the lane-aligned buffer holds the next word of every
+lane. Rows are read back when every active lane holds a transmit credit. Each
+lane's slot goes back into its partition, where SKP ordered sets are edited
+and the word crosses into ``tx_clk`` through a transmit FIFO. The transmit
+path scrambles or encodes the words and gears them out to the PHY.
+
+The link sequencer in the top drains, idles, relocks and refills the lanes
+through rate changes. It makes every SKP decision for all lanes at once, so
+every lane edits the same SKP ordered set.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Receive capture
+     - rx
+     - Registers ``rx_data`` in the south rows.
+   * - Bit aligner
+     - rx
+     - At 8b/10b it finds COM at any bit offset, locks after a second COM at
+       the same phase and gears 10-bit symbols into words. At 128b/130b it
+       locks on one EIEOS, or on 8 valid headers in a row at one offset, and
+       moves its block boundary to every EIEOS. It follows SKP ordered sets of
+       8 to 24 symbols by ending the block at the word that starts with
+       SKP_END. Both barrel shifters are two registered stages.
+   * - 8b/10b decode
+     - rx
+     - Four symbol decoders with running disparity and code errors.
+   * - Descrambler and detect
+     - rx
+     - The lane's LFSR, ordered-set kinds, the data rate field of TS1/TS2,
+       EIOS and EIEOS.
+   * - Receive FIFO
+     - rx to core
+     - ``FIFO_DEPTH`` x 40 bits, armed at a lane alignment marker.
+   * - Core side
+     - core
+     - Boundary flops, pop, SKP editor, transmit FIFO write, credits and
+       status.
+   * - Transmit FIFO
+     - core to tx
+     - ``FIFO_DEPTH`` x 40 bits.
+   * - Scrambler, encoder, gearbox
+     - tx
+     - The same LFSR rules, four 8b/10b encoders, the gearbox to 32-bit PHY
+       words and ``tx_idle``.
+
+The aligner loses lock after 4 code or disparity errors within 16 symbols at
+8b/10b, or after 4 invalid headers within 16 blocks at 128b/130b. The receive
+pipeline is 6 ``rx_clk`` cycles from pin to FIFO write, and the transmit
+pipeline 4 ``tx_clk`` cycles from FIFO read to pin.
+
+Scrambling
+~~~~~~~~~~
+
+The 128b/130b LFSR uses G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1 in
+Galois form. State bit *i* is the coefficient of X^i, and one step multiplies
+the state by X modulo G(X). The key bit for a line bit is state bit 22 before
+the step, so from state 1 the state after 23 steps is 0x210125. Symbols are
+scrambled least significant bit first, eight steps a symbol.
+
+The LFSR is loaded with the lane's seed (lane number modulo 8) at reset and
+flush, after the last symbol of every EIEOS, and on the transmit side when the
+transmitter leaves idle. It advances 8 bits for every symbol of every block
+except a SKP ordered set. Data-block symbols are scrambled, and of the
+ordered sets only symbols 1 to 15 of TS1 and TS2. The sync header is neither
+scrambled nor counted. The transmit and receive LFSRs see the same symbols,
+because SKP symbols never advance them, so the forwarded bits are unchanged.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Lane-aligned buffer (``u_buffer``)
+     - buffer gate
+     - Five ``sram_64x64`` wrappers form 64 rows of 320 bits. SRAM *j* holds
+       row bits 64j+63 to 64j, and lane *k* holds bits 40k+39 to 40k.
+   * - Lane boundary (eight)
+     - lane gate
+     - The top's flops next to each lane, the pop counter and the lane's
+       credit counter.
+   * - Link sequencer (``u_sequencer``)
+     - core_clk
+     - States, active mask, gate enables, SKP decisions, ``phy_rate``.
+   * - Peer handshake (``u_peer``)
+     - core_clk
+     - ``peer_out`` and the three ``peer_in`` ports, registered.
+   * - Register port (``u_regs``)
+     - reg_clk and core_clk
+     - Four-phase port on ``reg_clk``, registers on the ungated ``core_clk``.
+   * - Clock gates
+     - core_clk
+     - Nine ``clock_gate`` wrappers (eight lanes and the buffer), each
+       enabled by one top flop that resets to 1.
+
+A row is written in the cycle in which the popped words of all active lanes
+arrive. Pops are issued to all active lanes in the same cycle, when every
+active lane's ``rx_level`` less its pops in flight is above 0 and the buffer
+has room. A row is read when every active lane holds a credit, the sequencer
+allows reads and the fill is above 0. An inactive lane's slot is written with
+valid = 0, and its credits are ignored until the next flush. The macro's
+Liberty is typical only, so timing through it is derated by 10%, and power
+figures that rest on it are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 0.888889 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - ``rx_clk_0`` .. ``rx_clk_7``
+     - PHY recovered clock
+     - 1.0 ns (12.8 ns at 2.5 GT/s)
+     - 10 ns
+     - 30 / 10 ps
+   * - ``tx_clk_0`` .. ``tx_clk_7``
+     - PHY transmit clock
+     - 1.0 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - ``reg_clk``
+     - management controller
+     - 10 ns
+     - 10 ns
+     - 300 / 10 ps
+
+There are two modes. ``func`` is timed at 32 GT/s, and lower rates only slow
+``rx_clk`` and ``tx_clk``. In ``shift``, ``scan_en`` and ``test_mode`` are 1
+and every clock runs at 10 ns. All clocks are asynchronous to each other.
+Every crossing goes flop to flop through ``sync_bit`` or a Gray pointer, and is
+bounded by ``set_max_delay -ignore_clock_latency`` of the smaller period with
+``set_false_path -hold``. The peer handshake is synchronous, because the four
+blocks share ``core_clk``.
+
+Resets
+------
+
+Each domain has one asynchronous, active-low reset (``core_rst_n``,
+``reg_rst_n``, ``rx_rst_n_<i>``, ``tx_rst_n_<i>``) and its own ``reset_sync``,
+which asserts at once and releases after two edges. Flops take a synchronous
+reset from it, because the kit has no scan flop with an asynchronous reset.
+``test_mode`` holds every synchronizer output released. What a reset of each
+domain alone does is given in "Cobh-RTM interfaces", section "Resets".
+
+Crossing FIFO reset
+~~~~~~~~~~~~~~~~~~~
+
+A pointer reset on one side alone would show the far side a Gray pointer that
+jumps by several bits (01101 to 00000 reads as 26 words), so each FIFO resets
+both sides together. Each side runs this protocol on its own clock:
+
+#. The side enters reset while its own reset is asserted (on the core side
+   also while ``lane_flush`` is held) or while it sees, through a
+   synchronizer, that the far side is in reset.
+#. In reset it clears its pointer on a clock edge and sets a *cleared* flop.
+   The flop is itself cleared when the reset begins, so it reports a clear
+   made during this reset only.
+#. It leaves reset when its own reset is released, the far side's *cleared*
+   flag has arrived through a synchronizer, and the far side is no longer in
+   reset.
+
+Until it leaves reset a side is empty and not ready: it accepts no word,
+offers none and counts no credit. A stopped far clock never sets *cleared*, so
+the side stays not ready, and the sequencer sees it as ``status[2]`` or
+``status[3]`` = 0. When both sides are released together, each sees the other
+cleared and out of reset, so neither waits for the other.
+
+Link sequencer
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Rows written
+     - Rows read
+     - Gates
+   * - FORWARD
+     - 0
+     - yes
+     - yes
+     - open
+   * - DRAIN
+     - 1
+     - no
+     - yes
+     - open
+   * - IDLE
+     - 2
+     - no
+     - no
+     - closed, a lane's reopens when its ``rx_idle`` falls
+   * - RATE_CHANGE
+     - 3
+     - no
+     - no
+     - open
+   * - RELOCK
+     - 4
+     - no
+     - no
+     - open
+   * - REFILL
+     - 5
+     - yes
+     - no
+     - open
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - reset
+     - RELOCK
+     - ``core_rst_n`` released. All lanes active, rate 0.
+   * - RELOCK
+     - REFILL
+     - Every active lane locked, flushed, ready and armed within the allowed
+       skew.
+   * - REFILL
+     - FORWARD
+     - Fill reaches the watermark (WATERMARK, reset value 8 rows).
+   * - FORWARD
+     - DRAIN
+     - Every active lane reports EIOS (``status[1]``) or has its synchronized
+       ``rx_idle`` = 1.
+   * - DRAIN
+     - IDLE
+     - Buffer empty, IDLE marker sent, every active lane holds all 16
+       credits and reports ``tx_idle``.
+   * - IDLE
+     - RATE_CHANGE
+     - Target rate differs from the current rate, and every peer shows
+       drain_done with the same target rate.
+   * - RATE_CHANGE
+     - IDLE
+     - 16 core cycles after ``phy_rate`` and ``rate`` took the target.
+   * - IDLE
+     - RELOCK
+     - Target rate equals the current rate, and some lane's ``rx_idle`` has
+       fallen since DRAIN began.
+   * - any
+     - RELOCK
+     - ``status[2]`` or ``status[3]`` of an active lane falls outside a flush
+       (a lane-domain reset). Everything is flushed first.
+
+RELOCK has three waits, each bounded by RELOCK_TIMEOUT (reset value 0x10000
+core cycles, about 58 us) from its start:
+
+#. Every active lane reports locked. Lanes still unlocked at the timeout
+   leave the active mask.
+#. All eight lanes are flushed (``lane_flush`` for at least 4 cycles and until
+   every lane shows both ready bits 0), the buffer is emptied, credits are
+   reloaded to 16 and the SKP count and any decision are cleared. Then every
+   active lane must show both ready bits 1, or leave the mask at the timeout.
+#. Every active lane arms (``status[12]``). The sequencer notes the cycle in
+   which each lane's bit rises. When all have armed, it compares the first
+   and last. If they differ by more than the allowed skew, 16 core cycles at
+   128b/130b or 32 at 8b/10b, it flushes again and repeats this wait. Lanes
+   not armed at the timeout leave the mask.
+
+If the mask becomes empty, RELOCK starts over with all lanes. The re-flush is
+not limited, so a link whose lanes arm on different markers every time stays
+in RELOCK, which STATE shows. The allowed skew at 8b/10b covers one
+``rx_clk`` period of gearing jitter at 2.5 GT/s (14.4 core cycles) with the
+line skew, and is still below the 36 core cycles that separate two TS1 at
+5 GT/s.
+
+In DRAIN the sequencer stops writing, reads out the remaining rows and then
+writes the IDLE marker into every active lane's next slot, which costs one
+credit like a word. It waits for all credits back as well as ``tx_idle``, so
+that a ``tx_idle`` reported before the stream started cannot end the drain
+early. Drain completion is reported to the peers as drain_done.
+
+At IDLE entry the target rate is latched: ``CONTROL.rate_override`` when
+``rate_override_en`` is set, otherwise the lowest requested rate
+(``status[7:5]``) of the active lanes. The nine gates close. The sequencer
+watches ``rx_idle_<i>`` through its own synchronizers on the ungated clock,
+because the lanes' status is frozen behind their closed gates. A lane's gate
+reopens when its ``rx_idle`` falls, and the buffer gate when any lane's does.
+The PHY must raise ``rx_idle`` after EIOS for the link to leave IDLE.
+
+SKP
+---
+
+The leader (``CONTROL.skp_leader`` = 1) decides only in FORWARD, with at most
+one decision outstanding. It decides *remove* when the fill exceeds the
+watermark plus the hysteresis (WATERMARK[11:8], reset value 2 rows), and
+*add* when it falls below the watermark less the hysteresis. The decision
+names the next SKP ordered set that the top will read, by its count bit (the
+parity of the SKP sets that the top has read since the last flush, counted
+in the slot of the lowest active lane). It goes to every lane with the
+next row, and it is done when the top reads that set. A follower takes the
+leader's decision from ``peer_in`` instead of deciding. Because all lanes
+receive the same rows and the same command on the same cycle, they edit the
+same set, and every SKP set has the same length on all lanes of both blocks.
+
+A lane edits words at 128b/130b and symbols at 8b/10b. Every edit keeps the
+set within its legal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Encoding
+     - Remove
+     - Add
+     - Legal lengths
+   * - 128b/130b
+     - one word of four 0xAA
+     - one word of four 0xAA
+     - 8 to 24 symbols
+   * - 8b/10b
+     - one SKP symbol
+     - one SKP symbol
+     - 1 to 5 SKP after COM
+
+Credits follow the rows. A removed word returns its credit at once, and an
+added word withholds one, so the top never sees more free space than there is.
+At 8b/10b, where edits are single symbols, the lane counts net removed symbols
+*e* and adjusts credits by ``floor(e/4)``. The sum of the top's credits, the
+owed credits and the words held in the lane (a partial word counted as one)
+stays 16, which the reference model checks across random edits.
+
+Latency and credits
+-------------------
+
+The figures are at 32 GT/s, with ``rx_clk`` and ``tx_clk`` at 1.0 ns. A lane
+moves 128/130 x 32 = 31.5 Gb/s of payload, 0.985 words/ns, which is 0.875
+words per core cycle. Synchronizers are taken at 2.5 cycles of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - ns
+   * - Receive pipeline, pin to FIFO write
+     - 6 rx
+     - 6.0
+   * - Write pointer sync, ``rx_level`` flop, top flop, pop, lane pop flop,
+       ``rx_word`` flop
+     - 7.5 core
+     - 6.7
+   * - Top ``rx_word`` flop and row write
+     - 2 core
+     - 1.8
+   * - 8 rows at the watermark, 0.875 rows a cycle
+     - 9.1 core
+     - 8.1
+   * - Row read, read register, top flop, lane flop, SKP edit and FIFO write
+     - 6 core
+     - 5.3
+   * - Write pointer sync into ``tx_clk`` and about 2 queued words
+     - 4.5 tx
+     - 4.5
+   * - Transmit pipeline, FIFO read to pin
+     - 4 tx
+     - 4.0
+   * - Total (the specification's limit is 40 ns)
+     -
+     - 36.4
+
+At the top of the hysteresis band (10 rows) the total is 38.4 ns.
+
+The credit loop runs from the row read that spends a credit to the cycle in
+which the top can spend it again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - Row read to transmit FIFO write
+     - 5.3
+   * - Write pointer sync and the transmit read
+     - 3.5
+   * - Read pointer sync into ``core_clk``
+     - 2.2
+   * - Owed counter, ``tx_credit`` flop, top flop, credit counter
+     - 3.6
+   * - Loop
+     - 14.6
+
+To keep 0.985 words/ns flowing, the credits must cover 14.4 words, so each
+lane starts with 16. That leaves about two words in the transmit FIFO, which
+is the queue in the latency table. With 12 credits the lane would move about
+0.82 words/ns (26 Gb/s of payload) and ``lane_gbps`` would fail.
+
+``FIFO_DEPTH`` follows from the credits. The transmit FIFO must hold every
+credited word when ``tx_clk`` stops, plus the second word that a 128b/130b
+insertion writes for one credit, so at least 17. The receive FIFO holds about
+7 words in steady state (the pop loop) plus the lane skew in words. Gray
+pointers need an even depth, so ``FIFO_DEPTH`` is 18 to 24, and it is set once
+after the first synthesis to bring ``rtm_lane`` nearest 24,000 placed cells.
+At 18 the receive FIFO leaves 10 words (10 ns at 32 GT/s) for line skew
+between lanes. Larger skew overflows the earliest lane (``status[8]``).
+
+Floorplan
+---------
+
+Partitions sit in lane order along the south edge beside the PHY, and the
+SRAMs and top logic along the north edge. The outline is sized from the
+expected routed area, not the synthesized one, because the scan swap, the
+clock tree, hold and repair buffers add about 15%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lane cells, synthesized
+     - 24,000 x 0.15 um2 = 3,600 um2
+   * - Routed cell area, +15%
+     - 4,140 um2
+   * - Outline at 62%
+     - 6,680 um2, 51.7 x 129 um at 2.5:1
+   * - Outline used
+     - 53 x 132 um (7,000 um2, 59% on the estimate)
+   * - Die width
+     - 8 x 53 + 7 x 6 um channels = 466 um
+   * - Die height
+     - 3 um south strip + 132 + 34 um north strip = 169, about 170 um
+
+The outline is rounded up to leave room for the estimate, and it is set again
+from the first synthesis so that the routed partition lands at 62%. Channels
+are 6 um (the limit is 10 um).
+
+The north strip is 34 um tall. Each ``fakeregfile_64x64`` is 8.36 x 28 um, is
+placed flush with the north core edge in orientation R0 or MY with its pins
+facing the logic, and leaves 6 um of rows below it for the lane boundary
+flops. SRAM *j* sits above the lanes whose slots it holds (lanes 0 and 1,
+1 to 3, 3 and 4, 4 to 6, 6 and 7). That would put SRAM 2 on the die centre,
+so it is moved right to sit above lane 4, and the middle of the strip keeps
+the ``core_clk`` pin, the nine gates with their enable flops, the sequencer,
+the register port and the peer logic. The top's 13,000 cells (about 2,240 um2
+routed) fit easily in the rest of the strip. The south strip holds each lane's
+PHY port buffers right under its partition.
+
+Partitions route M1 to M5 with supply on M5 straps. The top routes signals to
+M7, with the clock trunk on M6 and M7 and ``rx_idle`` and ``phy_rate`` over the
+partitions, and carries supply on M6 to M9 from the bump positions given as
+``power.sources``. Static IR drop is limited to 3% a rail, shared as 1.0%
+(6.3 mV) inside a partition and 2.0% (12.6 mV) at the top, because the two
+drops add. Each SRAM is taken at 3 mW.
+
+Clock plan
+----------
+
+The ``core_clk`` pin is at the middle of the north edge. A trunk on M6 and M7,
+at double width and spacing, runs to a cluster of the nine gates and their
+enable flops just south of the pin. From each lane gate a matched branch on M6
+and M7 runs to that lane's ``core_clk`` pin on its north edge. The buffer
+gate feeds the five SRAMs and the buffer registers. The sequencer, register
+port, peer logic and ``rx_idle`` synchronizers are on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Plan
+     - Limit
+   * - Pin to gate
+     - 80 ps
+     - 150 ps
+   * - Gate to lane pin, matched across lanes
+     - 150 ps
+     -
+   * - Lane pin to lane sinks
+     - 200 ps
+     -
+   * - Insertion, every ``core_clk`` sink
+     - 430 ps
+     - 600 ps
+   * - ``core_clk`` skew, top and partitions together
+     - 60 ps
+     - 100 ps
+   * - ``rx_clk``, ``tx_clk`` insertion
+     - 200 ps
+     - 350 ps
+   * - ``rx_clk``, ``tx_clk`` skew
+     - 40 ps
+     - 80 ps
+
+A gate enable leaves its flop at full latency and meets a gate clocked about
+350 ps earlier, so the enable flops sit beside the gates with only buffers
+between. ``rx_data`` is budgeted against the pin, so the receive capture flops
+need hold delay about equal to the ``rx_clk`` insertion, and the rx tree is
+kept short. Top flops are balanced to the partition sinks by the latency in
+the partition's timing view, and flat timing of the whole design is the
+measure of skew.
+
+The boundary between top and partition on ``core_clk`` starts at 55% of the
+period outside and 45% inside, following the percentage method of
+"Hierarchical input delay budgets" (section two, on where the values come
+from), and is then set from the routed top. The PHY and peer budgets are
+system-synchronous input and output delays as in "I/O timing constraint
+budgets" (section two, on sharing the interface period).
+
+Scan
+----
+
+Chains stay within a partition and one clock domain: three per lane (rx, core,
+tx) and two in the top (core, reg), 26 in all. Flops are swapped to ``SDFH``
+cells after the floorplan and stitched by location after the first global
+placement. The ASAP7 scan flop has only QN, so chains invert, and the shift
+test allows for it. The reset synchronizer flops stay out of the chains, and
+the gates' test pins take ``scan_en``.
+
+Verification
+------------
+
+The Python reference model in ``model/`` implements the 8b/10b code, the
+LFSR, block and ordered-set framing, the lane's transfer function with its SKP
+edits, the credit loop, the sequencer and the register map. Its own tests run
+with ``python3 -m pytest -q tests/test_model.py``.
+
+The top-level testbench checks the block against the model. Transmit streams
+are compared with SKP sets set aside, and SKP edits are checked on their own:
+the same on every lane, at most one per set, and every set within its legal
+length. Each run prints its figures as ``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Conditions
+     - What it checks
+   * - ``workload``
+     - 32 GT/s, ``rx_clk`` 1.0 ns, ``tx_clk`` 1.0003 ns, sustained traffic
+     - Streams match, ``lane_gbps``, ``latency_ns``, activity for power
+   * - ``full_rate``
+     - ``rx_clk`` 0.8752 ns, ``tx_clk`` 0.8755 ns
+     - ``core_words_per_cycle``
+   * - ``skew_tx_fast``
+     - Lane *k* delayed k x 125 ps, ``tx_clk`` 300 ppm fast, 50 us
+     - No underrun or overflow, SKP adds, fill back within the band
+   * - ``skew_tx_slow``
+     - The same with ``tx_clk`` 300 ppm slow
+     - SKP removes, fill back within the band
+   * - ``skp_peer``
+     - Lane skew, a follower block model, decisions across the SKP interval
+     - Same set edited on every lane of both blocks
+   * - ``idle_rate``
+     - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
+       every rate
+     - Whole EIOS sent before ``tx_idle``, first word after its fall,
+       ``phy_rate`` only while idle, TS rate field, power ratio
+   * - ``relock_errors``
+     - EIEOS relock, symbol and header errors, lanes locking at different
+       times, SKP sets of 8 to 24 symbols
+     - Alignment marker and re-flush, status and ERRORS bits
+   * - ``no_relock``
+     - Lane 5 locks 1 us after the timeout with ``tx_clk_5`` stopped
+     - Fill below 64, other lanes match
+   * - ``resets``
+     - Each of ``core_rst_n``, ``reg_rst_n``, ``rx_rst_n_3``, ``tx_rst_n_3``
+       alone in mid-traffic, an access in the first cycle after each release
+     - No stale word, restart, register port answers
+   * - ``registers``
+     - Every register, RW1C against a hardware set
+     - Reset values, access types
+   * - ``rate_8b10b``
+     - 2.5 and 5 GT/s with SKP edits
+     - Symbol streams, credits at symbol edits
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+     - Pass
+   * - ``lane_gbps``
+     - ``workload``
+     - Lowest over the lanes of transmit bits per ns that match the model,
+       over the window after the fill settles
+     - 31.9 or more
+   * - ``latency_ns``
+     - ``workload``
+     - Highest receive-word-to-transmit-word latency at the watermark
+     - 40 or less
+   * - ``core_words_per_cycle``
+     - ``full_rate``
+     - Lowest over the lanes of words accepted per core cycle, in a window in
+       which every lane offers one word each core cycle
+     - 0.999 or more
+
+The testbench also runs at the smallest and largest ``FIFO_DEPTH``. The
+project's own checks are the scan shift through every chain, a four-state
+reset simulation in which no control output is unknown, flat timing across
+the hierarchy, the clock report, the idle-to-full-load power ratio (15% at
+most), the Vt mix (SLVT on 25% of cells at most), partition utilization and
+channel widths.

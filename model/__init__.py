@@ -1,0 +1,1 @@
+# Cobh-RTM reference model

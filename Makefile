@@ -1,0 +1,140 @@
+# Cobh-RTM build
+
+BUILD ?= build
+# Crossing FIFO depth, chosen in the run record Lane FIFO depth and outline
+FIFO_DEPTH ?= 24
+
+include tools/tools.mk
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(KIT)/lib/NLDM
+VTS := RVT LVT SLVT
+
+# Cell libraries of one corner: $(call corner_libs,SS|TT|FF)
+corner_libs = $(foreach vt,$(VTS),$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LIBS := $(call corner_libs,SS)
+SRAM_LIB := $(KIT_LIBS)/fakeregfile_64x64.lib
+
+# DFFHQx4 has no scan twin, and scan flops, clock gates and negative-edge flops
+# are placed by the RTL or the scan step, never by synthesis.
+DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
+
+COMMON_RTL := rtl/common/rtm_pkg.sv $(filter-out rtl/common/rtm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SDC_rtm_lane ?= constraints/rtm_lane/func.sdc
+SDC_cobh_rtm ?= constraints/cobh_rtm/func.sdc
+
+export BUILD THREADS FIFO_DEPTH
+export DONT_USE
+export CELL_LIBS
+
+LEVELS := rtm_lane cobh_rtm
+STEPS := synth floorplan gpl place picture
+
+.PHONY: all ci-flow clean views-rtm_lane check-rtm_lane prove-rtm_lane
+.PHONY: $(foreach step,$(STEPS),$(addprefix $(step)-,$(LEVELS)))
+
+all: place-rtm_lane place-cobh_rtm picture-rtm_lane picture-cobh_rtm
+
+# Synthesis
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+
+$(BUILD)/rtm_lane/synth.v: export SYNTH_TOP = rtm_lane
+$(BUILD)/rtm_lane/synth.v: export SYNTH_FILES = $(LANE_RTL)
+$(BUILD)/rtm_lane/synth.v: export SYNTH_SDC = $(SDC_rtm_lane)
+$(BUILD)/rtm_lane/synth.v: export SYNTH_BLACKBOXES =
+$(BUILD)/rtm_lane/synth.v: export SYNTH_LIBS = $(CELL_LIBS)
+$(BUILD)/rtm_lane/synth.v: export SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+$(BUILD)/rtm_lane/synth.v: $(LANE_RTL) $(wildcard constraints/rtm_lane/*.sdc) tools/synth.tcl
+	$(call synthesize,$(BUILD)/rtm_lane/synth)
+	cp $(BUILD)/rtm_lane/synth/synth.v $@
+
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_TOP = cobh_rtm
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_FILES = $(TOP_RTL)
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_SDC = $(SDC_cobh_rtm)
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_BLACKBOXES = rtm_lane
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_LIBS = $(CELL_LIBS) $(SRAM_LIB)
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+$(BUILD)/cobh_rtm/synth.v: $(TOP_RTL) $(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl
+	$(call synthesize,$(BUILD)/cobh_rtm/synth)
+	@! grep -q "rtm_lane #(" $(BUILD)/cobh_rtm/synth/synth.v || \
+	  (echo "cobh_rtm must instantiate rtm_lane without a parameter override, as a hardened block"; exit 1)
+	cp $(BUILD)/cobh_rtm/synth/synth.v $@
+
+# Layout of each level: floorplan, global placement, placement
+
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan.odb))
+$(foreach level,$(LEVELS),$(eval gpl-$(level): $(BUILD)/$(level)/gpl.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place.odb))
+
+$(BUILD)/rtm_lane/floorplan.odb: export FUNC_SDC = $(SDC_rtm_lane)
+$(BUILD)/rtm_lane/gpl.odb: export FUNC_SDC = $(SDC_rtm_lane)
+$(BUILD)/rtm_lane/place.odb: export FUNC_SDC = $(SDC_rtm_lane)
+$(BUILD)/cobh_rtm/floorplan.odb: export FUNC_SDC = $(SDC_cobh_rtm)
+$(BUILD)/cobh_rtm/gpl.odb: export FUNC_SDC = $(SDC_cobh_rtm)
+$(BUILD)/cobh_rtm/place.odb: export FUNC_SDC = $(SDC_cobh_rtm)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl flow/%/pins.tcl flow/lib/read_design.tcl flow/lib/scan_swap.tcl
+	$(call layout,flow/$*/floorplan.tcl,$(BUILD)/$*/floorplan.log)
+	grep -E "^(scan swap|pins):" $(BUILD)/$*/floorplan.log || true
+
+$(BUILD)/cobh_rtm/floorplan.odb: $(BUILD)/rtm_lane/rtm_lane.lef $(LANE_VIEWS)
+
+$(BUILD)/%/gpl.odb: $(BUILD)/%/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
+	LEVEL=$* $(call layout,flow/lib/global_place.tcl,$(BUILD)/$*/gpl.log)
+	grep -E "^scan chain" $(BUILD)/$*/gpl.log
+
+$(BUILD)/%/place.odb: $(BUILD)/%/gpl.odb flow/%/place.tcl flow/lib/report_timing.tcl
+	$(call layout,flow/$*/place.tcl,$(BUILD)/$*/place.log)
+	cat $(BUILD)/$*/reports/place_summary.rpt
+
+# Partition views for the top: abstract and timing models of the placed lane
+
+LANE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/rtm_lane/rtm_lane_$(corner).lib)
+
+views-rtm_lane: $(BUILD)/rtm_lane/rtm_lane.lef $(LANE_VIEWS)
+
+# The view constraints leave out the input drivers, which would be counted into every arc.
+# Each corner is written in a session of its own.
+$(BUILD)/rtm_lane/rtm_lane.lef $(BUILD)/rtm_lane/rtm_lane_slow.lib &: $(BUILD)/rtm_lane/place.odb constraints/rtm_lane/view.sdc flow/lib/write_views.tcl
+	LEVEL=rtm_lane CORNER=slow FUNC_SDC=constraints/rtm_lane/view.sdc $(call layout,flow/lib/write_views.tcl,$(BUILD)/rtm_lane/views_slow.log)
+
+$(BUILD)/rtm_lane/rtm_lane_typical.lib: export CELL_LIBS = $(call corner_libs,TT)
+$(BUILD)/rtm_lane/rtm_lane_fast.lib: export CELL_LIBS = $(call corner_libs,FF)
+$(BUILD)/rtm_lane/rtm_lane_%.lib: $(BUILD)/rtm_lane/place.odb constraints/rtm_lane/view.sdc flow/lib/write_views.tcl
+	LEVEL=rtm_lane CORNER=$* FUNC_SDC=constraints/rtm_lane/view.sdc $(call layout,flow/lib/write_views.tcl,$(BUILD)/rtm_lane/views_$*.log)
+
+# Checks of the partition flow in CI
+
+check-rtm_lane: $(BUILD)/rtm_lane/gpl.odb flow/lib/check_flow.tcl
+	LEVEL=rtm_lane FUNC_SDC=$(SDC_rtm_lane) $(call layout,flow/lib/check_flow.tcl,$(BUILD)/rtm_lane/check.log)
+	grep -E "^check" $(BUILD)/rtm_lane/check.log
+	$(call unmatched_names,$(BUILD)/rtm_lane/check.log)
+
+prove-rtm_lane: export SYNTH_FILES = $(LANE_RTL)
+prove-rtm_lane: export SYNTH_LIBS = $(CELL_LIBS)
+prove-rtm_lane: SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+prove-rtm_lane: SCAN_OUTPUTS = scan_out
+prove-rtm_lane: CLOCK_PORTS = rx_clk tx_clk core_clk
+prove-rtm_lane: RESET_PORTS = core_rst_n rx_rst_n tx_rst_n
+prove-rtm_lane: $(BUILD)/rtm_lane/gpl.odb
+	$(call prove,rtm_lane,$(BUILD)/rtm_lane/prove)
+
+ci-flow: check-rtm_lane prove-rtm_lane
+
+# Layout pictures
+
+$(foreach level,$(LEVELS),$(eval picture-$(level): doc/images/$(level).png))
+
+doc/images/%.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
+	mkdir -p doc/images
+	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail $(BUILD)/$*/picture.log; exit 1)
+
+clean:
+	rm -rf $(BUILD)/rtm_lane $(BUILD)/cobh_rtm

@@ -1,0 +1,10 @@
+run,level,stage,fifo_depth,instances,cell_area_um2,utilization_pct,wns_core_clk_ps,wns_rx_clk_ps,wns_tx_clk_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,record
+lane-depth12,rtm_lane,place,12,13744,1850.2,47.3,178.6,61.5,95.1,0.0,25.1,0.0996,not routed,2.9,lane-fifo-depth-and-outline
+lane-depth16,rtm_lane,place,16,14404,2000.7,51.1,167.7,156.3,155.0,0.0,24.7,0.0990,not routed,1.4,lane-fifo-depth-and-outline
+lane-depth20,rtm_lane,place,20,15631,2209.1,56.5,150.0,67.9,97.5,0.0,32.5,0.0998,not routed,2.9,lane-fifo-depth-and-outline
+lane-depth24,rtm_lane,place,24,16428,2375.3,60.7,160.8,90.0,59.3,0.0,27.8,0.0987,not routed,1.8,lane-fifo-depth-and-outline
+lane-1,rtm_lane,place,24,17190,2443.6,58.4,153.6,177.3,114.8,0.0,9.4,0.0991,not routed,2.5,lane-placement
+top-1,cobh_rtm,place,24,17344,1459.0,8.5,115.0,372.1,190.5,0.0,18.7,0.0985,not routed,3.9,top-placement
+top-2,cobh_rtm,place,24,20187,1748.8,10.0,83.6,190.2,198.2,0.0,55.1,0.0907,not routed,5.9,top-placement
+top-3,cobh_rtm,place,24,20263,1747.7,10.0,83.7,86.9,94.7,0.0,55.6,0.0934,not routed,6.2,top-placement
+top-4,cobh_rtm,place,24,17542,1467.6,8.4,43.8,71.9,130.3,0.0,19.0,0.0985,not routed,1.3,top-placement

@@ -1,0 +1,241 @@
+{
+  "top": "cobh_rtm",
+  "files": [
+    "rtl/common/rtm_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx_clk_7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n_7",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cobh_rtm_tb",
+    "files": [
+      "tb/rtm_tb_pkg.sv",
+      "tb/bench_clock.sv",
+      "tb/cobh_rtm_tb.sv",
+      "tb/peer_block_model.sv",
+      "tb/phy_lane_model.sv",
+      "tb/register_host.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=full_rate",
+      "+test=skew_tx_fast",
+      "+test=skew_tx_slow",
+      "+test=skp_peer",
+      "+test=idle_rate",
+      "+test=relock_errors",
+      "+test=no_relock",
+      "+test=resets",
+      "+test=registers",
+      "+test=rate_8b10b"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/top.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "rtm_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cobh_rtm/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

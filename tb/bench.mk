@@ -1,0 +1,88 @@
+# Top-level testbench of cobh_rtm
+
+BENCH_TOP := cobh_rtm_tb
+BENCH_FILES := tb/rtm_tb_pkg.sv tb/bench_clock.sv tb/phy_lane_model.sv tb/register_host.sv \
+  tb/peer_block_model.sv tb/cobh_rtm_tb.sv
+BENCH_RUNS := workload full_rate skew_tx_fast skew_tx_slow skp_peer idle_rate relock_errors \
+  no_relock resets registers rate_8b10b
+BENCH_PERIOD := 0.888889
+BENCH_DIR := $(BUILD)/tb
+
+# The clock gate cell has no model of its own in the RTL, so the kit's is used.
+BENCH_MODELS := models/fakeregfile_64x64.sv $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SOURCES = $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
+
+.PHONY: bench bench-build bench-one bench-depths bench-sim
+
+# Run every entry in turn and print its time; RUNS=... picks some.
+define run_all
+	@mkdir -p $(2)
+	@failed=0; total=0; \
+	for run in $(or $(RUNS),$(BENCH_RUNS)); do \
+	  start=$$(date +%s.%N); \
+	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  if grep -q "^BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
+	    result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-14s %-5s %6.2f s  %s\n" $$run $$result $$seconds "$$(grep '^FIGURE' $(2)/$$run.log | tr '\n' ' ')"; \
+	done; \
+	printf "all runs %0.2f s, %d failed\n" $$total $$failed; \
+	test $$failed -eq 0
+endef
+
+bench-build: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 || (grep "%Error" $(BENCH_DIR)/verilator.log | head -20; exit 1)
+
+bench: bench-build
+	$(call run_all,$(BENCH_DIR)/verilator/$(BENCH_TOP),$(BENCH_DIR)/logs)
+
+# one run with its log on the terminal: make bench-one RUN=resets
+bench-one: bench-build
+	$(BENCH_DIR)/verilator/$(BENCH_TOP) +test=$(RUN) +period_ns=$(BENCH_PERIOD)
+
+# The smallest and largest accepted FIFO depths, outside sign-off. The bench
+# never overrides a parameter, so each depth builds a copy of the lane with
+# another default.
+BENCH_DEPTHS := 12 24
+
+define depth_rules
+$(BENCH_DIR)/depth$(1)/rtm_lane.sv: rtl/lane/rtm_lane.sv
+	@mkdir -p $$(@D)
+	sed 's/parameter int FIFO_DEPTH = [0-9]*/parameter int FIFO_DEPTH = $(1)/' $$< > $$@
+	grep -q "FIFO_DEPTH = $(1)" $$@
+
+$(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP): $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_DIR)/depth$(1)/rtm_lane.sv
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/depth$(1)/obj -o $(BENCH_TOP) \
+	  $(filter-out rtl/lane/rtm_lane.sv,$(TOP_RTL)) $(BENCH_DIR)/depth$(1)/rtm_lane.sv $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/depth$(1)/verilator.log 2>&1 || (grep "%Error" $(BENCH_DIR)/depth$(1)/verilator.log | head -20; exit 1)
+
+bench-depth$(1): $(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP)
+	@echo "FIFO_DEPTH=$(1)"
+	$$(call run_all,$(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP),$(BENCH_DIR)/depth$(1)/logs)
+endef
+
+$(foreach depth,$(BENCH_DEPTHS),$(eval $(call depth_rules,$(depth))))
+
+bench-depths: $(foreach depth,$(BENCH_DEPTHS),bench-depth$(depth))
+
+# The same runs in the four-state simulator; its command line is kept with the
+# other tool commands (simulate_bench in tools/).
+$(BENCH_DIR)/files.f: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+bench-sim: $(BENCH_DIR)/files.f
+	@$(if $(value simulate_bench),true,echo "simulate_bench is not defined in tools/"; exit 1)
+	@mkdir -p $(BENCH_DIR)/sim
+	@for run in $(or $(RUNS),$(BENCH_RUNS)); do \
+	  $(call simulate_bench,$(BENCH_DIR)/files.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/sim/$$run.log); \
+	  printf "%-14s %s\n" $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sim/$$run.log | tail -1)"; \
+	done

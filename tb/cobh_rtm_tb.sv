@@ -1,0 +1,1605 @@
+// Cobh-RTM top-level testbench
+module cobh_rtm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rtm_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_WATERMARK = 12'h008;
+  localparam logic [11:0] REG_RELOCK_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_STATE = 12'h010;
+  localparam logic [11:0] REG_LANE_LOCK = 12'h014;
+  localparam logic [11:0] REG_SKP_COUNT = 12'h018;
+  localparam logic [11:0] REG_ERRORS = 12'h01C;
+  localparam logic [11:0] REG_LANE_STATUS = 12'h020;
+
+  localparam logic [2:0] STATE_FORWARD = 3'd0;
+  localparam logic [2:0] STATE_IDLE = 3'd2;
+  localparam logic [2:0] STATE_RELOCK = 3'd4;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_TRAIN = 1;
+  localparam int MODE_DATA = 2;
+
+  // errors that must never appear in a clean run: overflow, underrun, buffer overflow
+  localparam logic [31:0] TRAFFIC_ERRORS = 32'h0100FFFF;
+
+  // clocks
+  real        core_period = 0.888889;
+  logic       core_clk;
+  logic       reg_clk;
+  real        rx_period [8];
+  real        tx_period [8];
+  real        rx_phase [8];
+  real        tx_phase [8];
+  real        rx_scale;
+  real        tx_scale [8];
+  logic [7:0] rx_run = 8'h00;
+  logic [7:0] tx_run = 8'h00;
+  logic       rx_clk [8];
+  logic       tx_clk [8];
+
+  // resets
+  logic       core_rst_n;
+  logic       reg_rst_n;
+  logic       rx_rst_n [8];
+  logic       tx_rst_n [8];
+
+  // ports
+  logic        mgmt_req;
+  logic        mgmt_write;
+  logic [11:0] mgmt_addr;
+  logic [31:0] mgmt_wdata;
+  logic        mgmt_ack;
+  logic [31:0] mgmt_rdata;
+  logic [7:0]  peer_out;
+  logic [7:0]  peer_in_0;
+  logic [7:0]  peer_in_1;
+  logic [7:0]  peer_in_2;
+  logic [31:0] rx_data [8];
+  logic        rx_idle [8];
+  logic [31:0] tx_data [8];
+  logic        tx_idle [8];
+  logic [2:0]  phy_rate [8];
+  logic [25:0] scan_out;
+
+  // stimulus state
+  int          stream_mode;
+  logic [2:0]  stream_rate;
+  int          skp_interval;
+  int          skp_length;
+  logic        skp_cycle;
+  logic [7:0]  train_rate_id;
+  logic [3:0]  train_kind;
+  int          train_position;
+  int          data_since_skp;
+  int          ts_seq;
+  int          skp_seq;
+  logic        sds_due;
+  logic [1:0]  fault_kind;
+  logic [7:0]  fault_lanes;
+  int          fault_units;
+
+  // run state
+  string       test_name;
+  logic [7:0]  active_lanes;
+  int          stream_snapshot [8];
+  logic        reset_in_progress;
+
+
+  // core and register clocks
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // lane clocks and PHY models
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    bench_clock u_rx_clock (
+      .period_ns(rx_period[i]),
+      .phase_ns(rx_phase[i]),
+      .run(rx_run[i]),
+      .clk(rx_clk[i])
+    );
+
+    bench_clock u_tx_clock (
+      .period_ns(tx_period[i]),
+      .phase_ns(tx_phase[i]),
+      .run(tx_run[i]),
+      .clk(tx_clk[i])
+    );
+
+    phy_lane_model #(
+      .LANE(i)
+    ) u_phy (
+      .rx_clk(rx_clk[i]),
+      .rx_data(rx_data[i]),
+      .rx_idle(rx_idle[i]),
+      .tx_clk(tx_clk[i]),
+      .tx_data(tx_data[i]),
+      .tx_idle(tx_idle[i])
+    );
+  end
+
+  register_host u_host (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .mgmt_req(mgmt_req),
+    .mgmt_write(mgmt_write),
+    .mgmt_addr(mgmt_addr),
+    .mgmt_wdata(mgmt_wdata),
+    .mgmt_ack(mgmt_ack),
+    .mgmt_rdata(mgmt_rdata)
+  );
+
+  peer_block_model u_peer (
+    .core_clk(core_clk),
+    .peer_out(peer_out),
+    .peer_in_0(peer_in_0),
+    .peer_in_1(peer_in_1),
+    .peer_in_2(peer_in_2)
+  );
+
+  cobh_rtm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .mgmt_req(mgmt_req),
+    .mgmt_write(mgmt_write),
+    .mgmt_addr(mgmt_addr),
+    .mgmt_wdata(mgmt_wdata),
+    .mgmt_ack(mgmt_ack),
+    .mgmt_rdata(mgmt_rdata),
+    .peer_out(peer_out),
+    .peer_in_0(peer_in_0),
+    .peer_in_1(peer_in_1),
+    .peer_in_2(peer_in_2),
+    .rx_clk_0(rx_clk[0]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_data_0(rx_data[0]),
+    .rx_idle_0(rx_idle[0]),
+    .tx_clk_0(tx_clk[0]),
+    .tx_rst_n_0(tx_rst_n[0]),
+    .tx_data_0(tx_data[0]),
+    .tx_idle_0(tx_idle[0]),
+    .phy_rate_0(phy_rate[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_data_1(rx_data[1]),
+    .rx_idle_1(rx_idle[1]),
+    .tx_clk_1(tx_clk[1]),
+    .tx_rst_n_1(tx_rst_n[1]),
+    .tx_data_1(tx_data[1]),
+    .tx_idle_1(tx_idle[1]),
+    .phy_rate_1(phy_rate[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_data_2(rx_data[2]),
+    .rx_idle_2(rx_idle[2]),
+    .tx_clk_2(tx_clk[2]),
+    .tx_rst_n_2(tx_rst_n[2]),
+    .tx_data_2(tx_data[2]),
+    .tx_idle_2(tx_idle[2]),
+    .phy_rate_2(phy_rate[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_data_3(rx_data[3]),
+    .rx_idle_3(rx_idle[3]),
+    .tx_clk_3(tx_clk[3]),
+    .tx_rst_n_3(tx_rst_n[3]),
+    .tx_data_3(tx_data[3]),
+    .tx_idle_3(tx_idle[3]),
+    .phy_rate_3(phy_rate[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .rx_data_4(rx_data[4]),
+    .rx_idle_4(rx_idle[4]),
+    .tx_clk_4(tx_clk[4]),
+    .tx_rst_n_4(tx_rst_n[4]),
+    .tx_data_4(tx_data[4]),
+    .tx_idle_4(tx_idle[4]),
+    .phy_rate_4(phy_rate[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .rx_data_5(rx_data[5]),
+    .rx_idle_5(rx_idle[5]),
+    .tx_clk_5(tx_clk[5]),
+    .tx_rst_n_5(tx_rst_n[5]),
+    .tx_data_5(tx_data[5]),
+    .tx_idle_5(tx_idle[5]),
+    .phy_rate_5(phy_rate[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .rx_data_6(rx_data[6]),
+    .rx_idle_6(rx_idle[6]),
+    .tx_clk_6(tx_clk[6]),
+    .tx_rst_n_6(tx_rst_n[6]),
+    .tx_data_6(tx_data[6]),
+    .tx_idle_6(tx_idle[6]),
+    .phy_rate_6(phy_rate[6]),
+    .rx_clk_7(rx_clk[7]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .rx_data_7(rx_data[7]),
+    .rx_idle_7(rx_idle[7]),
+    .tx_clk_7(tx_clk[7]),
+    .tx_rst_n_7(tx_rst_n[7]),
+    .tx_data_7(tx_data[7]),
+    .tx_idle_7(tx_idle[7]),
+    .phy_rate_7(phy_rate[7]),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(26'h0),
+    .scan_out(scan_out)
+  );
+
+  // stimulus schedule
+
+  function automatic logic [7:0] rate_id(input logic [2:0] highest, input logic speed_change);
+    logic [7:0] value;
+    value = 8'((16'd1 << (highest + 3'd2)) - 16'd2);
+    value[7] = speed_change;
+    return value;
+  endfunction
+
+  function automatic desc_t new_step(input logic [3:0] kind, input int count);
+    desc_t step;
+    step = '0;
+    step.kind = kind;
+    step.rate = stream_rate;
+    step.count = 8'(count);
+    return step;
+  endfunction
+
+  function automatic void push_step(input desc_t step);
+    step.index = schedule_count;
+    if (fault_units > 0 && step.kind != UNIT_IDLE && step.kind != UNIT_JUNK) begin
+      step.fault = fault_kind;
+      step.lanes = fault_lanes;
+      fault_units--;
+    end
+    schedule[schedule_count % SCHEDULE_SIZE] = step;
+    schedule_count++;
+  endfunction
+
+  function automatic void push_kind(input logic [3:0] kind);
+    desc_t step;
+    step = new_step(kind, 0);
+    if (kind == UNIT_TS1 || kind == UNIT_TS2) begin
+      step.seq = 16'(ts_seq);
+      step.rate_id = train_rate_id;
+      ts_seq++;
+    end
+    if (kind == UNIT_DATA) begin
+      step.count = uses_8b10b(stream_rate) ? 8'd4 : 8'd16;
+    end
+    push_step(step);
+  endfunction
+
+  function automatic void push_junk(input logic [7:0] lanes, input int bits, input int spread);
+    desc_t step;
+    step = new_step(UNIT_JUNK, bits);
+    step.lanes = lanes;
+    step.spread = 5'(spread);
+    push_step(step);
+  endfunction
+
+  // SKP ordered set, then data symbols that bring the next set back to a word boundary
+  function automatic void push_skp();
+    desc_t step;
+    int length;
+    int pad;
+
+    length = skp_cycle ? 1 + (skp_seq % 5) : skp_length;
+    step = new_step(UNIT_SKP, length);
+    step.seq = 16'(skp_seq);
+    skp_seq++;
+    push_step(step);
+    if (uses_8b10b(stream_rate)) begin
+      pad = (4 - (1 + length) % 4) % 4;
+      if (pad > 0) begin
+        push_step(new_step(UNIT_DATA, pad));
+      end
+    end
+  endfunction
+
+  function automatic void produce_one();
+    case (stream_mode)
+      MODE_TRAIN: begin
+        if (!uses_8b10b(stream_rate) && train_position % 4 == 0) begin
+          push_kind(UNIT_EIEOS);
+        end else if (uses_8b10b(stream_rate) && train_position % 8 == 7) begin
+          push_skp();
+        end else begin
+          push_kind(train_kind);
+        end
+        train_position++;
+      end
+      MODE_DATA: begin
+        if (sds_due) begin
+          push_kind(UNIT_SDS);
+          sds_due = 1'b0;
+        end else if (data_since_skp >= skp_interval) begin
+          push_skp();
+          data_since_skp = 0;
+        end else begin
+          push_kind(UNIT_DATA);
+          data_since_skp++;
+        end
+      end
+      default: begin
+        push_kind(UNIT_IDLE);
+      end
+    endcase
+  endfunction
+
+  function automatic void set_mode(input int mode);
+    if (mode == MODE_TRAIN) begin
+      train_position = 0;
+    end
+    if (mode == MODE_DATA && stream_mode == MODE_TRAIN && !uses_8b10b(stream_rate)) begin
+      sds_due = 1'b1;
+    end
+    stream_mode = mode;
+  endfunction
+
+  // Keep a few steps ahead of the fastest lane.
+  initial begin
+    int unsigned lead;
+    int unsigned lag;
+    forever begin
+      #1.0;
+      lead = lane_pointer[0];
+      lag = lane_pointer[0];
+      for (int i = 1; i < 8; i++) begin
+        if (lane_pointer[i] > lead) begin
+          lead = lane_pointer[i];
+        end
+        if (lane_pointer[i] < lag) begin
+          lag = lane_pointer[i];
+        end
+      end
+      while (schedule_count - lead < 4 && schedule_count - lag < SCHEDULE_SIZE - 64) begin
+        produce_one();
+      end
+    end
+  end
+
+  // clock and reset control
+
+  function automatic void set_clock_rate(input logic [2:0] rate);
+    for (int i = 0; i < 8; i++) begin
+      rx_period[i] = word_period_ns(rate) * rx_scale;
+      tx_period[i] = word_period_ns(rate) * tx_scale[i];
+    end
+  endfunction
+
+  function automatic void set_skew(input real step_ns);
+    for (int i = 0; i < 8; i++) begin
+      rx_phase[i] = step_ns * i;
+      tx_phase[i] = 0.3 * ((i * 3) % 8) / 8.0;
+    end
+  endfunction
+
+  task automatic release_resets();
+    #20.0;
+    for (int i = 0; i < 8; i++) begin
+      rx_rst_n[i] = 1'b1;
+      tx_rst_n[i] = 1'b1;
+    end
+    #3.0;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // register access
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    u_host.read(address, value);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    u_host.write(address, value);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    u_host.read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      report_error($sformatf("register 0x%03h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_traffic_errors(input logic [31:0] mask);
+    logic [31:0] errors;
+    reg_read(REG_ERRORS, errors);
+    if ((errors & mask) != 0) begin
+      report_error($sformatf("ERRORS register reads %h", errors));
+    end
+  endtask
+
+  task automatic read_fill(output int fill);
+    logic [31:0] state;
+    reg_read(REG_STATE, state);
+    fill = int'(state[30:24]);
+  endtask
+
+  // link steps
+
+  function automatic void take_snapshot();
+    for (int i = 0; i < 8; i++) begin
+      stream_snapshot[i] = streams[i];
+    end
+  endfunction
+
+  // Wait until every checked active lane has started a new stream, then check
+  // that all of them started at the same step of the schedule.
+  task automatic wait_streams(input real timeout_ns);
+    realtime deadline;
+    logic done;
+    logic [7:0] lanes;
+    int first;
+
+    lanes = active_lanes & lane_checked;
+    deadline = $realtime + timeout_ns;
+    done = 1'b0;
+    while (!done && $realtime < deadline) begin
+      #20.0;
+      done = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (lanes[i] && (streams[i] == stream_snapshot[i] || units_matched[i] == 0)) begin
+          done = 1'b0;
+        end
+      end
+    end
+    if (!done) begin
+      report_error($sformatf("transmit streams did not start within %0.0f ns", timeout_ns));
+      dump_state();
+      return;
+    end
+    first = -1;
+    for (int i = 0; i < 8; i++) begin
+      if (lanes[i]) begin
+        if (first < 0) begin
+          first = first_index[i];
+        end else if (first_index[i] != first) begin
+          report_error($sformatf("lane %0d starts at step %0d, lane 0 at step %0d: lanes not deskewed",
+                                 i, first_index[i], first));
+        end
+      end
+    end
+    $display("%t streams started at step %0d", $realtime, first);
+  endtask
+
+  // sequencer and lane state, printed when a wait times out
+  task automatic dump_state();
+    logic [31:0] value;
+    reg_read(REG_STATE, value);
+    $display("%t STATE %h", $realtime, value);
+    reg_read(REG_LANE_LOCK, value);
+    $display("%t LANE_LOCK %h", $realtime, value);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_LANE_STATUS + 12'(4 * i), value);
+      $display("%t LANE_STATUS_%0d %h, streams %0d", $realtime, i, value, streams[i]);
+    end
+  endtask
+
+  task automatic wait_all_tx_idle(input real timeout_ns);
+    realtime deadline;
+    logic done;
+
+    deadline = $realtime + timeout_ns;
+    done = 1'b0;
+    while (!done && $realtime < deadline) begin
+      #10.0;
+      done = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (active_lanes[i] && tx_run[i] && !tx_idle[i]) begin
+          done = 1'b0;
+        end
+      end
+    end
+    if (!done) begin
+      report_error($sformatf("transmitters not idle within %0.0f ns", timeout_ns));
+      dump_state();
+    end
+    #20.0;
+  endtask
+
+  // Enter electrical idle, with or without an EIOS, and check how every stream ended.
+  task automatic go_idle(input logic with_eios);
+    if (with_eios) begin
+      push_kind(UNIT_EIOS);
+    end
+    set_mode(MODE_IDLE);
+    wait_all_tx_idle(10000.0);
+    for (int i = 0; i < 8; i++) begin
+      if (active_lanes[i] && lane_checked[i] && with_eios) begin
+        if (last_kind[i] != UNIT_EIOS || !last_complete[i]) begin
+          report_error($sformatf("lane %0d: the stream did not end with a whole EIOS (last kind %0d)", i, last_kind[i]));
+        end
+      end
+    end
+    $display("%t all transmitters idle", $realtime);
+  endtask
+
+  // Leave idle at the current rate: a few bits of offset, then training, then data.
+  task automatic train(input int junk_bits, input real timeout_ns);
+    take_snapshot();
+    train_rate_id = rate_id(stream_rate, 1'b0);
+    train_kind = UNIT_TS1;
+    push_junk(8'hFF, junk_bits, 5);
+    set_mode(MODE_TRAIN);
+    wait_streams(timeout_ns);
+    set_mode(MODE_DATA);
+  endtask
+
+  task automatic wait_rate(input logic [2:0] target, input real timeout_ns);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (phy_rate[0] != target && $realtime < deadline) begin
+      #10.0;
+    end
+    if (phy_rate[0] != target) begin
+      report_error($sformatf("phy_rate did not reach %0d", target));
+    end
+  endtask
+
+  // Request a new rate in TS1s with the speed change bit, idle, and retrain at it.
+  task automatic change_rate(input logic [2:0] target, input logic check_request);
+    logic [31:0] status;
+
+    $display("%t rate change %0d to %0d", $realtime, stream_rate, target);
+    train_rate_id = rate_id(target, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      push_kind(UNIT_TS1);
+    end
+    go_idle(1'b1);
+    if (check_request) begin
+      for (int i = 0; i < 8; i++) begin
+        if (active_lanes[i]) begin
+          reg_read(REG_LANE_STATUS + 12'(4 * i), status);
+          if (status[7:5] != target) begin
+            report_error($sformatf("lane %0d requested rate reads %0d, sent %0d", i, status[7:5], target));
+          end
+        end
+      end
+    end
+    wait_rate(target, 10000.0);
+    stream_rate = target;
+    set_clock_rate(target);
+    #100.0;
+    train(3, 10000.0);
+  endtask
+
+  // From reset: train at 2.5 GT/s, then move to the target rate.
+  task automatic link_up(input logic [2:0] target);
+    stream_rate = 3'd0;
+    set_clock_rate(3'd0);
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+    release_resets();
+    train(3, 10000.0);
+    #300.0;
+    if (target != 3'd0) begin
+      change_rate(target, 1'b0);
+      #200.0;
+    end
+  endtask
+
+  // SKP edits must be the same on every checked active lane.
+  task automatic check_skp_lanes();
+    int reference;
+    int lane0;
+
+    for (int set = 0; set < SETS; set++) begin
+      reference = 99;
+      lane0 = -1;
+      for (int i = 0; i < 8; i++) begin
+        if (active_lanes[i] && lane_checked[i] && skp_edit[i][set] != 99) begin
+          if (reference == 99) begin
+            reference = skp_edit[i][set];
+            lane0 = i;
+          end else if (skp_edit[i][set] != reference) begin
+            report_error($sformatf("SKP set %0d edited by %0d on lane %0d and by %0d on lane %0d",
+                                   set, reference, lane0, skp_edit[i][set], i));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic int lowest(input int values [8]);
+    int result;
+    result = -1;
+    for (int i = 0; i < 8; i++) begin
+      if (active_lanes[i] && lane_checked[i] && (result < 0 || values[i] < result)) begin
+        result = values[i];
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic finish_run();
+    check_skp_lanes();
+    for (int i = 0; i < 8; i++) begin
+      if (gap_bits[i] != 0 || dropped_words[i] != 0) begin
+        $display("lane %0d: %0d underrun bits and %0d dropped words skipped, the first at %t", i, gap_bits[i],
+                 dropped_words[i], first_gap[i]);
+      end
+    end
+    $display("%t %s finished, %0d errors", $realtime, test_name, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // checks on every run
+
+  // Control outputs are known once the core reset has acted.
+  int cycles_out_of_reset = 0;
+  always @(posedge core_clk) begin
+    cycles_out_of_reset <= (core_rst_n === 1'b1) ? cycles_out_of_reset + 1 : 0;
+    if (cycles_out_of_reset > 8 && $isunknown(peer_out)) begin
+      report_error($sformatf("peer_out unknown: %b", peer_out));
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (cycles_out_of_reset > 8 && $isunknown(phy_rate[i])) begin
+        report_error($sformatf("phy_rate_%0d unknown: %b", i, phy_rate[i]));
+      end
+    end
+  end
+
+  // phy_rate moves only while every transmitter is idle, and the same on every lane.
+  logic [2:0] last_rate;
+  always @(posedge core_clk) begin
+    if (core_rst_n && !reset_in_progress) begin
+      for (int i = 1; i < 8; i++) begin
+        if (phy_rate[i] != phy_rate[0]) begin
+          report_error($sformatf("phy_rate_%0d is %0d, phy_rate_0 is %0d", i, phy_rate[i], phy_rate[0]));
+        end
+      end
+      if (phy_rate[0] != last_rate) begin
+        for (int i = 0; i < 8; i++) begin
+          if (!tx_idle[i]) begin
+            report_error($sformatf("phy_rate changed to %0d while tx_idle_%0d is 0", phy_rate[0], i));
+          end
+        end
+      end
+    end
+    last_rate <= phy_rate[0];
+  end
+
+
+  // runs
+
+  // Sustained 32 GT/s traffic with the transmitter 300 ppm slow.
+  task automatic run_workload();
+    real gbps;
+    real lowest_gbps;
+    real window_ns;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0003;
+    end
+    set_skew(0.125);
+    link_up(3'd4);
+
+    // let the fill settle, then measure
+    #1000.0;
+    window_ns = 4000.0;
+    latency_max = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      window_bits[i] = 0;
+    end
+    window_open = 1'b1;
+    #(window_ns);
+    window_open = 1'b0;
+
+    lowest_gbps = 1.0e9;
+    for (int i = 0; i < 8; i++) begin
+      gbps = real'(window_bits[i]) / window_ns;
+      if (gbps < lowest_gbps) begin
+        lowest_gbps = gbps;
+      end
+    end
+    $display("FIGURE lane_gbps %0.3f", lowest_gbps);
+    $display("FIGURE latency_ns %0.2f", latency_max);
+    if (lowest_gbps < 31.9) begin
+      report_error($sformatf("lane_gbps %0.3f is below 31.9", lowest_gbps));
+    end
+    if (latency_max > 40.0) begin
+      report_error($sformatf("latency_ns %0.2f is above 40", latency_max));
+    end
+
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1);
+  endtask
+
+  // Receive words faster than the core takes them: the core must accept one a cycle.
+  task automatic run_full_rate();
+    real ratio;
+    real lowest_ratio;
+    real window_ns;
+
+    rx_scale = 0.8752;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 0.8755;
+    end
+    set_skew(0.1);
+    tolerant = 1'b1;
+    link_up(3'd4);
+    skp_interval = 100000;
+
+    // At 130/128 of the core period every lane offers one payload word a core cycle.
+    #800.0;
+    window_ns = 2000.0;
+    for (int i = 0; i < 8; i++) begin
+      accepted_words[i] = 0;
+    end
+    offer_start = $realtime;
+    offer_end = $realtime + window_ns;
+    #(window_ns + 400.0);
+
+    lowest_ratio = 1.0e9;
+    for (int i = 0; i < 8; i++) begin
+      ratio = real'(accepted_words[i]) * core_period / window_ns;
+      if (ratio < lowest_ratio) begin
+        lowest_ratio = ratio;
+      end
+    end
+    $display("FIGURE core_words_per_cycle %0.4f", lowest_ratio);
+    if (lowest_ratio < 0.999) begin
+      report_error($sformatf("core_words_per_cycle %0.4f is below 0.999", lowest_ratio));
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+  endtask
+
+  // Lane skew with the transmitter 300 ppm off the receiver (sign +1 faster).
+  task automatic run_skew(input int sign, input real duration_ns);
+    int fill;
+    int fill_low;
+    int fill_high;
+    int watermark;
+    logic [31:0] value;
+    int added;
+    int removed;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0 - sign * 300.0e-6;
+    end
+    set_skew(0.125);
+    skp_interval = 32;
+    link_up(3'd4);
+    clear_edits();
+
+    // first half: the drift alone
+    fill_low = 64;
+    fill_high = 0;
+    for (int t = 0; t < int'(duration_ns / 2000.0); t++) begin
+      #1000.0;
+      read_fill(fill);
+      fill_low = (fill < fill_low) ? fill : fill_low;
+      fill_high = (fill > fill_high) ? fill : fill_high;
+    end
+    $display("%t drift half: fill %0d to %0d, %0d added, %0d removed", $realtime, fill_low, fill_high,
+             edits_added[0], edits_removed[0]);
+
+    // second half: move the watermark across the fill to force the other direction
+    read_fill(fill);
+    watermark = (sign > 0) ? fill - 3 : fill + 3;
+    if (watermark < 2) begin
+      watermark = 2;
+    end
+    reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(watermark));
+    for (int t = 0; t < int'(duration_ns / 2000.0); t++) begin
+      #1000.0;
+      read_fill(fill);
+    end
+
+    added = edits_added[0];
+    removed = edits_removed[0];
+    $display("%t %0d SKP words added, %0d removed; fill %0d at watermark %0d", $realtime, added, removed, fill, watermark);
+    if (added == 0 || removed == 0) begin
+      report_error($sformatf("expected SKP words both added and removed, saw %0d and %0d", added, removed));
+    end
+    if (fill < watermark - 2 || fill > watermark + 2) begin
+      report_error($sformatf("fill %0d did not come back within the hysteresis of %0d", fill, watermark));
+    end
+    reg_read(REG_SKP_COUNT, value);
+    if (int'(value[31:16]) < added || int'(value[15:0]) < removed) begin
+      report_error($sformatf("SKP_COUNT %h counts fewer decisions than the edits seen", value));
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1);
+  endtask
+
+  // Parity of a set as this block counts it, from the first set of the stream.
+  function automatic logic set_parity(input int set, input int first_set);
+    return 1'((set - first_set) & 1);
+  endfunction
+
+  function automatic int skp_words(input int set);
+    return 1 + (set % 5);
+  endfunction
+
+  // SKP decisions from a leader model, at every phase of the SKP interval, then
+  // this block as leader.
+  task automatic run_skp_peer();
+    int expected [SETS];
+    logic ambiguous [SETS];
+    int first_set;
+    int seen;
+    int last_set;
+    int target;
+    int fill_before;
+    int fill_after;
+    int fill;
+    realtime seen_time;
+    realtime previous_time;
+    realtime interval;
+    realtime decide_at;
+    realtime next_tx;
+    logic add;
+    logic parity;
+    int decisions;
+    int edits [$];
+    int edit_sets [$];
+    int start_set;
+    logic [2:0] announced;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.125);
+    skp_interval = 24;
+    skp_cycle = 1'b1;
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+    release_resets();
+    reg_write(REG_CONTROL, 32'h0000_0002);
+    u_peer.leader_port = 3'b010;
+    stream_rate = 3'd0;
+    set_clock_rate(3'd0);
+    train(3, 10000.0);
+    #300.0;
+    change_rate(3'd4, 1'b0);
+    clear_edits();
+    for (int set = 0; set < SETS; set++) begin
+      expected[set] = 0;
+      ambiguous[set] = 1'b0;
+    end
+
+    // wait for two sets to learn the spacing and the first set of the stream
+    while (sets_seen[0] < 2) begin
+      #5.0;
+    end
+    first_set = -1;
+    for (int set = 0; set < SETS && first_set < 0; set++) begin
+      if (skp_edit[0][set] != 99) begin
+        first_set = set;
+      end
+    end
+    read_fill(fill_before);
+
+    // Send each decision at a different phase after a set has left lane 0, and
+    // only once the set that the last one chose has gone by.
+    decisions = 16;
+    seen = sets_seen[0];
+    previous_time = $realtime;
+    last_set = first_set;
+    for (int j = 0; j < decisions; j++) begin
+      while (sets_seen[0] == seen) begin
+        #0.5;
+      end
+      seen = sets_seen[0];
+      seen_time = $realtime;
+      last_set = first_set + seen - 1;
+      interval = seen_time - previous_time;
+      previous_time = seen_time;
+      if (j == 0) begin
+        continue;
+      end
+      decide_at = seen_time + interval * (((j * 7) % 16) + 0.5) / 16.0;
+      #(decide_at - $realtime);
+
+      // The next set leaves about interval after this one. A set written to the
+      // transmit FIFO up to 30 ns before it leaves may already have passed.
+      next_tx = seen_time + interval;
+      target = last_set + 1;
+      parity = set_parity(target, first_set);
+      add = (j % 4) < 2;
+      u_peer.send_decision(parity, add, !add);
+      if ($realtime > next_tx - 30.0) begin
+        if ($realtime < next_tx - 2.0) begin
+          ambiguous[target] = 1'b1;
+          ambiguous[target + 2] = 1'b1;
+        end
+        target = target + 2;
+      end
+      if ((add && skp_words(target) <= 4) || (!add && skp_words(target) >= 2)) begin
+        expected[target] = add ? 1 : -1;
+      end
+      if (ambiguous[target]) begin
+        expected[target - 2] = expected[target];
+      end
+      // wait for the chosen set to go by before the next decision
+      while (first_set + sets_seen[0] - 1 < target) begin
+        #0.5;
+      end
+      seen = sets_seen[0];
+      previous_time = $realtime;
+    end
+    #300.0;
+
+    for (int set = first_set; set <= last_set + 2; set++) begin
+      if (ambiguous[set]) begin
+        continue;
+      end
+      if (skp_edit[0][set] != 99 && skp_edit[0][set] != expected[set]) begin
+        report_error($sformatf("follower: SKP set %0d edited by %0d, the leader chose %0d", set, skp_edit[0][set], expected[set]));
+      end
+    end
+    // near a set's write either that set or the next of its parity takes the decision, never both
+    for (int set = first_set + 2; set <= last_set + 2; set++) begin
+      if (ambiguous[set] && ambiguous[set - 2]) begin
+        if (skp_edit[0][set] != 0 && skp_edit[0][set - 2] != 0) begin
+          report_error($sformatf("follower: both SKP sets %0d and %0d edited for one decision", set - 2, set));
+        end
+        if ((skp_edit[0][set] != 0 && skp_edit[0][set] != 99 && skp_edit[0][set] != expected[set]) ||
+            (skp_edit[0][set - 2] != 0 && skp_edit[0][set - 2] != 99 && skp_edit[0][set - 2] != expected[set])) begin
+          report_error($sformatf("follower: SKP set %0d or %0d edited against the leader's decision", set - 2, set));
+        end
+      end
+    end
+    $display("%t follower: %0d added, %0d removed", $realtime, edits_added[0], edits_removed[0]);
+    read_fill(fill_after);
+    if (fill_after - fill_before > 1 || fill_before - fill_after > 1) begin
+      report_error($sformatf("fill moved from %0d to %0d over balanced edits: credits not conserved", fill_before, fill_after));
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+
+    // leader: sets that can always take an edit, and the watermark moved to force decisions both ways
+    skp_cycle = 1'b0;
+    skp_length = 3;
+    #400.0;
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    u_peer.leader_port = 3'b000;
+    u_peer.announced.delete();
+    start_set = first_set + sets_seen[0] + 1;
+    read_fill(fill);
+    reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill + 3));
+    #1500.0;
+    read_fill(fill);
+    reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
+    #1500.0;
+    reg_write(REG_WATERMARK, 32'h0000_0208);
+    #600.0;
+    for (int set = start_set; set < first_set + sets_seen[0]; set++) begin
+      if (skp_edit[0][set] != 99 && skp_edit[0][set] != 0) begin
+        edits.push_back(skp_edit[0][set]);
+        edit_sets.push_back(set);
+      end
+    end
+    $display("%t leader: %0d decisions announced, %0d edits seen", $realtime, u_peer.announced.size(), edits.size());
+    if (u_peer.announced.size() == 0) begin
+      report_error("leader made no SKP decision");
+    end
+    for (int k = 0; k < u_peer.announced.size() && k < edits.size(); k++) begin
+      announced = u_peer.announced[k];
+      if ((announced[1] ? 1 : -1) != edits[k] || announced[2] != set_parity(edit_sets[k], first_set)) begin
+        report_error($sformatf("leader decision %0d (%b) does not match the edit %0d of set %0d", k, announced, edits[k], edit_sets[k]));
+      end
+    end
+    if (edits.size() > u_peer.announced.size()) begin
+      report_error("more SKP edits than the leader announced");
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1);
+  endtask
+
+  // Idle entry and exit at every rate both ways, peer agreement, clocks stopped, and idle without EIOS.
+  task automatic run_idle_rate();
+    logic [2:0] path [8] = '{3'd1, 3'd2, 3'd3, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+    logic [31:0] state;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.125);
+    skp_interval = 16;
+    link_up(3'd0);
+    for (int k = 0; k < 8; k++) begin
+      if (k == 2) begin
+        // peers slow to agree: one still draining, then one on another rate
+        u_peer.hold_drain = 3'b100;
+        fork
+          begin
+            #1500.0;
+            if (phy_rate[0] != stream_rate) begin
+              report_error("rate changed while a peer had not drained");
+            end
+            u_peer.hold_drain = 3'b000;
+            u_peer.other_rate = 3'b010;
+            #800.0;
+            if (phy_rate[0] != stream_rate) begin
+              report_error("rate changed while a peer wanted another rate");
+            end
+            u_peer.other_rate = 3'b000;
+          end
+        join_none
+      end
+      change_rate(path[k], 1'b1);
+      #300.0;
+    end
+
+    // idle with every PHY clock stopped, then lane 0 leaves idle first
+    go_idle(1'b1);
+    #200.0;
+    rx_run = 8'h00;
+    tx_run = 8'h00;
+    #1000.0;
+    reg_read(REG_STATE, state);
+    if (state[2:0] != STATE_IDLE) begin
+      report_error($sformatf("sequencer state %0d with the link idle, expected IDLE", state[2:0]));
+    end
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+    idle_hold = 8'hFE;
+    fork
+      begin
+        #40.0;
+        idle_hold = 8'h00;
+      end
+    join_none
+    train(3, 10000.0);
+    #400.0;
+
+    // idle without EIOS: rx_idle alone stands for it
+    for (int i = 0; i < 8; i++) begin
+      abort_allowed[i] = 1'b1;
+    end
+    go_idle(1'b0);
+    for (int i = 0; i < 8; i++) begin
+      abort_allowed[i] = 1'b0;
+    end
+    train(3, 10000.0);
+    #400.0;
+    go_idle(1'b1);
+  endtask
+
+  // Lanes that lock late, errors, EIEOS relock and SKP sets of every length.
+  task automatic run_relock_errors();
+    logic [31:0] value;
+    int fill;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.125);
+    skp_interval = 12;
+    skp_cycle = 1'b1;
+    stream_rate = 3'd0;
+    set_clock_rate(3'd0);
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+    release_resets();
+    train(3, 10000.0);
+
+    // a disparity error on lane 1 at 8b/10b, forwarded unchanged
+    fault_kind = FAULT_DISPARITY;
+    fault_lanes = 8'h02;
+    fault_units = 1;
+    #600.0;
+
+    // lanes 2 and 5 see garbage for the first 24 blocks at 32 GT/s, so they lock late
+    train_rate_id = rate_id(3'd4, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      push_kind(UNIT_TS1);
+    end
+    go_idle(1'b1);
+    wait_rate(3'd4, 10000.0);
+    stream_rate = 3'd4;
+    set_clock_rate(3'd4);
+    #100.0;
+    fault_kind = FAULT_GARBLE;
+    fault_lanes = 8'h24;
+    fault_units = 24;
+    train(3, 10000.0);
+    reg_read(REG_ERRORS, value);
+    if (!value[17]) begin
+      report_error($sformatf("disparity error on lane 1 not in ERRORS (%h)", value));
+    end
+    reg_write(REG_ERRORS, value);
+
+    // SKP sets of 8 to 24 symbols with edits both ways
+    clear_edits();
+    read_fill(fill);
+    reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill + 3));
+    #800.0;
+    read_fill(fill);
+    reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
+    #800.0;
+    reg_write(REG_WATERMARK, 32'h0000_0208);
+    #400.0;
+    if (edits_added[0] == 0 || edits_removed[0] == 0) begin
+      report_error($sformatf("SKP edits at 128b/130b: %0d added, %0d removed", edits_added[0], edits_removed[0]));
+    end
+
+    // EIEOS relock: lane 3 slips 7 bits just before an EIEOS
+    push_junk(8'h08, 7, 0);
+    begin
+      desc_t step;
+      step = new_step(UNIT_EIEOS, 0);
+      step.resync = 1'b1;
+      push_step(step);
+    end
+    #400.0;
+    reg_read(REG_LANE_STATUS + 12'd12, value);
+    if (!value[15]) begin
+      report_error($sformatf("lane 3 did not report an EIEOS relock (status %h)", value));
+    end
+    if (!value[0]) begin
+      report_error("lane 3 lost lock on an EIEOS relock");
+    end
+
+    // an invalid sync header on lane 6, just before another EIEOS
+    begin
+      desc_t step;
+      step = new_step(UNIT_DATA, 16);
+      step.fault = FAULT_HEADER;
+      step.lanes = 8'h40;
+      push_step(step);
+      step = new_step(UNIT_EIEOS, 0);
+      step.resync = 1'b1;
+      push_step(step);
+    end
+    #400.0;
+    reg_read(REG_ERRORS, value);
+    if (!value[22]) begin
+      report_error($sformatf("header error on lane 6 not in ERRORS (%h)", value));
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1);
+  endtask
+
+  // Lane 5 locks a microsecond after the relock timeout, with tx_clk_5 stopped.
+  task automatic run_no_relock();
+    int fill;
+    int highest;
+    logic [31:0] state;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.125);
+    skp_interval = 32;
+    link_up(3'd2);
+    reg_write(REG_RELOCK_TIMEOUT, 32'd1000);
+
+    // relock at 16 GT/s without lane 5
+    train_rate_id = rate_id(3'd3, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      push_kind(UNIT_TS1);
+    end
+    go_idle(1'b1);
+    wait_rate(3'd3, 10000.0);
+    stream_rate = 3'd3;
+    set_clock_rate(3'd3);
+    lane_garbage[5] = 1'b1;
+    lane_checked[5] = 1'b0;
+    tx_run[5] = 1'b0;
+    active_lanes = 8'hDF;
+    #100.0;
+    train(3, 10000.0);
+    reg_read(REG_STATE, state);
+    if (state[23:16] != 8'hDF) begin
+      report_error($sformatf("active mask %h, expected lane 5 left out", state[23:16]));
+    end
+
+    // lane 5 now locks, and nothing may back up behind its stopped transmitter
+    #(1000.0);
+    lane_garbage[5] = 1'b0;
+    highest = 0;
+    for (int t = 0; t < 12; t++) begin
+      #250.0;
+      read_fill(fill);
+      highest = (fill > highest) ? fill : highest;
+    end
+    $display("%t highest fill with lane 5 locked and out of the mask: %0d", $realtime, highest);
+    if (highest >= 64) begin
+      report_error("buffer filled up behind lane 5");
+    end
+    reg_read(REG_LANE_LOCK, state);
+    if (!state[5]) begin
+      report_error("lane 5 did not lock once its stream came good");
+    end
+    check_traffic_errors(TRAFFIC_ERRORS & ~32'h0000_2020);
+    go_idle(1'b1);
+  endtask
+
+  // After a flush the ports keep sending data, whose SKP sets are markers at
+  // 8b/10b. A link that does not restart on them is retrained, as the ports
+  // would in Recovery, so that the rest of the run still tells something.
+  task automatic restart_after_reset();
+    int errors_before;
+    errors_before = error_count;
+    wait_streams(4000.0);
+    if (error_count != errors_before) begin
+      train(3, 10000.0);
+    end
+  endtask
+
+  // One domain reset at a time in mid-traffic, with an access in the first cycle after each.
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] state;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.125);
+    skp_interval = 6;
+    link_up(3'd0);
+    reg_write(REG_CONTROL, 32'h0000_0011);
+    #600.0;
+
+    // register port reset during a write, then a read in the first cycle after release
+    $display("%t reg_rst_n alone", $realtime);
+    take_snapshot();
+    fork
+      begin
+        logic [31:0] unused;
+        u_host.access(1'b1, REG_WATERMARK, 32'h0000_0209, unused, 400);
+      end
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        reg_rst_n = 1'b0;
+      end
+    join
+    u_host.raise(1'b0, REG_ID, 32'h0);
+    #40.0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_host.finish(1'b0, REG_ID, value, 8);
+    if (value != 32'h52544D01) begin
+      report_error($sformatf("ID read in the first cycle after reg_rst_n reads %h", value));
+    end
+    reg_read(REG_WATERMARK, value);
+    if (value != 32'h0000_0208 && value != 32'h0000_0209) begin
+      report_error($sformatf("WATERMARK reads %h after a write cut by reg_rst_n", value));
+    end
+    reg_write(REG_WATERMARK, 32'h0000_0208);
+    for (int i = 0; i < 8; i++) begin
+      if (streams[i] != stream_snapshot[i] || tx_idle[i]) begin
+        report_error($sformatf("lane %0d stream interrupted by reg_rst_n", i));
+      end
+    end
+
+    // receive reset of lane 3
+    $display("%t rx_rst_n_3 alone", $realtime);
+    abort_allowed = 8'hFF;
+    take_snapshot();
+    rx_rst_n[3] = 1'b0;
+    #40.0;
+    u_host.raise(1'b0, REG_LANE_STATUS + 12'd12, 32'h0);
+    @(negedge reg_clk);
+    rx_rst_n[3] = 1'b1;
+    u_host.finish(1'b0, REG_LANE_STATUS + 12'd12, value, 8);
+    restart_after_reset();
+    abort_allowed = 8'h00;
+    #600.0;
+
+    // transmit reset of lane 3
+    $display("%t tx_rst_n_3 alone", $realtime);
+    abort_allowed = 8'hFF;
+    take_snapshot();
+    tx_rst_n[3] = 1'b0;
+    #40.0;
+    u_host.raise(1'b0, REG_LANE_STATUS + 12'd12, 32'h0);
+    @(negedge reg_clk);
+    tx_rst_n[3] = 1'b1;
+    u_host.finish(1'b0, REG_LANE_STATUS + 12'd12, value, 8);
+    restart_after_reset();
+    abort_allowed = 8'h00;
+    #600.0;
+
+    // core reset, with a register read waiting through it
+    $display("%t core_rst_n alone", $realtime);
+    abort_allowed = 8'hFF;
+    take_snapshot();
+    reset_in_progress = 1'b1;
+    core_rst_n = 1'b0;
+    u_host.raise(1'b0, REG_CONTROL, 32'h0);
+    #40.0;
+    @(negedge reg_clk);
+    core_rst_n = 1'b1;
+    u_host.finish(1'b0, REG_CONTROL, value, 40);
+    if (value != 32'h0000_0001) begin
+      report_error($sformatf("CONTROL read across core_rst_n reads %h, expected the reset value", value));
+    end
+    reset_in_progress = 1'b0;
+    restart_after_reset();
+    abort_allowed = 8'h00;
+    #600.0;
+
+    // core reset with every transmit clock stopped: the transmit FIFOs stay not ready
+    $display("%t core_rst_n with tx_clk stopped", $realtime);
+    abort_allowed = 8'hFF;
+    take_snapshot();
+    tx_run = 8'h00;
+    #20.0;
+    reset_in_progress = 1'b1;
+    core_rst_n = 1'b0;
+    #40.0;
+    core_rst_n = 1'b1;
+    reset_in_progress = 1'b0;
+    #800.0;
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_LANE_STATUS + 12'(4 * i), value);
+      if (value[3]) begin
+        report_error($sformatf("lane %0d transmit FIFO ready with tx_clk stopped", i));
+      end
+    end
+    reg_read(REG_STATE, state);
+    if (state[2:0] == STATE_FORWARD) begin
+      report_error("sequencer forwarding with every transmit clock stopped");
+    end
+    tx_run = 8'hFF;
+    restart_after_reset();
+    abort_allowed = 8'h00;
+    #400.0;
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1);
+  endtask
+
+  // Reset values, access types and the four-phase port.
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [11:0] read_only [5] = '{REG_ID, REG_STATE, REG_LANE_LOCK, REG_SKP_COUNT, REG_LANE_STATUS};
+    logic [31:0] original;
+
+    // reset values, the first read waiting through the core reset release
+    rx_run = 8'h00;
+    tx_run = 8'h00;
+    #20.0;
+    reg_rst_n = 1'b1;
+    u_host.raise(1'b0, REG_STATE, 32'h0);
+    #40.0;
+    @(negedge reg_clk);
+    core_rst_n = 1'b1;
+    u_host.finish(1'b0, REG_STATE, value, 40);
+    if (value != 32'h00FF0004) begin
+      report_error($sformatf("STATE reads %h after reset, expected 00FF0004", value));
+    end
+    // rx_idle and tx_idle are 1 from the PHY and from reset
+    reg_expect(REG_LANE_LOCK, 32'h00FFFF00, 32'hFFFFFFFF);
+    reg_expect(REG_ID, 32'h52544D01, 32'hFFFFFFFF);
+    reg_expect(REG_CONTROL, 32'h00000001, 32'hFFFFFFFF);
+    reg_expect(REG_WATERMARK, 32'h00000208, 32'hFFFFFFFF);
+    reg_expect(REG_RELOCK_TIMEOUT, 32'h00010000, 32'hFFFFFFFF);
+    reg_expect(REG_SKP_COUNT, 32'h0, 32'hFFFFFFFF);
+    reg_expect(REG_ERRORS, 32'h0, 32'hFFFFFFFF);
+    for (int i = 0; i < 8; i++) begin
+      // status[4] follows tx_idle, which is 1 from reset
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), 32'h0, 32'hFFFFFFEF);
+    end
+
+    // register reset alone, with a read in the first cycle after release
+    reg_rst_n = 1'b0;
+    u_host.raise(1'b0, REG_WATERMARK, 32'h0);
+    #40.0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_host.finish(1'b0, REG_WATERMARK, value, 8);
+    if (value != 32'h00000208) begin
+      report_error($sformatf("WATERMARK read in the first cycle after reg_rst_n reads %h", value));
+    end
+
+    // read-write fields, unlisted bits read 0
+    reg_write(REG_CONTROL, 32'hFFFFFFFF);
+    reg_expect(REG_CONTROL, 32'h000000FF, 32'hFFFFFFFF);
+    reg_write(REG_CONTROL, 32'h00000000);
+    reg_expect(REG_CONTROL, 32'h00000000, 32'hFFFFFFFF);
+    reg_write(REG_CONTROL, 32'h00000001);
+    reg_write(REG_WATERMARK, 32'hFFFFFFFF);
+    reg_expect(REG_WATERMARK, 32'h00000F3F, 32'hFFFFFFFF);
+    reg_write(REG_WATERMARK, 32'h00000305);
+    reg_expect(REG_WATERMARK, 32'h00000305, 32'hFFFFFFFF);
+    reg_write(REG_WATERMARK, 32'h00000208);
+    reg_write(REG_RELOCK_TIMEOUT, 32'hFFFFFFFF);
+    reg_expect(REG_RELOCK_TIMEOUT, 32'h000FFFFF, 32'hFFFFFFFF);
+    reg_write(REG_RELOCK_TIMEOUT, 32'h00010000);
+
+    // read-only registers ignore writes
+    foreach (read_only[k]) begin
+      reg_read(read_only[k], original);
+      reg_write(read_only[k], ~original);
+      reg_expect(read_only[k], original, 32'hFFFFFFFF);
+    end
+
+    // unmapped addresses read 0, and address bits 1:0 are ignored
+    reg_write(12'h040, 32'hFFFFFFFF);
+    reg_expect(12'h040, 32'h0, 32'hFFFFFFFF);
+    reg_write(12'hFFC, 32'hFFFFFFFF);
+    reg_expect(12'hFFC, 32'h0, 32'hFFFFFFFF);
+    reg_expect(12'h003, 32'h52544D01, 32'hFFFFFFFF);
+    reg_expect(12'h006, 32'h00000001, 32'hFFFFFFFF);
+
+    // ERRORS is write-1-to-clear: a disparity error on lane 2 sets bit 18
+    fault_kind = FAULT_DISPARITY;
+    fault_lanes = 8'h04;
+    fault_units = 0;
+    skp_interval = 8;
+    stream_rate = 3'd0;
+    set_clock_rate(3'd0);
+    // lane resets are held for a few edges of the running clocks
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+    #40.0;
+    for (int i = 0; i < 8; i++) begin
+      rx_rst_n[i] = 1'b1;
+      tx_rst_n[i] = 1'b1;
+    end
+    train(3, 10000.0);
+    fault_units = 1;
+    #800.0;
+    reg_expect(REG_ERRORS, 32'h00040000, 32'hFFFFFFFF);
+    reg_write(REG_ERRORS, 32'h00000000);
+    reg_expect(REG_ERRORS, 32'h00040000, 32'hFFFFFFFF);
+    reg_write(REG_ERRORS, 32'hFFFBFFFF);
+    reg_expect(REG_ERRORS, 32'h00040000, 32'hFFFFFFFF);
+    reg_write(REG_ERRORS, 32'h00040000);
+    reg_expect(REG_ERRORS, 32'h00000000, 32'hFFFFFFFF);
+    reg_expect(REG_LANE_LOCK, 32'h000000FF, 32'h00FFFFFF);
+    reg_read(REG_STATE, value);
+    if (value[2:0] != STATE_FORWARD || value[23:16] != 8'hFF) begin
+      report_error($sformatf("STATE reads %h with the link forwarding", value));
+    end
+    go_idle(1'b1);
+  endtask
+
+  // 8b/10b traffic at 2.5 and 5 GT/s with one-symbol SKP edits both ways.
+  task automatic run_rate_8b10b();
+    int fill;
+
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+    end
+    set_skew(0.4);
+    skp_interval = 4;
+    skp_cycle = 1'b1;
+    link_up(3'd0);
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_edits();
+      read_fill(fill);
+      reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill + 3));
+      #(pass == 0 ? 5000.0 : 2600.0);
+      read_fill(fill);
+      reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
+      #(pass == 0 ? 5000.0 : 2600.0);
+      reg_write(REG_WATERMARK, 32'h0000_0208);
+      $display("%t %0d SKP symbols added, %0d removed at rate %0d", $realtime, edits_added[0], edits_removed[0], stream_rate);
+      if (edits_added[0] == 0 || edits_removed[0] == 0) begin
+        report_error($sformatf("8b/10b SKP edits at rate %0d: %0d added, %0d removed", stream_rate,
+                               edits_added[0], edits_removed[0]));
+      end
+      check_traffic_errors(TRAFFIC_ERRORS);
+      check_skp_lanes();
+      if (pass == 0) begin
+        change_rate(3'd1, 1'b1);
+      end
+    end
+    go_idle(1'b1);
+  endtask
+
+  // start and dispatch
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.888889;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    rx_run = 8'h00;
+    tx_run = 8'h00;
+    rx_scale = 1.0;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0;
+      rx_phase[i] = 0.0;
+      tx_phase[i] = 0.0;
+      rx_rst_n[i] = 1'b0;
+      tx_rst_n[i] = 1'b0;
+      lane_pointer[i] = 0;
+      streams[i] = 0;
+      units_matched[i] = 0;
+      first_index[i] = -1;
+    end
+    set_clock_rate(3'd0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_in_progress = 1'b0;
+    active_lanes = 8'hFF;
+    tolerant = 1'b0;
+    lane_checked = 8'hFF;
+    abort_allowed = 8'h00;
+    lane_garbage = 8'h00;
+    idle_hold = 8'h00;
+    window_open = 1'b0;
+    offer_start = 0.0;
+    offer_end = 0.0;
+    error_count = 0;
+    schedule_count = 0;
+    stream_mode = MODE_IDLE;
+    stream_rate = 3'd0;
+    skp_interval = 16;
+    skp_length = 3;
+    skp_cycle = 1'b0;
+    train_rate_id = 8'h02;
+    train_kind = UNIT_TS1;
+    train_position = 0;
+    data_since_skp = 0;
+    ts_seq = 0;
+    skp_seq = 0;
+    sds_due = 1'b0;
+    fault_kind = FAULT_NONE;
+    fault_lanes = 8'h00;
+    fault_units = 0;
+    clear_edits();
+
+    $timeformat(-9, 1, " ns", 12);
+    $display("%t run %s, core_clk %0.6f ns", $realtime, test_name, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "full_rate": run_full_rate();
+      "skew_tx_fast": run_skew(1, 30000.0);
+      "skew_tx_slow": run_skew(-1, 30000.0);
+      "skp_peer": run_skp_peer();
+      "idle_rate": run_idle_rate();
+      "relock_errors": run_relock_errors();
+      "no_relock": run_no_relock();
+      "resets": run_resets();
+      "registers": run_registers();
+      "rate_8b10b": run_rate_8b10b();
+      default: report_error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #200000.0;
+    report_error("watchdog: the run did not finish in 200 us");
+    finish_run();
+  end
+
+endmodule

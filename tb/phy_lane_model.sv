@@ -1,0 +1,731 @@
+// PHY model of one lane
+module phy_lane_model
+  import rtm_tb_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        rx_clk,
+  output logic [31:0] rx_data,
+  output logic        rx_idle,
+  input  logic        tx_clk,
+  input  logic [31:0] tx_data,
+  input  logic        tx_idle
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [22:0] SEED = LFSR_SEED[LANE];
+  localparam int QUEUE_BITS = 1024;
+
+  // The PHY reports electrical idle a few words after the line goes quiet, as
+  // a squelch detector does.
+  localparam int IDLE_DETECT_WORDS = 8;
+
+  localparam int CHECK_IDLE = 0;
+  localparam int CHECK_LEAD = 1;
+  localparam int CHECK_SEARCH = 2;
+  localparam int CHECK_TRACK = 3;
+  localparam int CHECK_LOST = 4;
+
+  // units sent and not yet seen on the transmit side
+  unit_t history [$];
+
+  // receive side
+  logic [QUEUE_BITS-1:0] rx_queue;
+  int                    rx_fill;
+  longint                rx_bit_base;
+  logic [22:0]           rx_lfsr;
+  logic                  rx_rd;
+  logic [31:0]           random_state;
+  realtime               rx_word_time [4096];
+  longint                bus_word;
+  logic                  bus_valid;
+  logic                  starved;
+  int                    quiet_words;
+
+  // transmit side
+  logic [QUEUE_BITS-1:0] tx_queue;
+  int                    tx_fill;
+  longint                tx_bit_base;
+  logic [22:0]           tx_lfsr;
+  logic                  tx_rd;
+  realtime               tx_word_time [4096];
+  realtime               tx_launch;
+  int                    check_state;
+  int                    lead_words;
+  logic [2:0]            tx_rate;
+  int                    tx_edges;
+
+  initial begin
+    rx_queue = '0;
+    rx_fill = 0;
+    rx_bit_base = 0;
+    rx_lfsr = SEED;
+    rx_rd = 1'b0;
+    random_state = 32'h2545F491 ^ (32'(LANE + 1) * 32'h9E3779B9);
+    bus_word = 0;
+    bus_valid = 1'b0;
+    starved = 1'b0;
+    quiet_words = IDLE_DETECT_WORDS;
+    rx_data = '0;
+    rx_idle = 1'b1;
+    tx_queue = '0;
+    tx_fill = 0;
+    tx_bit_base = 0;
+    tx_lfsr = SEED;
+    tx_rd = 1'b0;
+    check_state = CHECK_IDLE;
+    lead_words = 0;
+    tx_rate = 3'd0;
+    tx_edges = 0;
+  end
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [QUEUE_BITS-1:0] low_mask(input int length);
+    return (QUEUE_BITS'(1) << length) - 1;
+  endfunction
+
+  // Build the unit that this lane sends for a descriptor.
+  function automatic unit_t make_unit(input desc_t step);
+    unit_t unit;
+    logic [7:0] os_symbol;
+
+    unit = '0;
+    unit.kind = step.kind;
+    unit.rate = step.rate;
+    unit.index = step.index;
+    unit.resync = step.resync;
+    unit.set = step.seq;
+
+    if (uses_8b10b(step.rate)) begin
+      case (step.kind)
+        UNIT_DATA: begin
+          unit.nsym = 5'(step.count);
+          for (int s = 0; s < int'(step.count); s++) begin
+            unit.sym[8*s +: 8] = next_random();
+          end
+          if (step.fault == FAULT_DISPARITY && step.lanes[LANE]) begin
+            // D0.0 is unbalanced in both sub-blocks, so the wrong disparity shows
+            unit.sym[7:0] = 8'h00;
+          end
+        end
+        UNIT_SKP: begin
+          unit.nsym = 5'(step.count + 1);
+          unit.nskp = step.count;
+          unit.sym[7:0] = SYM_COM;
+          for (int s = 1; s <= int'(step.count); s++) begin
+            unit.sym[8*s +: 8] = SYM_SKP;
+          end
+          unit.ctl = '1;
+        end
+        UNIT_TS1, UNIT_TS2: begin
+          unit.nsym = 5'd16;
+          unit.sym[7:0] = SYM_COM;
+          unit.ctl[0] = 1'b1;
+          unit.sym[15:8] = 8'h01;
+          unit.sym[23:16] = 8'(LANE);
+          unit.sym[31:24] = step.seq[7:0];
+          unit.sym[39:32] = step.rate_id;
+          unit.sym[47:40] = 8'h00;
+          for (int s = 6; s < 16; s++) begin
+            unit.sym[8*s +: 8] = (step.kind == UNIT_TS1) ? 8'h4A : 8'h45;
+          end
+        end
+        UNIT_EIEOS: begin
+          unit.nsym = 5'd16;
+          unit.sym[7:0] = SYM_COM;
+          unit.ctl[0] = 1'b1;
+          for (int s = 1; s < 15; s++) begin
+            unit.sym[8*s +: 8] = SYM_EIE;
+            unit.ctl[s] = 1'b1;
+          end
+          unit.sym[127:120] = 8'h4A;
+        end
+        default: begin
+          unit.kind = UNIT_EIOS;
+          unit.nsym = 5'd4;
+          unit.sym[31:0] = {SYM_IDL, SYM_IDL, SYM_IDL, SYM_COM};
+          unit.ctl[3:0] = 4'hF;
+        end
+      endcase
+      return unit;
+    end
+
+    // 128b/130b
+    unit.hdr = (step.kind == UNIT_DATA) ? 2'b10 : 2'b01;
+    case (step.kind)
+      UNIT_DATA: begin
+        unit.nsym = 5'd16;
+        for (int s = 0; s < 16; s++) begin
+          unit.sym[8*s +: 8] = next_random();
+        end
+        unit.ctl[15:0] = 16'hFFFF;
+      end
+      UNIT_SKP: begin
+        unit.nskp = step.count;
+        unit.nsym = 5'(4 * step.count + 4);
+        for (int s = 0; s < 4 * int'(step.count); s++) begin
+          unit.sym[8*s +: 8] = 8'hAA;
+        end
+        unit.sym[8 * (4 * int'(step.count)) +: 8] = (step.rate >= 3'd4) ? 8'h78 : 8'hE1;
+        for (int s = 1; s < 4; s++) begin
+          unit.sym[8 * (4 * int'(step.count) + s) +: 8] = next_random();
+        end
+      end
+      UNIT_TS1, UNIT_TS2: begin
+        unit.nsym = 5'd16;
+        unit.sym[7:0] = (step.kind == UNIT_TS1) ? 8'h1E : 8'h2D;
+        unit.sym[15:8] = 8'h01;
+        unit.sym[23:16] = 8'(LANE);
+        unit.sym[31:24] = step.seq[7:0];
+        unit.sym[39:32] = step.rate_id;
+        unit.sym[47:40] = 8'h00;
+        for (int s = 6; s < 16; s++) begin
+          unit.sym[8*s +: 8] = (step.kind == UNIT_TS1) ? 8'h4A : 8'h45;
+        end
+        unit.ctl[15:0] = 16'hFFFE;
+      end
+      UNIT_EIEOS: begin
+        unit.nsym = 5'd16;
+        for (int s = 0; s < 16; s++) begin
+          case (step.rate)
+            3'd2: os_symbol = s[0] ? 8'hFF : 8'h00;
+            3'd3: os_symbol = s[1] ? 8'hFF : 8'h00;
+            default: os_symbol = s[2] ? 8'hFF : 8'h00;
+          endcase
+          unit.sym[8*s +: 8] = os_symbol;
+        end
+      end
+      UNIT_SDS: begin
+        unit.nsym = 5'd16;
+        unit.sym[7:0] = 8'hE1;
+        for (int s = 1; s < 16; s++) begin
+          unit.sym[8*s +: 8] = 8'h87;
+        end
+      end
+      default: begin
+        unit.kind = UNIT_EIOS;
+        unit.nsym = 5'd16;
+        for (int s = 0; s < 16; s++) begin
+          unit.sym[8*s +: 8] = 8'h66;
+        end
+      end
+    endcase
+    return unit;
+  endfunction
+
+  // Append one descriptor's line bits to the receive queue.
+  function automatic void add_step(input desc_t step);
+    unit_t unit;
+    logic [511:0] bits;
+    int length;
+    int junk;
+    logic mine;
+    logic [22:0] lfsr;
+    logic rd;
+
+    mine = step.lanes[LANE];
+
+    if (step.kind == UNIT_JUNK) begin
+      if (!mine) begin
+        return;
+      end
+      junk = int'(step.count) + (LANE * int'(step.spread)) % 32;
+      for (int b = 0; b < junk; b++) begin
+        rx_queue[rx_fill] = next_random() & 1;
+        rx_fill++;
+      end
+      return;
+    end
+
+    unit = make_unit(step);
+    lfsr = rx_lfsr;
+    rd = rx_rd;
+    length = unit_bits(unit, 0, -1, SEED, mine && step.fault == FAULT_DISPARITY, lfsr, rd, bits);
+    rx_lfsr = lfsr;
+    rx_rd = rd;
+    if (mine && step.fault == FAULT_HEADER && !uses_8b10b(step.rate)) begin
+      bits[1:0] = 2'b11;
+      unit.dont_care = 1'b1;
+    end
+    if (lane_garbage[LANE] || (mine && step.fault == FAULT_GARBLE)) begin
+      for (int b = 0; b < length; b++) begin
+        bits[b] = next_random() & 1;
+      end
+      if (!uses_8b10b(step.rate)) begin
+        bits[1:0] = 2'b00;
+      end
+      unit.dont_care = 1'b1;
+    end
+    unit.start_bit = rx_bit_base + rx_fill;
+    history.push_back(unit);
+    if (history.size() > 6000) begin
+      void'(history.pop_front());
+    end
+    rx_queue |= QUEUE_BITS'(bits) << rx_fill;
+    rx_fill += length;
+  endfunction
+
+  // Drive one word a cycle, on the falling edge so that it is stable at the rising one.
+  always @(negedge rx_clk) begin
+    desc_t step;
+    logic idle_word;
+
+    idle_word = 1'b0;
+    while (rx_fill < 32) begin
+      if (lane_pointer[LANE] == schedule_count) begin
+        break;
+      end
+      step = schedule[lane_pointer[LANE] % SCHEDULE_SIZE];
+      if (step.kind == UNIT_IDLE) begin
+        if (rx_fill == 0) begin
+          idle_word = 1'b1;
+          lane_pointer[LANE]++;
+        end
+        break;
+      end
+      lane_pointer[LANE]++;
+      add_step(step);
+    end
+
+    // A port leaving electrical idle starts again at negative disparity.
+    if (idle_word) begin
+      rx_data <= '0;
+      rx_idle <= quiet_words >= IDLE_DETECT_WORDS;
+      quiet_words++;
+      rx_rd = 1'b0;
+      bus_valid = 1'b0;
+    end else if (rx_fill == 0) begin
+      if (!starved && rx_bit_base > 0) begin
+        report_error($sformatf("lane %0d: stimulus schedule ran dry", LANE));
+      end
+      starved = 1'b1;
+      rx_data <= '0;
+      bus_valid = 1'b0;
+    end else begin
+      rx_data <= rx_queue[31:0];
+      rx_idle <= idle_hold[LANE];
+      quiet_words = 0;
+      rx_queue = rx_queue >> 32;
+      rx_fill = (rx_fill > 32) ? rx_fill - 32 : 0;
+      bus_word = rx_bit_base / 32;
+      bus_valid = 1'b1;
+      rx_bit_base += 32;
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    if (bus_valid) begin
+      rx_word_time[bus_word % 4096] = $realtime;
+    end
+  end
+
+  // transmit checker
+
+  always @(posedge tx_clk) begin
+    tx_launch = $realtime;
+  end
+
+  function automatic logic bits_match(input logic [511:0] bits, input int length, input int offset);
+    logic [QUEUE_BITS-1:0] window;
+
+    if (length <= 0 || offset + length > tx_fill) begin
+      return 1'b0;
+    end
+    window = tx_queue >> offset;
+    return ((window ^ QUEUE_BITS'(bits)) & low_mask(length)) == '0;
+  endfunction
+
+  function automatic void consume(input int length);
+    tx_queue = tx_queue >> length;
+    tx_fill -= length;
+    tx_bit_base += length;
+  endfunction
+
+  // Book a unit that left the transmitter: its bits, latency, accepted words and SKP edit.
+  function automatic void accept(input unit_t unit, input int length, input int edit, input int drop_word);
+    realtime sent;
+    realtime received;
+    longint first_word;
+    realtime word_time;
+    int words;
+
+    sent = tx_word_time[(tx_bit_base / 32) % 4096];
+    received = rx_word_time[(unit.start_bit / 32) % 4096];
+    if (window_open) begin
+      window_bits[LANE] += length;
+      if (sent - received > latency_max) begin
+        latency_max = sent - received;
+      end
+    end
+
+    words = (int'(unit.nsym) + 3) / 4;
+    first_word = (unit.start_bit + (uses_8b10b(unit.rate) ? 0 : 2)) / 32;
+    for (int w = 0; w < words; w++) begin
+      if (w == drop_word) begin
+        continue;
+      end
+      word_time = rx_word_time[(first_word + w) % 4096];
+      if (word_time >= offer_start && word_time < offer_end) begin
+        accepted_words[LANE]++;
+      end
+    end
+
+    if (unit.kind == UNIT_SKP) begin
+      skp_edit[LANE][unit.set % SETS] = edit;
+      sets_seen[LANE]++;
+      if (edit > 0) begin
+        edits_added[LANE]++;
+      end
+      if (edit < 0) begin
+        edits_removed[LANE]++;
+      end
+    end
+    last_kind[LANE] = unit.kind;
+    tx_rate = unit.rate;
+    units_matched[LANE]++;
+    consume(length);
+  endfunction
+
+  // Check that units first to first+2 follow each other from bit 0, as a new stream starts.
+  function automatic logic stream_starts_at(input int first);
+    logic [511:0] bits;
+    logic [22:0] lfsr;
+    logic rd;
+    int length;
+    int offset;
+    int count;
+
+    lfsr = SEED;
+    rd = 1'b0;
+    offset = 0;
+    count = 0;
+    while (count < 3 && first + count < history.size() && offset < tx_fill) begin
+      length = unit_bits(history[first + count], 0, -1, SEED, 1'b0, lfsr, rd, bits);
+      if (length <= 0) begin
+        return 1'b0;
+      end
+      if (offset + length > tx_fill) begin
+        length = tx_fill - offset;
+      end
+      if (!bits_match(bits, length, offset)) begin
+        return 1'b0;
+      end
+      offset += length;
+      count++;
+    end
+    return 1'b1;
+  endfunction
+
+  // Find where a new stream starts.
+  function automatic void search();
+    unit_t unit;
+    logic [511:0] bits;
+    logic [22:0] lfsr;
+    logic rd;
+    int length;
+    int found;
+
+    found = -1;
+    for (int j = 0; j < history.size(); j++) begin
+      if (!history[j].dont_care && stream_starts_at(j)) begin
+        found = j;
+        break;
+      end
+    end
+
+    // under overload the first unit may already carry underrun zeros
+    for (int j = 0; j < history.size() && found < 0 && tolerant; j++) begin
+      lfsr = SEED;
+      rd = 1'b0;
+      length = unit_bits(history[j], 0, -1, SEED, 1'b0, lfsr, rd, bits);
+      if (!history[j].dont_care && length > 0 && gap_match(bits, length)) begin
+        found = j;
+      end
+    end
+
+    if (found < 0) begin
+      report_error($sformatf("lane %0d: the first transmitted bits %h match no unit that was sent", LANE, tx_queue[63:0]));
+      check_state = CHECK_LOST;
+      return;
+    end
+
+    for (int j = 0; j < found; j++) begin
+      void'(history.pop_front());
+    end
+    streams[LANE]++;
+    first_index[LANE] = int'(history[0].index);
+    tx_lfsr = SEED;
+    tx_rd = 1'b0;
+    unit = history[0];
+    lfsr = SEED;
+    rd = 1'b0;
+    length = unit_bits(unit, 0, -1, SEED, 1'b0, lfsr, rd, bits);
+    tx_lfsr = lfsr;
+    tx_rd = rd;
+    accept(unit, length, 0, -1);
+    void'(history.pop_front());
+    check_state = CHECK_TRACK;
+  endfunction
+
+  // Under overload an underrun can put zeros inside a unit: take out one run
+  // of zeros where the unit first differs, if the rest then matches.
+  function automatic logic gap_match(input logic [511:0] bits, input int length);
+    logic [QUEUE_BITS-1:0] difference;
+    logic [QUEUE_BITS-1:0] rest;
+    int first;
+
+    difference = (tx_queue ^ QUEUE_BITS'(bits)) & low_mask(length);
+    first = 0;
+    while (first < length && !difference[first]) begin
+      first++;
+    end
+    for (int gap = 1; gap <= 96; gap++) begin
+      if (length + gap > tx_fill || tx_queue[first + gap - 1]) begin
+        return 1'b0;
+      end
+      rest = (tx_queue & low_mask(first)) | ((tx_queue >> (first + gap)) << first);
+      if (((rest ^ QUEUE_BITS'(bits)) & low_mask(length)) == '0) begin
+        tx_queue = rest;
+        tx_fill -= gap;
+        if (gap_bits[LANE] == 0) begin
+          first_gap[LANE] = $realtime;
+        end
+        gap_bits[LANE] += gap;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Accept the head unit if this variant of it is next in the transmitted bits.
+  function automatic logic try_unit(input unit_t unit, input int edit, input int drop_word);
+    logic [511:0] bits;
+    logic [22:0] lfsr;
+    logic rd;
+    int length;
+
+    lfsr = tx_lfsr;
+    rd = tx_rd;
+    length = unit_bits(unit, edit, drop_word, SEED, 1'b0, lfsr, rd, bits);
+    if (length <= 0) begin
+      return 1'b0;
+    end
+    if (!bits_match(bits, length, 0) && !(tolerant && gap_match(bits, length))) begin
+      return 1'b0;
+    end
+    tx_lfsr = lfsr;
+    tx_rd = rd;
+    accept(unit, length, edit, drop_word);
+    void'(history.pop_front());
+    return 1'b1;
+  endfunction
+
+  // Match the unit at the head of the history, with any edit that the rules allow.
+  function automatic logic match_head(input logic final_bits);
+    unit_t unit;
+    logic [511:0] bits;
+    logic [22:0] lfsr;
+    logic rd;
+    int length;
+
+    unit = history[0];
+
+    // Wait for enough bits that no variant is a prefix of the next one.
+    if (!final_bits && tx_fill < 300) begin
+      return 1'b0;
+    end
+
+    // after a relock or a dropped stretch, look for the unit further on
+    if (unit.resync) begin
+      for (int offset = 0; offset < tx_fill; offset++) begin
+        for (int start_rd = 0; start_rd < 2; start_rd++) begin
+          lfsr = tx_lfsr;
+          rd = 1'(start_rd);
+          length = unit_bits(unit, 0, -1, SEED, 1'b0, lfsr, rd, bits);
+          if (bits_match(bits, length, offset)) begin
+            gap_bits[LANE] += offset;
+            consume(offset);
+            tx_lfsr = lfsr;
+            tx_rd = rd;
+            accept(unit, length, 0, -1);
+            void'(history.pop_front());
+            return 1'b1;
+          end
+        end
+      end
+      if (!final_bits && tx_fill < 900) begin
+        return 1'b0;
+      end
+      report_error($sformatf("lane %0d: unit %0d (kind %0d) not found after a relock", LANE, unit.index, unit.kind));
+      check_state = CHECK_LOST;
+      return 1'b0;
+    end
+
+    // Try the longest SKP set first: at 8b/10b a shorter one is a prefix of it.
+    if (unit.kind == UNIT_SKP && (try_unit(unit, 1, -1) || try_unit(unit, 0, -1) || try_unit(unit, -1, -1))) begin
+      return 1'b1;
+    end
+    if (unit.kind != UNIT_SKP && try_unit(unit, 0, -1)) begin
+      return 1'b1;
+    end
+
+    if (!tolerant) begin
+      if (!final_bits && tx_fill < 300) begin
+        return 1'b0;
+      end
+      if (final_bits) begin
+        return 1'b0;
+      end
+      lfsr = tx_lfsr;
+      rd = tx_rd;
+      length = unit_bits(unit, 0, -1, SEED, 1'b0, lfsr, rd, bits);
+      report_error($sformatf("lane %0d: transmitted bits %h differ from unit %0d (kind %0d, expected %h)",
+                             LANE, tx_queue[63:0], unit.index, unit.kind, bits[63:0]));
+      check_state = CHECK_LOST;
+      return 1'b0;
+    end
+
+    // overload: a word lost to a full receive FIFO, a whole unit lost, or underrun zeros
+    if (try_unit(unit, 0, 0) || try_unit(unit, 0, 1) || try_unit(unit, 0, 2) || try_unit(unit, 0, 3)) begin
+      dropped_words[LANE]++;
+      return 1'b1;
+    end
+    if (history.size() > 1) begin
+      lfsr = tx_lfsr;
+      rd = tx_rd;
+      length = unit_bits(history[1], 0, -1, SEED, 1'b0, lfsr, rd, bits);
+      if (bits_match(bits, length, 0)) begin
+        dropped_words[LANE] += 4;
+        void'(history.pop_front());
+        tx_lfsr = lfsr;
+        tx_rd = rd;
+        accept(history[0], length, 0, -1);
+        void'(history.pop_front());
+        return 1'b1;
+      end
+    end
+    if (tx_fill > 0 && tx_queue[0] == 1'b0) begin
+      if (gap_bits[LANE] == 0) begin
+        first_gap[LANE] = $realtime;
+      end
+      gap_bits[LANE]++;
+      consume(1);
+      return 1'b1;
+    end
+    if (!final_bits && tx_fill < 300) begin
+      return 1'b0;
+    end
+    if (final_bits) begin
+      return 1'b0;
+    end
+    report_error($sformatf("lane %0d: transmitted bits %h match neither unit %0d nor a drop of it",
+                           LANE, tx_queue[63:0], unit.index));
+    check_state = CHECK_LOST;
+    return 1'b0;
+  endfunction
+
+  function automatic void process_bits(input logic final_bits);
+    forever begin
+      if (check_state == CHECK_SEARCH) begin
+        if (tx_fill < 400 && !final_bits) begin
+          return;
+        end
+        if (tx_fill == 0) begin
+          return;
+        end
+        search();
+        continue;
+      end
+      if (check_state != CHECK_TRACK) begin
+        return;
+      end
+      while (history.size() > 0 && history[0].dont_care) begin
+        void'(history.pop_front());
+      end
+      if (history.size() == 0 || tx_fill == 0) begin
+        return;
+      end
+      if (!match_head(final_bits)) begin
+        return;
+      end
+    end
+  endfunction
+
+  // The stream has ended: what is left must be padding.
+  function automatic void finish_stream();
+    logic [9:0] code;
+    logic rd;
+
+    process_bits(1'b1);
+    if (check_state == CHECK_TRACK && uses_8b10b(tx_rate)) begin
+      for (int pad = 0; pad < 3; pad++) begin
+        rd = tx_rd;
+        code = encode_symbol(SYM_IDL, 1'b1, rd);
+        if (tx_fill >= 10 && tx_queue[9:0] == code) begin
+          consume(10);
+          tx_rd = rd;
+        end
+      end
+    end
+    last_complete[LANE] = (check_state == CHECK_TRACK) && ((tx_queue & low_mask(tx_fill)) == '0);
+    if (!last_complete[LANE] && !abort_allowed[LANE] && check_state != CHECK_LOST) begin
+      report_error($sformatf("lane %0d: %0d bits %h left over when tx_idle rose", LANE, tx_fill, tx_queue[63:0]));
+    end
+    tx_queue = '0;
+    tx_fill = 0;
+  endfunction
+
+  // An unknown tx_idle counts as idle, so that nothing is read before reset acts.
+  always @(negedge tx_clk) begin
+    tx_edges++;
+    if (tx_edges > 8 && $isunknown(tx_idle)) begin
+      report_error($sformatf("lane %0d: tx_idle unknown", LANE));
+    end
+    if (tx_idle !== 1'b0) begin
+      if (tx_idle === 1'b1 && tx_data !== '0) begin
+        report_error($sformatf("lane %0d: tx_data %h while tx_idle is 1", LANE, tx_data));
+      end
+      if (check_state != CHECK_IDLE && lane_checked[LANE]) begin
+        finish_stream();
+      end
+      check_state = CHECK_IDLE;
+    end else if (lane_checked[LANE]) begin
+      if (check_state == CHECK_IDLE) begin
+        check_state = CHECK_LEAD;
+        lead_words = 0;
+        tx_queue = '0;
+        tx_fill = 0;
+      end
+      if (check_state == CHECK_LEAD) begin
+        if (tx_data == '0) begin
+          lead_words++;
+          if (lead_words == 5) begin
+            report_error($sformatf("lane %0d: no stream bits in the first four cycles after tx_idle fell", LANE));
+          end
+        end else begin
+          check_state = CHECK_SEARCH;
+          tx_bit_base = 0;
+        end
+      end
+      if (check_state == CHECK_SEARCH || check_state == CHECK_TRACK) begin
+        tx_word_time[((tx_bit_base + tx_fill) / 32) % 4096] = tx_launch;
+        tx_queue |= QUEUE_BITS'(tx_data) << tx_fill;
+        tx_fill += 32;
+        process_bits(1'b0);
+        if (tx_fill > QUEUE_BITS - 64) begin
+          report_error($sformatf("lane %0d: transmit bits pile up unchecked", LANE));
+          check_state = CHECK_LOST;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,8 +1,6 @@
 # Cobh-RTM build
 
 BUILD ?= build
-# Crossing FIFO depth, chosen in the run record Lane FIFO depth and outline
-FIFO_DEPTH ?= 24
 
 include tools/tools.mk
 
@@ -29,7 +27,7 @@ TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl
 SDC_rtm_lane ?= constraints/rtm_lane/func.sdc
 SDC_cobh_rtm ?= constraints/cobh_rtm/func.sdc
 
-export BUILD THREADS FIFO_DEPTH
+export BUILD THREADS
 export DONT_USE
 export CELL_LIBS
 
@@ -41,6 +39,27 @@ STEPS := synth floorplan gpl place picture
 
 all: place-rtm_lane place-cobh_rtm picture-rtm_lane picture-cobh_rtm
 
+# Content stamps
+# A checkout lays every file anew, so a stage is redone when the content of its
+# inputs changes, not their dates. Each stamp is rewritten only then.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,synth-rtm_lane,$(LANE_RTL) $(wildcard constraints/rtm_lane/*.sdc) tools/synth.tcl))
+$(eval $(call content_stamp,synth-cobh_rtm,$(TOP_RTL) $(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl))
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,floorplan-$(level),$(wildcard flow/$(level)/*.tcl) flow/lib/read_design.tcl flow/lib/scan_swap.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,gpl-$(level),flow/lib/global_place.tcl flow/lib/scan_stitch.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,place-$(level),flow/$(level)/place.tcl flow/lib/report_timing.tcl)))
+
 # Synthesis
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -50,8 +69,8 @@ $(BUILD)/rtm_lane/synth.v: export SYNTH_FILES = $(LANE_RTL)
 $(BUILD)/rtm_lane/synth.v: export SYNTH_SDC = $(SDC_rtm_lane)
 $(BUILD)/rtm_lane/synth.v: export SYNTH_BLACKBOXES =
 $(BUILD)/rtm_lane/synth.v: export SYNTH_LIBS = $(CELL_LIBS)
-$(BUILD)/rtm_lane/synth.v: export SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
-$(BUILD)/rtm_lane/synth.v: $(LANE_RTL) $(wildcard constraints/rtm_lane/*.sdc) tools/synth.tcl
+$(BUILD)/rtm_lane/synth.v: export SYNTH_PARAMETERS =
+$(BUILD)/rtm_lane/synth.v: $(STAMPS)/synth-rtm_lane.sum
 	$(call synthesize,$(BUILD)/rtm_lane/synth)
 	cp $(BUILD)/rtm_lane/synth/synth.v $@
 
@@ -60,8 +79,8 @@ $(BUILD)/cobh_rtm/synth.v: export SYNTH_FILES = $(TOP_RTL)
 $(BUILD)/cobh_rtm/synth.v: export SYNTH_SDC = $(SDC_cobh_rtm)
 $(BUILD)/cobh_rtm/synth.v: export SYNTH_BLACKBOXES = rtm_lane
 $(BUILD)/cobh_rtm/synth.v: export SYNTH_LIBS = $(CELL_LIBS) $(SRAM_LIB)
-$(BUILD)/cobh_rtm/synth.v: export SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
-$(BUILD)/cobh_rtm/synth.v: $(TOP_RTL) $(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl
+$(BUILD)/cobh_rtm/synth.v: export SYNTH_PARAMETERS =
+$(BUILD)/cobh_rtm/synth.v: $(STAMPS)/synth-cobh_rtm.sum
 	$(call synthesize,$(BUILD)/cobh_rtm/synth)
 	@! grep -q "rtm_lane #(" $(BUILD)/cobh_rtm/synth/synth.v || \
 	  (echo "cobh_rtm must instantiate rtm_lane without a parameter override, as a hardened block"; exit 1)
@@ -80,17 +99,17 @@ $(BUILD)/cobh_rtm/floorplan.odb: export FUNC_SDC = $(SDC_cobh_rtm)
 $(BUILD)/cobh_rtm/gpl.odb: export FUNC_SDC = $(SDC_cobh_rtm)
 $(BUILD)/cobh_rtm/place.odb: export FUNC_SDC = $(SDC_cobh_rtm)
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl flow/%/pins.tcl flow/lib/read_design.tcl flow/lib/scan_swap.tcl
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(STAMPS)/floorplan-%.sum
 	$(call layout,flow/$*/floorplan.tcl,$(BUILD)/$*/floorplan.log)
 	grep -E "^(scan swap|pins):" $(BUILD)/$*/floorplan.log || true
 
 $(BUILD)/cobh_rtm/floorplan.odb: $(BUILD)/rtm_lane/rtm_lane.lef $(LANE_VIEWS)
 
-$(BUILD)/%/gpl.odb: $(BUILD)/%/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
+$(BUILD)/%/gpl.odb: $(BUILD)/%/floorplan.odb $(STAMPS)/gpl-%.sum
 	LEVEL=$* $(call layout,flow/lib/global_place.tcl,$(BUILD)/$*/gpl.log)
 	grep -E "^scan chain" $(BUILD)/$*/gpl.log
 
-$(BUILD)/%/place.odb: $(BUILD)/%/gpl.odb flow/%/place.tcl flow/lib/report_timing.tcl
+$(BUILD)/%/place.odb: $(BUILD)/%/gpl.odb $(STAMPS)/place-%.sum
 	$(call layout,flow/$*/place.tcl,$(BUILD)/$*/place.log)
 	cat $(BUILD)/$*/reports/place_summary.rpt
 
@@ -119,7 +138,7 @@ check-rtm_lane: $(BUILD)/rtm_lane/gpl.odb flow/lib/check_flow.tcl
 
 prove-rtm_lane: export SYNTH_FILES = $(LANE_RTL)
 prove-rtm_lane: export SYNTH_LIBS = $(CELL_LIBS)
-prove-rtm_lane: SYNTH_PARAMETERS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+prove-rtm_lane: SYNTH_PARAMETERS =
 prove-rtm_lane: SCAN_OUTPUTS = scan_out
 prove-rtm_lane: CLOCK_PORTS = rx_clk tx_clk core_clk
 prove-rtm_lane: RESET_PORTS = core_rst_n rx_rst_n tx_rst_n

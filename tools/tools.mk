@@ -42,3 +42,9 @@ space := $(empty) $(empty)
 define unmatched_names
 	! grep -E "STA-036[0-9]|STA-0471" $(1)
 endef
+
+# four-state simulation of one bench run: $(call simulate_bench,FILE_LIST,TOP,PLUSARGS,LOG)
+# A failing run is read from its log, so the exit code is not used here.
+define simulate_bench
+$(SIM_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) $(3) > $(4) 2>&1 || true
+endef

@@ -27,6 +27,9 @@ TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl
 SDC_rtm_lane ?= constraints/rtm_lane/func.sdc
 SDC_cobh_rtm ?= constraints/cobh_rtm/func.sdc
 
+include tb/bench.mk
+include scripts/checks.mk
+
 export BUILD THREADS
 export DONT_USE
 export CELL_LIBS

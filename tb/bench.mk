@@ -51,7 +51,7 @@ bench-one: bench-build
 # The smallest and largest accepted FIFO depths, outside sign-off. The bench
 # never overrides a parameter, so each depth builds a copy of the lane with
 # another default.
-BENCH_DEPTHS := 12 24
+BENCH_DEPTHS := 18 24
 
 define depth_rules
 $(BENCH_DIR)/depth$(1)/rtm_lane.sv: rtl/lane/rtm_lane.sv

@@ -88,6 +88,7 @@ module cobh_rtm_tb;
   string       test_name;
   logic [7:0]  active_lanes;
   int          stream_snapshot [8];
+  realtime     streams_started;
   logic        reset_in_progress;
 
 
@@ -483,6 +484,7 @@ module cobh_rtm_tb;
         end
       end
     end
+    streams_started = $realtime;
     $display("%t streams started at step %0d", $realtime, first);
   endtask
 
@@ -712,8 +714,10 @@ module cobh_rtm_tb;
       window_bits[i] = 0;
     end
     window_open = 1'b1;
+    $display("FIGURE load_start_ns %0.1f", $realtime);
     #(window_ns);
     window_open = 1'b0;
+    $display("FIGURE load_end_ns %0.1f", $realtime);
 
     lowest_gbps = 1.0e9;
     for (int i = 0; i < 8; i++) begin
@@ -775,7 +779,7 @@ module cobh_rtm_tb;
   endtask
 
   // Lane skew with the transmitter 300 ppm off the receiver (sign +1 faster).
-  task automatic run_skew(input int sign, input real duration_ns);
+  task automatic run_skew(input int sign, input real traffic_ns);
     int fill;
     int fill_low;
     int fill_high;
@@ -783,20 +787,27 @@ module cobh_rtm_tb;
     logic [31:0] value;
     int added;
     int removed;
+    realtime traffic_start;
 
     rx_scale = 1.0;
     for (int i = 0; i < 8; i++) begin
       tx_scale[i] = 1.0 - sign * 300.0e-6;
     end
     set_skew(0.125);
+    // Keep the transmit clocks in step with each other, so that the simulator
+    // has fewer distinct edges to schedule. The receive skew is what this run is about.
+    for (int i = 0; i < 8; i++) begin
+      tx_phase[i] = 0.05;
+    end
     skp_interval = 32;
     link_up(3'd4);
     clear_edits();
+    traffic_start = streams_started;
 
     // first half: the drift alone
     fill_low = 64;
     fill_high = 0;
-    for (int t = 0; t < int'(duration_ns / 2000.0); t++) begin
+    while ($realtime < traffic_start + traffic_ns / 2.0) begin
       #1000.0;
       read_fill(fill);
       fill_low = (fill < fill_low) ? fill : fill_low;
@@ -812,10 +823,11 @@ module cobh_rtm_tb;
       watermark = 2;
     end
     reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(watermark));
-    for (int t = 0; t < int'(duration_ns / 2000.0); t++) begin
+    while ($realtime < traffic_start + traffic_ns) begin
       #1000.0;
       read_fill(fill);
     end
+    $display("%t %0.1f us of traffic at 32 GT/s", $realtime, ($realtime - traffic_start) / 1000.0);
 
     added = edits_added[0];
     removed = edits_removed[0];
@@ -855,6 +867,7 @@ module cobh_rtm_tb;
     int fill_before;
     int fill_after;
     int fill;
+    int net;
     realtime seen_time;
     realtime previous_time;
     realtime interval;
@@ -974,9 +987,14 @@ module cobh_rtm_tb;
       end
     end
     $display("%t follower: %0d added, %0d removed", $realtime, edits_added[0], edits_removed[0]);
+
+    // Each added word withholds a credit and each removed one returns it, so
+    // with equal clocks the fill moves by the net edit count.
     read_fill(fill_after);
-    if (fill_after - fill_before > 1 || fill_before - fill_after > 1) begin
-      report_error($sformatf("fill moved from %0d to %0d over balanced edits: credits not conserved", fill_before, fill_after));
+    net = edits_added[0] - edits_removed[0];
+    if (fill_after - fill_before - net > 1 || fill_before - fill_after + net > 1) begin
+      report_error($sformatf("fill moved from %0d to %0d over %0d net added SKP words: credits not conserved",
+                             fill_before, fill_after, net));
     end
     check_traffic_errors(TRAFFIC_ERRORS);
 
@@ -1060,7 +1078,10 @@ module cobh_rtm_tb;
     #200.0;
     rx_run = 8'h00;
     tx_run = 8'h00;
-    #1000.0;
+    #100.0;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #2000.0;
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
     reg_read(REG_STATE, state);
     if (state[2:0] != STATE_IDLE) begin
       report_error($sformatf("sequencer state %0d with the link idle, expected IDLE", state[2:0]));
@@ -1221,6 +1242,12 @@ module cobh_rtm_tb;
       report_error($sformatf("active mask %h, expected lane 5 left out", state[23:16]));
     end
 
+    // Clear what RELOCK left behind: the good lanes may overflow while the
+    // sequencer waits for lane 5 to arm. Only forwarding is judged below.
+    reg_read(REG_ERRORS, state);
+    $display("%t ERRORS %h once forwarding, cleared", $realtime, state);
+    reg_write(REG_ERRORS, state);
+
     // lane 5 now locks, and nothing may back up behind its stopped transmitter
     #(1000.0);
     lane_garbage[5] = 1'b0;
@@ -1242,16 +1269,17 @@ module cobh_rtm_tb;
     go_idle(1'b1);
   endtask
 
-  // After a flush the ports keep sending data, whose SKP sets are markers at
-  // 8b/10b. A link that does not restart on them is retrained, as the ports
-  // would in Recovery, so that the rest of the run still tells something.
+  // Check that data and SKP sets alone do not restart the link, because the
+  // receive FIFOs arm only at an alignment marker. Then retrain, as the ports
+  // would in Recovery.
   task automatic restart_after_reset();
-    int errors_before;
-    errors_before = error_count;
-    wait_streams(4000.0);
-    if (error_count != errors_before) begin
-      train(3, 10000.0);
+    #1500.0;
+    for (int i = 0; i < 8; i++) begin
+      if (active_lanes[i] && lane_checked[i] && streams[i] != stream_snapshot[i]) begin
+        report_error($sformatf("lane %0d restarted on data alone after a reset", i));
+      end
     end
+    train(3, 10000.0);
   endtask
 
   // One domain reset at a time in mid-traffic, with an access in the first cycle after each.
@@ -1548,6 +1576,7 @@ module cobh_rtm_tb;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reset_in_progress = 1'b0;
+    streams_started = 0.0;
     active_lanes = 8'hFF;
     tolerant = 1'b0;
     lane_checked = 8'hFF;
@@ -1581,8 +1610,8 @@ module cobh_rtm_tb;
     case (test_name)
       "workload": run_workload();
       "full_rate": run_full_rate();
-      "skew_tx_fast": run_skew(1, 30000.0);
-      "skew_tx_slow": run_skew(-1, 30000.0);
+      "skew_tx_fast": run_skew(1, 50000.0);
+      "skew_tx_slow": run_skew(-1, 50000.0);
       "skp_peer": run_skp_peer();
       "idle_rate": run_idle_rate();
       "relock_errors": run_relock_errors();

@@ -528,6 +528,50 @@ module phy_lane_model
     return 1'b1;
   endfunction
 
+  // Count the SKP symbols (8b/10b) or SKP words (128b/130b) at the head of
+  // the transmitted bits, or -1 where they do not start as a SKP set.
+  function automatic int skp_units_sent(input unit_t unit);
+    logic [QUEUE_BITS-1:0] window;
+    logic [9:0] code;
+    logic rd;
+    int count;
+    int offset;
+
+    if (uses_8b10b(unit.rate)) begin
+      rd = tx_rd;
+      code = encode_symbol(SYM_COM, 1'b1, rd);
+      if (tx_fill < 10 || tx_queue[9:0] != code) begin
+        return -1;
+      end
+      code = encode_symbol(SYM_SKP, 1'b1, rd);
+      count = 0;
+      offset = 10;
+      window = tx_queue >> 10;
+      while (count < 8 && offset + 10 <= tx_fill && window[9:0] == code) begin
+        count++;
+        offset += 10;
+        window = window >> 10;
+      end
+      return count;
+    end
+
+    if (tx_fill < 2 || tx_queue[1:0] != unit.hdr) begin
+      return -1;
+    end
+    count = 0;
+    offset = 2;
+    window = tx_queue >> 2;
+    while (count < 32 && offset + 8 <= tx_fill && window[7:0] == 8'hAA) begin
+      count++;
+      offset += 8;
+      window = window >> 8;
+    end
+    if (count % 4 != 0) begin
+      return -1;
+    end
+    return count / 4;
+  endfunction
+
   // Match the unit at the head of the history, with any edit that the rules allow.
   function automatic logic match_head(input logic final_bits);
     unit_t unit;
@@ -535,6 +579,7 @@ module phy_lane_model
     logic [22:0] lfsr;
     logic rd;
     int length;
+    int sent;
 
     unit = history[0];
 
@@ -569,9 +614,23 @@ module phy_lane_model
       return 1'b0;
     end
 
-    // Try the longest SKP set first: at 8b/10b a shorter one is a prefix of it.
-    if (unit.kind == UNIT_SKP && (try_unit(unit, 1, -1) || try_unit(unit, 0, -1) || try_unit(unit, -1, -1))) begin
-      return 1'b1;
+    // Accept a SKP set only at the length that was sent: a shorter 8b/10b set
+    // is a prefix of a longer one, so trying lengths in turn can take the wrong one.
+    if (unit.kind == UNIT_SKP) begin
+      sent = skp_units_sent(unit);
+      if (sent >= 0 && try_unit(unit, sent - int'(unit.nskp), -1)) begin
+        return 1'b1;
+      end
+      if (tolerant && (try_unit(unit, 0, -1) || try_unit(unit, 1, -1) || try_unit(unit, -1, -1))) begin
+        return 1'b1;
+      end
+      if (!tolerant) begin
+        report_error($sformatf("lane %0d: SKP set %0d (unit %0d) sent with %0d SKP %s, transmitted with %0d (bits %h)",
+                               LANE, unit.set, unit.index, unit.nskp, uses_8b10b(unit.rate) ? "symbols" : "words",
+                               sent, tx_queue[63:0]));
+        check_state = CHECK_LOST;
+        return 1'b0;
+      end
     end
     if (unit.kind != UNIT_SKP && try_unit(unit, 0, -1)) begin
       return 1'b1;
@@ -719,7 +778,10 @@ module phy_lane_model
         tx_word_time[((tx_bit_base + tx_fill) / 32) % 4096] = tx_launch;
         tx_queue |= QUEUE_BITS'(tx_data) << tx_fill;
         tx_fill += 32;
-        process_bits(1'b0);
+        // Call the matcher only once it can act, because each call is costly.
+        if (tx_fill >= 300) begin
+          process_bits(1'b0);
+        end
         if (tx_fill > QUEUE_BITS - 64) begin
           report_error($sformatf("lane %0d: transmit bits pile up unchecked", LANE));
           check_state = CHECK_LOST;

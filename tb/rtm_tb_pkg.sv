@@ -203,6 +203,9 @@ package rtm_tb_pkg;
   // Encode one symbol at running disparity rd (0 negative) and update rd.
   // Only K28.y control symbols are used, so the control 6b code is fixed.
   function automatic logic [9:0] encode_symbol(input logic [7:0] value, input logic control, inout logic rd);
+    // Keep the large functions out of line: Verilator would otherwise copy
+    // them into every caller, and the bench would build for many minutes.
+    /*verilator no_inline_task*/
     logic [5:0] six;
     logic [3:0] four;
     logic [9:0] line;
@@ -242,6 +245,7 @@ package rtm_tb_pkg;
 
   // 128b/130b scrambler, Galois form, key bit is state bit 22
   function automatic logic [7:0] scramble_byte(input logic [7:0] value, input logic enable, inout logic [22:0] lfsr);
+    /*verilator no_inline_task*/
     logic [7:0] result;
     logic key;
 
@@ -264,6 +268,7 @@ package rtm_tb_pkg;
                                    input logic [22:0] seed, input logic bad_disparity,
                                    inout logic [22:0] lfsr, inout logic rd,
                                    output logic [511:0] bits);
+    /*verilator no_inline_task*/
     int length;
     int count;
     logic [7:0] value;

@@ -686,13 +686,15 @@ One block of each direction is the SKP leader (``CONTROL.skp_leader`` = 1) and
 its partner is the follower (``CONTROL.skp_leader`` = 0, with
 ``CONTROL.partner`` naming the ``peer_in`` port that carries the leader).
 
-The leader decides from its own buffer fill, drives the decision on
-``peer_out[7:5]`` and applies it to its own lanes in the same cycle. The
-follower never decides from its own fill. It applies every decision seen on
-its partner's ``peer_in[6:5]`` with that word's count bit, one cycle after the
-leader. Because every block counts SKP sets in the rows it reads, both blocks
-edit the set of the same parity. The two blocks' streams must be less than
-half a SKP interval apart for this to pick the same set.
+The leader decides from the words that it holds (see the specification,
+section "SKP"), drives the decision on ``peer_out[7:5]`` and applies it to its
+own lanes in the same cycle. The follower never decides from its own fill. It
+applies every decision seen on its partner's ``peer_in[6:5]`` with that word's
+count bit, one cycle after the leader. Because every block counts SKP sets in
+the rows it reads, both blocks edit a set of the same parity. They edit the
+same set when the follower's stream is level with the leader's or behind it
+by less than one SKP interval. A follower whose stream is ahead has already
+read the named set, so it edits the next set of that parity, two sets later.
 
 Rate change
 ~~~~~~~~~~~
@@ -771,7 +773,7 @@ addresses and unlisted fields read 0, and writes to them are ignored.
    * - 0x014
      - LANE_LOCK
      - RO
-     - 0x00000000
+     - 0x00FF0000
    * - 0x018
      - SKP_COUNT
      - RO
@@ -783,10 +785,13 @@ addresses and unlisted fields read 0, and writes to them are ignored.
    * - 0x020 + 4i
      - LANE_STATUS_i, *i* = 0 to 7
      - RO
-     - 0x00000000
+     - 0x00000010
 
-The reset values of STATE and LANE_LOCK are those read in the first cycles
-after ``core_rst_n`` is released. Both follow the hardware from then on.
+The reset values of STATE, LANE_LOCK and LANE_STATUS_i are those read in the
+first cycles after ``core_rst_n`` is released, with every ``rx_idle_<i>`` at 0.
+Every transmitter is idle after a core reset, so the tx_idle bits read 1.
+LANE_LOCK reads 0x00FFFF00 while the PHY holds every ``rx_idle_<i>`` at 1. These
+registers follow the hardware from then on.
 
 .. list-table::
    :header-rows: 1
@@ -826,12 +831,16 @@ after ``core_rst_n`` is released. Both follow the hardware from then on.
      - 5:0
      - watermark
      - 8
-     - Fill in rows that REFILL reaches and that SKP decisions hold.
+     - Rows held beyond the 16 credits. REFILL fills to the watermark plus 16
+       rows, and SKP decisions hold the rows plus the credits in use at the
+       same level, which keeps the fill at the watermark when every credit
+       is in use.
    * - WATERMARK
      - 11:8
      - hysteresis
      - 2
-     - Distance in rows from the watermark at which a SKP decision is made.
+     - Distance in rows from that level at which a SKP decision reverses its
+       direction.
    * - RELOCK_TIMEOUT
      - 19:0
      - timeout
@@ -866,11 +875,12 @@ after ``core_rst_n`` is released. Both follow the hardware from then on.
      - 15:8
      - rx_idle
      - 0
-     - ``rx_idle_<i>`` after its synchronizer.
+     - ``rx_idle_<i>`` after its synchronizer. It reads 1 while the PHY holds
+       ``rx_idle_<i>``, reset included.
    * - LANE_LOCK
      - 23:16
      - tx_idle
-     - 0
+     - 0xFF
      - ``status[4]`` of each lane.
    * - SKP_COUNT
      - 15:0
@@ -905,7 +915,7 @@ after ``core_rst_n`` is released. Both follow the hardware from then on.
    * - LANE_STATUS_i
      - 15:0
      - status
-     - 0
+     - 0x0010
      - ``status`` of lane *i*, as last captured by the top. It holds its value
        while the lane's clock gate is closed.
 
@@ -961,9 +971,10 @@ any active lane falls outside a flush, the sequencer leaves whatever state it is
 and flushes every lane, empties the buffer, reloads every lane's credits to 16
 and clears its SKP count and any outstanding decision. Every transmitter goes
 idle through the flush. The sequencer then enters RELOCK with all lanes
-active at the current rate, and refills. At 128b/130b the receive FIFOs arm
-only after an EIEOS, so the link must retrain (the ports send EIEOS in
-Recovery) before traffic flows again.
+active at the current rate, and refills. The receive FIFOs arm only at a lane
+alignment marker, an EIEOS at 128b/130b or a TS1, TS2 or EIEOS at 8b/10b, so
+the link must retrain (the ports send these in Recovery) before traffic flows
+again. Data and SKP ordered sets alone never restart it.
 
 A lane outside the active mask carries no traffic, so its resets do not
 restart the block, and it rejoins at the next RELOCK. In IDLE the lane gates

@@ -262,14 +262,16 @@ Link sequencer
        skew.
    * - REFILL
      - FORWARD
-     - Fill reaches the watermark (WATERMARK, reset value 8 rows).
+     - The rows written or popped reach the watermark plus 16, one row for
+       each credit (WATERMARK, reset value 8 rows), or every active lane
+       reports EIOS.
    * - FORWARD
      - DRAIN
      - Every active lane reports EIOS (``status[1]``) or has its synchronized
        ``rx_idle`` = 1.
    * - DRAIN
      - IDLE
-     - Buffer empty, IDLE marker sent, every active lane holds all 16
+     - Buffer empty, IDLE marker sent, every active lane holds 16 or more
        credits and reports ``tx_idle``.
    * - IDLE
      - RATE_CHANGE
@@ -290,17 +292,21 @@ Link sequencer
 RELOCK has three waits, each bounded by RELOCK_TIMEOUT (reset value 0x10000
 core cycles, about 58 us) from its start:
 
-#. Every active lane reports locked. Lanes still unlocked at the timeout
-   leave the active mask.
+#. Every active lane reports locked. ``lane_flush`` is held through this
+   wait. Lanes still unlocked at the timeout leave the active mask.
 #. All eight lanes are flushed (``lane_flush`` for at least 4 cycles and until
    every lane shows both ready bits 0), the buffer is emptied, credits are
    reloaded to 16 and the SKP count and any decision are cleared. Then every
-   active lane must show both ready bits 1, or leave the mask at the timeout.
+   active lane must show both ready bits 1. At the timeout the lanes that are
+   not ready leave the mask, and the others are flushed again, because they
+   may have armed and overflowed their receive FIFOs while they waited.
 #. Every active lane arms (``status[12]``). The sequencer notes the cycle in
    which each lane's bit rises. When all have armed, it compares the first
    and last. If they differ by more than the allowed skew, 16 core cycles at
-   128b/130b or 32 at 8b/10b, it flushes again and repeats this wait. Lanes
-   not armed at the timeout leave the mask.
+   128b/130b or 32 at 8b/10b, it flushes again and repeats this wait. At the
+   timeout the lanes that have not armed leave the mask, and the others are
+   flushed again, because their receive FIFOs have overflowed while they
+   waited.
 
 If the mask becomes empty, RELOCK starts over with all lanes. The re-flush is
 not limited, so a link whose lanes arm on different markers every time stays
@@ -309,11 +315,23 @@ in RELOCK, which STATE shows. The allowed skew at 8b/10b covers one
 line skew, and is still below the 36 core cycles that separate two TS1 at
 5 GT/s.
 
-In DRAIN the sequencer stops writing, reads out the remaining rows and then
-writes the IDLE marker into every active lane's next slot, which costs one
-credit like a word. It waits for all credits back as well as ``tx_idle``, so
-that a ``tx_idle`` reported before the stream started cannot end the drain
-early. Drain completion is reported to the peers as drain_done.
+In DRAIN the sequencer keeps popping until the last word of the EIOS of the
+lowest active lane is in the buffer, because the PHY can raise ``rx_idle``
+before the EIOS has crossed the receive path. Without an EIOS, pops stop once
+no row has been written for 16 core cycles at 128b/130b or 48 at 8b/10b. It
+then reads out the remaining rows and writes the IDLE marker into every
+active lane's next slot, which costs one credit like a word. It waits for all
+credits back as well as ``tx_idle``, so that a ``tx_idle`` reported before the
+stream started cannot end the drain early. A lane may hold more than 16
+credits at that point, because credits follow its SKP edits. Drain
+completion is reported to the peers as drain_done.
+
+REFILL counts the rows popped as well as those written, and it stops popping
+as soon as that count reaches its target, so that pops in flight do not carry
+the fill past it. FORWARD follows within three cycles, so the receive FIFOs
+gain at most three words while pops pause. An EIOS on every active lane ends
+REFILL early, because the fill would otherwise stay short and the link would
+never drain.
 
 At IDLE entry the target rate is latched: ``CONTROL.rate_override`` when
 ``rate_override_en`` is set, otherwise the lowest requested rate
@@ -327,16 +345,41 @@ SKP
 ---
 
 The leader (``CONTROL.skp_leader`` = 1) decides only in FORWARD, with at most
-one decision outstanding. It decides *remove* when the fill exceeds the
-watermark plus the hysteresis (WATERMARK[11:8], reset value 2 rows), and
-*add* when it falls below the watermark less the hysteresis. The decision
-names the next SKP ordered set that the top will read, by its count bit (the
-parity of the SKP sets that the top has read since the last flush, counted
-in the slot of the lowest active lane). It goes to every lane with the
-next row, and it is done when the top reads that set. A follower takes the
-leader's decision from ``peer_in`` instead of deciding. Because all lanes
-receive the same rows and the same command on the same cycle, they edit the
-same set, and every SKP set has the same length on all lanes of both blocks.
+one decision outstanding. It decides on the words held: the rows in the
+buffer plus the credits in use, which are the words on their way to the
+transmitters or already in their FIFOs. A credit waits a cycle in the top
+even when rows are read as fast as credits return, so the credits in use are
+16 less the fewest credits that any active lane held over the last 16 core
+cycles. The target is the watermark plus 16.
+
+* *Remove* when the words held exceed the target, or the target plus the
+  hysteresis (WATERMARK[11:8], reset value 2 rows) when the last decision
+  was an add.
+* *Add* when the words held fall below the target, or the target less the
+  hysteresis when the last decision was a remove.
+
+The first decision after a flush has no hysteresis. The hysteresis applies
+only when the direction reverses, so a steady difference between ``rx_clk``
+and ``tx_clk`` holds the fill within one row of the watermark instead of at
+the edge of the band. At 32 GT/s every credit is in
+use and the rule holds the fill itself at the watermark. At lower rates the
+credit loop needs fewer words, and the spare credits fill the transmit FIFOs
+instead of the buffer. Deciding on the fill alone would then see an empty
+buffer and add on every set until the transmit FIFOs held 16 words. REFILL
+fills to the same target, so the block starts forwarding in balance at every
+rate.
+
+The decision names the next SKP ordered set that the top will read, by its
+count bit (the parity of the SKP sets that the top has read since the last
+flush, counted in the slot of the lowest active lane). It goes to every lane
+with the next row, and it is done when the top reads that set. A follower
+takes the leader's decision from ``peer_in`` instead of deciding. Because all
+lanes receive the same rows and the same command on the same cycle, they edit
+the same set, and every SKP set has the same length on all lanes of both
+blocks. A follower edits the same set as its leader when its stream is level
+with the leader's or behind it by less than one SKP interval. A follower
+whose stream is ahead has already read the named set when the decision
+arrives, so it edits the next set with the same count bit, two sets later.
 
 A lane edits words at 128b/130b and symbols at 8b/10b. Every edit keeps the
 set within its legal length.
@@ -371,6 +414,45 @@ The figures are at 32 GT/s, with ``rx_clk`` and ``tx_clk`` at 1.0 ns. A lane
 moves 128/130 x 32 = 31.5 Gb/s of payload, 0.985 words/ns, which is 0.875
 words per core cycle. Synchronizers are taken at 2.5 cycles of their clock.
 
+The credit loop runs from the row read that spends a credit to the cycle in
+which the top can spend it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - ns
+   * - Read decision, macro read, top flop, lane flop, SKP edit and FIFO
+       write
+     - 5 core
+     - 4.4
+   * - Write pointer sync into ``tx_clk`` and the transmit read
+     - 3 tx
+     - 3.0
+   * - Read pointer sync into ``core_clk``
+     - 2.5 core
+     - 2.2
+   * - Owed counter, ``tx_credit`` flop, top flop, credit counter
+     - 4 core
+     - 3.6
+   * - Loop
+     -
+     - 13.2
+
+The credits must cover the loop at the highest word rate, which is one word
+a core cycle in the ``full_rate`` run (14.8 words), so each lane starts with
+16. The testbench shows a shorter loop than this table, about 12 core cycles
+(10.7 ns), in which the first credit comes back after 11 reads.
+
+Rows are read as soon as every active lane holds a credit, so at 32 GT/s all
+16 credits are in use and the words that the loop does not need wait in the
+transmit FIFO. A word is therefore read 16 words (16.2 ns) before the read
+that its returned credit pays for, and that credit becomes usable 6.5 core
+cycles (5.8 ns) after the transmit path reads the word. The time from row read
+to transmit FIFO read is the difference, 10.4 ns, whatever the length of the
+read path.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,54 +462,36 @@ words per core cycle. Synchronizers are taken at 2.5 cycles of their clock.
    * - Receive pipeline, pin to FIFO write
      - 6 rx
      - 6.0
-   * - Write pointer sync, ``rx_level`` flop, top flop, pop, lane pop flop,
-       ``rx_word`` flop
+   * - Write pointer sync, ``rx_level`` flop, top flop, pop, top ``rx_pop``
+       flop, lane pop flop
      - 7.5 core
      - 6.7
-   * - Top ``rx_word`` flop and row write
+   * - Lane ``rx_word`` flop, top flop and row write
      - 2 core
      - 1.8
    * - 8 rows at the watermark, 0.875 rows a cycle
      - 9.1 core
      - 8.1
-   * - Row read, read register, top flop, lane flop, SKP edit and FIFO write
-     - 6 core
-     - 5.3
-   * - Write pointer sync into ``tx_clk`` and about 2 queued words
-     - 4.5 tx
-     - 4.5
+   * - Row read to transmit FIFO read, set by the 16 credits
+     -
+     - 10.4
    * - Transmit pipeline, FIFO read to pin
      - 4 tx
      - 4.0
    * - Total (the specification's limit is 40 ns)
      -
-     - 36.4
+     - 37.0
 
-At the top of the hysteresis band (10 rows) the total is 38.4 ns.
-
-The credit loop runs from the row read that spends a credit to the cycle in
-which the top can spend it again:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - ns
-   * - Row read to transmit FIFO write
-     - 5.3
-   * - Write pointer sync and the transmit read
-     - 3.5
-   * - Read pointer sync into ``core_clk``
-     - 2.2
-   * - Owed counter, ``tx_credit`` flop, top flop, credit counter
-     - 3.6
-   * - Loop
-     - 14.6
-
-To keep 0.985 words/ns flowing, the credits must cover 14.4 words, so each
-lane starts with 16. That leaves about two words in the transmit FIFO, which
-is the queue in the latency table. With 12 credits the lane would move about
-0.82 words/ns (26 Gb/s of payload) and ``lane_gbps`` would fail.
+The total holds for the latest lane at the watermark. An earlier lane waits
+for the latest one before its receive FIFO is popped, which adds the line
+skew (0.875 ns in the ``workload`` run), and each row above the watermark
+adds 1.0 ns. In the ``workload`` run the fill averages 8.6 rows but reaches
+12 while reads wait for the credit of the slowest lane, and ``latency_ns``
+reads 40.21, above the limit. The receive side is at its minimum for boundary
+flops on both sides of the partition port. The largest part that the flow
+does not need is the transmit FIFO queue. With the loop of about 12 cycles,
+16 credits leave four to five words in each transmit FIFO, where the budget
+planned two.
 
 ``FIFO_DEPTH`` follows from the credits. The transmit FIFO must hold every
 credited word when ``tx_clk`` stops, plus the second word that a 128b/130b

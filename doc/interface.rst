@@ -509,12 +509,17 @@ never stalls it. After the aligner locks, the receive FIFO stays unarmed
 until the next lane alignment marker:
 
 * at 128b/130b, the first block after an EIEOS;
-* at 8b/10b, the first word whose symbol 0 is the COM of a TS1, TS2 or
-  EIEOS.
+* at 8b/10b, the first word whose symbol 0 is the COM of the first TS1 or
+  TS2 after a SKP ordered set.
 
-Short ordered sets (SKP, EIOS, FTS) are not markers at 8b/10b. They fill a
-single word, so two lanes that armed one such set apart would differ by one
-word, which the sequencer's skew check cannot tell from line skew.
+Data symbols may lie between that SKP ordered set and the TS1 or TS2. Any
+other ordered set between them, or a TS1 or TS2 whose COM is not symbol 0,
+cancels the marker until the next SKP ordered set. Two TS1 at 5 GT/s are only
+36 core cycles apart, and gearing 40-bit symbol words out of 32-bit ``rx_clk``
+words moves the arming cycle by up to one ``rx_clk`` period, so lanes that
+armed one TS1 apart could pass the skew check. Ports send SKP ordered sets on
+every lane at once, also while training, so two markers are a whole SKP
+interval apart. SKP, EIOS, FTS and EIEOS are not markers at 8b/10b.
 
 From that word on, every valid word is written, up to and including the last
 word of an EIOS. The FIFO then disarms and writes nothing more until the next
@@ -602,9 +607,11 @@ Transmit stream and ``tx_idle``
 
 * ``tx_idle`` is 1 after reset, and while the transmit FIFO's transmit side is
   not ready (a reset of either domain, or a flush).
-* When the first word after idle reaches the transmit path, ``tx_idle`` falls
-  one to four ``tx_clk`` cycles before the cycle whose ``tx_data`` carries the
-  first bit of that word. The first bit is ``tx_data[0]``, because the
+* When the first word after idle reaches the transmit path, the stream starts
+  once two more words wait behind it in the transmit FIFO, or after 8
+  ``tx_clk`` cycles at most. ``tx_idle`` then falls one to four ``tx_clk``
+  cycles before the cycle whose ``tx_data`` carries the first bit of that
+  word. The first bit is ``tx_data[0]``, because the
   gearbox restarts its bit phase when it leaves idle. The 8b/10b encoders
   restart at negative running disparity, and the 128b/130b scrambler restarts
   at the lane's seed.
@@ -972,7 +979,8 @@ and flushes every lane, empties the buffer, reloads every lane's credits to 16
 and clears its SKP count and any outstanding decision. Every transmitter goes
 idle through the flush. The sequencer then enters RELOCK with all lanes
 active at the current rate, and refills. The receive FIFOs arm only at a lane
-alignment marker, an EIEOS at 128b/130b or a TS1, TS2 or EIEOS at 8b/10b, so
+alignment marker, an EIEOS at 128b/130b or the first TS1 or TS2 after a SKP
+ordered set at 8b/10b, so
 the link must retrain (the ports send these in Recovery) before traffic flows
 again. Data and SKP ordered sets alone never restart it.
 

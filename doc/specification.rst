@@ -71,7 +71,10 @@ Lane partition
        words and ``tx_idle``.
 
 The aligner loses lock after 4 code or disparity errors within 16 symbols at
-8b/10b, or after 4 invalid headers within 16 blocks at 128b/130b. The receive
+8b/10b, or after 4 invalid headers within 16 blocks at 128b/130b. While
+locked at 8b/10b, two COMs in a row at one phase off the symbol grid also drop
+lock, and the aligner hunts again, because TS1 and TS2 decode without errors
+at any shift. The receive
 pipeline is 6 ``rx_clk`` cycles from pin to FIFO write, and the transmit
 pipeline 4 ``tx_clk`` cycles from FIFO read to pin.
 
@@ -312,8 +315,9 @@ If the mask becomes empty, RELOCK starts over with all lanes. The re-flush is
 not limited, so a link whose lanes arm on different markers every time stays
 in RELOCK, which STATE shows. The allowed skew at 8b/10b covers one
 ``rx_clk`` period of gearing jitter at 2.5 GT/s (14.4 core cycles) with the
-line skew, and is still below the 36 core cycles that separate two TS1 at
-5 GT/s.
+line skew. It cannot separate two TS1 at 5 GT/s, which are only 36 core
+cycles apart before that jitter, so at 8b/10b only the first TS1 or TS2 after
+a SKP ordered set is a marker.
 
 In DRAIN the sequencer keeps popping until the last word of the EIOS of the
 lowest active lane is in the buffer, because the PHY can raise ``rx_idle``

@@ -8,3 +8,5 @@ top-1,cobh_rtm,place,24,17344,1459.0,8.5,115.0,372.1,190.5,0.0,18.7,0.0985,not r
 top-2,cobh_rtm,place,24,20187,1748.8,10.0,83.6,190.2,198.2,0.0,55.1,0.0907,not routed,5.9,top-placement
 top-3,cobh_rtm,place,24,20263,1747.7,10.0,83.7,86.9,94.7,0.0,55.6,0.0934,not routed,6.2,top-placement
 top-4,cobh_rtm,place,24,17542,1467.6,8.4,43.8,71.9,130.3,0.0,19.0,0.0985,not routed,1.3,top-placement
+lane-2,rtm_lane,place,24,17297,2451.6,58.6,98.3,78.0,108.8,0.0,-9.4,0.0999,not routed,1.7,lane-and-top-after-bench-fixes
+top-5,cobh_rtm,place,24,16364,1309.8,7.5,30.0,225.8,193.8,0.0,18.9,0.0931,not routed,1.7,lane-and-top-after-bench-fixes

@@ -38,6 +38,7 @@ module cobh_rtm_tb;
   real        tx_phase [8];
   real        rx_scale;
   real        tx_scale [8];
+  real        clock_anchor = 0.0;
   logic [7:0] rx_run = 8'h00;
   logic [7:0] tx_run = 8'h00;
   logic       rx_clk [8];
@@ -114,6 +115,7 @@ module cobh_rtm_tb;
     bench_clock u_rx_clock (
       .period_ns(rx_period[i]),
       .phase_ns(rx_phase[i]),
+      .anchor_ns(clock_anchor),
       .run(rx_run[i]),
       .clk(rx_clk[i])
     );
@@ -121,6 +123,7 @@ module cobh_rtm_tb;
     bench_clock u_tx_clock (
       .period_ns(tx_period[i]),
       .phase_ns(tx_phase[i]),
+      .anchor_ns(clock_anchor),
       .run(tx_run[i]),
       .clk(tx_clk[i])
     );
@@ -129,6 +132,7 @@ module cobh_rtm_tb;
       .LANE(i)
     ) u_phy (
       .rx_clk(rx_clk[i]),
+      .rx_skew_ns(rx_phase[i]),
       .rx_data(rx_data[i]),
       .rx_idle(rx_idle[i]),
       .tx_clk(tx_clk[i]),
@@ -269,7 +273,7 @@ module cobh_rtm_tb;
 
   function automatic void push_step(input desc_t step);
     step.index = schedule_count;
-    if (fault_units > 0 && step.kind != UNIT_IDLE && step.kind != UNIT_JUNK) begin
+    if (fault_units > 0 && step.kind != UNIT_IDLE && step.kind != UNIT_JUNK && step.kind != UNIT_ALIGN) begin
       step.fault = fault_kind;
       step.lanes = fault_lanes;
       fault_units--;
@@ -296,6 +300,14 @@ module cobh_rtm_tb;
     desc_t step;
     step = new_step(UNIT_JUNK, bits);
     step.lanes = lanes;
+    step.spread = 5'(spread);
+    push_step(step);
+  endfunction
+
+  function automatic void push_lead_in(input int bits, input int spread);
+    desc_t step;
+    step = new_step(UNIT_ALIGN, bits);
+    step.lanes = 8'hFF;
     step.spread = 5'(spread);
     push_step(step);
   endfunction
@@ -384,6 +396,7 @@ module cobh_rtm_tb;
   // clock and reset control
 
   function automatic void set_clock_rate(input logic [2:0] rate);
+    clock_anchor = $realtime;
     for (int i = 0; i < 8; i++) begin
       rx_period[i] = word_period_ns(rate) * rx_scale;
       tx_period[i] = word_period_ns(rate) * tx_scale[i];
@@ -540,14 +553,40 @@ module cobh_rtm_tb;
     $display("%t all transmitters idle", $realtime);
   endtask
 
-  // Leave idle at the current rate: a few bits of offset, then training, then data.
+  // Check that the lanes started training no further apart than the line
+  // skew and a bit offset of less than one symbol.
+  task automatic check_training_skew();
+    real unit_interval;
+    real symbol_ns;
+    real lowest;
+    real highest;
+    real start;
+
+    unit_interval = word_period_ns(stream_rate) * rx_scale / 32.0;
+    symbol_ns = (uses_8b10b(stream_rate) ? 10 : 8) * unit_interval;
+    lowest = 1.0e12;
+    highest = -1.0e12;
+    for (int i = 0; i < 8; i++) begin
+      start = training_start[i] - rx_phase[i];
+      lowest = (start < lowest) ? start : lowest;
+      highest = (start > highest) ? start : highest;
+    end
+    $display("%t training started %0.3f ns apart besides the line skew", $realtime, highest - lowest);
+    if (highest - lowest >= symbol_ns - 0.001) begin
+      report_error($sformatf("training starts %0.3f ns apart besides the line skew, above one symbol (%0.3f ns)",
+                             highest - lowest, symbol_ns));
+    end
+  endtask
+
+  // Leave idle at the current rate: a lead-in with a few bits of offset, then training, then data.
   task automatic train(input int junk_bits, input real timeout_ns);
     take_snapshot();
     train_rate_id = rate_id(stream_rate, 1'b0);
     train_kind = UNIT_TS1;
-    push_junk(8'hFF, junk_bits, 5);
+    push_lead_in(junk_bits, 3);
     set_mode(MODE_TRAIN);
     wait_streams(timeout_ns);
+    check_training_skew();
     set_mode(MODE_DATA);
   endtask
 

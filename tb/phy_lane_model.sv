@@ -5,6 +5,7 @@ module phy_lane_model
   parameter int LANE = 0
 ) (
   input  logic        rx_clk,
+  input  var real     rx_skew_ns,
   output logic [31:0] rx_data,
   output logic        rx_idle,
   input  logic        tx_clk,
@@ -21,6 +22,10 @@ module phy_lane_model
   // The PHY reports electrical idle a few words after the line goes quiet, as
   // a squelch detector does.
   localparam int IDLE_DETECT_WORDS = 8;
+
+  // Training starts this many words after the first lane reaches the lead-in,
+  // enough for the latest lane to finish the word it is sending.
+  localparam int LEAD_IN_WORDS = 4;
 
   localparam int CHECK_IDLE = 0;
   localparam int CHECK_LEAD = 1;
@@ -43,6 +48,9 @@ module phy_lane_model
   logic                  bus_valid;
   logic                  starved;
   int                    quiet_words;
+  realtime               rx_last_edge;
+  real                   rx_last_interval;
+  real                   rx_word_ns;
 
   // transmit side
   logic [QUEUE_BITS-1:0] tx_queue;
@@ -68,6 +76,9 @@ module phy_lane_model
     bus_valid = 1'b0;
     starved = 1'b0;
     quiet_words = IDLE_DETECT_WORDS;
+    rx_last_edge = 0.0;
+    rx_last_interval = 0.0;
+    rx_word_ns = 0.0;
     rx_data = '0;
     rx_idle = 1'b1;
     tx_queue = '0;
@@ -221,6 +232,39 @@ module phy_lane_model
     return unit;
   endfunction
 
+  // Fill the line with random bits up to the training's start: the common word
+  // slot on the unskewed grid, then an offset of less than one symbol.
+  // Without this the junk of each training would add up, and the lanes would
+  // drift apart by far more than the line skew.
+  function automatic void add_lead_in(input desc_t step);
+    int offset;
+    int slot;
+    int earliest;
+    realtime grid_now;
+
+    offset = (int'(step.count) + LANE * int'(step.spread)) % (uses_8b10b(step.rate) ? 10 : 8);
+    grid_now = $realtime - rx_skew_ns;
+    if (align_index != int'(step.index)) begin
+      align_index = int'(step.index);
+      align_grid = grid_now + LEAD_IN_WORDS * rx_word_ns;
+    end
+
+    // round to the nearest slot of this lane's own clock
+    slot = int'((align_grid - grid_now) / rx_word_ns);
+    earliest = (rx_fill + int'(step.count) - offset + 31) / 32;
+    if (slot < earliest) begin
+      report_error($sformatf("lane %0d: lead-in reached %0d words too late to start with the other lanes",
+                             LANE, earliest - slot));
+      slot = earliest;
+    end
+
+    for (int b = rx_fill; b < 32 * slot + offset; b++) begin
+      rx_queue[b] = next_random() & 1;
+    end
+    rx_fill = 32 * slot + offset;
+    training_start[LANE] = $realtime + (slot + offset / 32.0) * rx_word_ns;
+  endfunction
+
   // Append one descriptor's line bits to the receive queue.
   function automatic void add_step(input desc_t step);
     unit_t unit;
@@ -232,6 +276,11 @@ module phy_lane_model
     logic rd;
 
     mine = step.lanes[LANE];
+
+    if (step.kind == UNIT_ALIGN) begin
+      add_lead_in(step);
+      return;
+    end
 
     if (step.kind == UNIT_JUNK) begin
       if (!mine) begin
@@ -277,6 +326,11 @@ module phy_lane_model
   always @(negedge rx_clk) begin
     desc_t step;
     logic idle_word;
+
+    // Take the word period as the shorter of the last two, so that a stop does not count.
+    rx_word_ns = ($realtime - rx_last_edge < rx_last_interval) ? $realtime - rx_last_edge : rx_last_interval;
+    rx_last_interval = $realtime - rx_last_edge;
+    rx_last_edge = $realtime;
 
     idle_word = 1'b0;
     while (rx_fill < 32) begin

@@ -14,6 +14,7 @@ package rtm_tb_pkg;
   localparam logic [3:0] UNIT_SDS   = 4'd6;
   localparam logic [3:0] UNIT_IDLE  = 4'd8;
   localparam logic [3:0] UNIT_JUNK  = 4'd9;
+  localparam logic [3:0] UNIT_ALIGN = 4'd10;
 
   // faults a descriptor can put on its lanes
   localparam logic [1:0] FAULT_NONE      = 2'd0;
@@ -68,6 +69,12 @@ package rtm_tb_pkg;
   desc_t schedule [SCHEDULE_SIZE];
   int unsigned schedule_count = 0;
   int unsigned lane_pointer [8] = '{default: 0};
+
+  // Lead-in before a training: the first lane to reach it sets the slot on
+  // the unskewed word grid where every lane's training starts.
+  int          align_index = -1;
+  realtime     align_grid = 0.0;
+  realtime     training_start [8];
 
   // checker controls
   logic        tolerant = 1'b0;

@@ -2,10 +2,13 @@ Cobh-RTM design review
 ======================
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again after changes to it. Each row gives the
-failing case, its severity, the fix that the specification now carries and
-the run or check that covers it. Run names are those of the top-level
-testbench, given in the specification under "Verification".
+requirements and the plan (rows R1 to R12), and a second reading of the plan
+gave rows S1 to S6. Rows C1 and C2 are changes to the architecture that were
+found while the specification was written and the testbench was run. They
+have not yet had a review of their own, which stands as an open item. Each
+row gives the failing case, its severity, the fix that the specification now
+carries and the run or check that covers it. Run names are those of the
+top-level testbench, given in the specification under "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +167,12 @@ testbench, given in the specification under "Verification".
      - 16 credits a lane. ``FIFO_DEPTH`` is 18 to 24, because the transmit
        FIFO holds the credits plus the extra word of a 128b/130b insertion.
      - ``workload`` (``lane_gbps``), model test of credit conservation
+   * - C2
+     - At 5 GT/s two TS1 are 36 core cycles apart, and gearing 40-bit words out
+       of 32-bit ``rx_clk`` words moves the arming cycle by up to one
+       ``rx_clk``, so lanes that armed on neighbouring TS1s passed the skew
+       check and were forwarded one ordered set apart.
+     - high
+     - At 8b/10b only the first TS1 or TS2 after a SKP ordered set is a
+       marker, so markers are a whole SKP interval apart.
+     - ``rate_8b10b``, ``idle_rate``, ``resets``

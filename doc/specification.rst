@@ -45,7 +45,12 @@ Lane partition
      - At 8b/10b it finds COM at any bit offset, locks after a second COM at
        the same phase and gears 10-bit symbols into words. At 128b/130b it
        locks on one EIEOS, or on 8 valid headers in a row at one offset, and
-       moves its block boundary to every EIEOS. It follows SKP ordered sets of
+       moves its block boundary to every EIEOS. The words of a block that an
+       EIEOS cuts short are dropped, so the lane forwards whole blocks only
+       and stays level with the other lanes. A block whose words have all
+       been taken when the EIEOS arrives is forwarded, and of a SKP ordered
+       set cut after more than three words only the last three are dropped.
+       It follows SKP ordered sets of
        8 to 24 symbols by ending the block at the word that starts with
        SKP_END. Both barrel shifters are two registered stages.
    * - 8b/10b decode

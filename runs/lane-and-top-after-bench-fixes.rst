@@ -43,10 +43,36 @@ The top's register count fell from 1,779 to 1,492 with the read register gone. T
 output now travels to the boundary flops above each lane in one cycle, and this path meets
 at placement (it is not among the ten worst).
 
+Last RTL of this round
+----------------------
+
+The aligner then gained the cancel of words of a block that an EIEOS cuts short (commit
+6b8fe47), and both levels were placed once more from the same scripts:
+
+==============================  =============  =============
+Figure                          lane-3         top-6
+==============================  =============  =============
+Instances (taps included)       17,362         16,252
+Standard cell area              2,457.0 um2    1,302.7 um2
+Utilization                     58.7 %         7.5 %
+Setup, core_clk                 +157.9 ps      +111.9 ps
+Setup, worst rx_clk             +127.9 ps      +185.6 ps
+Setup, worst tx_clk             +83.9 ps       +208.3 ps
+Hold, worst (ideal clocks)      -7.8 ps        +19.0 ps
+SLVT share                      1.4 %          1.2 %
+==============================  =============  =============
+
+The new cancel path is not among the worst. The lane's worst paths are now the transmit
+FIFO read into the 8b/10b encoder (+83.9 ps on tx_clk), the EIEOS search of the aligner
+(+127.9 ps on rx_clk) and the SKP editor's place count (+157.9 ps on core_clk). The swing
+of the top's core_clk slack from +30.0 to +111.9 ps on the same top RTL comes from
+placement alone, on the same ``u_buffer.reference_lane`` to ``u_buffer.eios_written``
+path, so that path stays the first to pipeline.
+
 Not checked
 -----------
 
-Hold is judged with ideal clocks only. The -9.4 ps in the lane is the path from the core
-chain's ``scan_in[1]`` to the first flop of that chain, which has a zero minimum input
+Hold is judged with ideal clocks only. The -9.4 ps (lane-2) and -7.8 ps (lane-3) in the lane are paths from the
+core chain's ``scan_in[1]`` to the first flop of that chain, which has a zero minimum input
 delay; hold repair after the clock tree is expected to take it. No clock tree, routing or
 extraction was run.

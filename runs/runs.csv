@@ -10,3 +10,5 @@ top-3,cobh_rtm,place,24,20263,1747.7,10.0,83.7,86.9,94.7,0.0,55.6,0.0934,not rou
 top-4,cobh_rtm,place,24,17542,1467.6,8.4,43.8,71.9,130.3,0.0,19.0,0.0985,not routed,1.3,top-placement
 lane-2,rtm_lane,place,24,17297,2451.6,58.6,98.3,78.0,108.8,0.0,-9.4,0.0999,not routed,1.7,lane-and-top-after-bench-fixes
 top-5,cobh_rtm,place,24,16364,1309.8,7.5,30.0,225.8,193.8,0.0,18.9,0.0931,not routed,1.7,lane-and-top-after-bench-fixes
+lane-3,rtm_lane,place,24,17362,2457.0,58.7,157.9,127.9,83.9,0.0,-7.8,0.0998,not routed,1.4,lane-and-top-after-bench-fixes
+top-6,cobh_rtm,place,24,16252,1302.7,7.5,111.9,185.6,208.3,0.0,19.0,0.0968,not routed,1.2,lane-and-top-after-bench-fixes

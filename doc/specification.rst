@@ -496,11 +496,13 @@ for the latest one before its receive FIFO is popped, which adds the line
 skew (0.875 ns in the ``workload`` run), and each row above the watermark
 adds 1.0 ns. In the ``workload`` run the fill averages 8.6 rows but reaches
 12 while reads wait for the credit of the slowest lane, and ``latency_ns``
-reads 40.21, above the limit. The receive side is at its minimum for boundary
-flops on both sides of the partition port. The largest part that the flow
-does not need is the transmit FIFO queue. With the loop of about 12 cycles,
-16 credits leave four to five words in each transmit FIFO, where the budget
-planned two.
+reads 38.33 (the testbench at commit 6b8fe47), inside the limit by 1.7 ns. The
+receive side is at its minimum for boundary flops on both sides of the
+partition port. The largest part that the flow does not need is the transmit
+FIFO queue. With the loop of about 12 cycles, 16 credits leave four to five
+words in each transmit FIFO, where the budget planned two. Fewer credits would
+shorten it, but 14 and 15 credits were seen to underrun at full rate, so the
+count stays at 16.
 
 ``FIFO_DEPTH`` follows from the credits. The transmit FIFO must hold every
 credited word when ``tx_clk`` stops, plus the second word that a 128b/130b

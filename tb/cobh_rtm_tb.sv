@@ -1138,10 +1138,22 @@ module cobh_rtm_tb;
     #400.0;
 
     // idle without EIOS: rx_idle alone stands for it
+    // Raise rx_idle while 2.5 GT/s data still flows. Rows then come about 18 core
+    // cycles apart, so a drain that stops popping before its 48-cycle quiet limit
+    // overflows the receive FIFOs.
     for (int i = 0; i < 8; i++) begin
       abort_allowed[i] = 1'b1;
     end
+    reg_read(REG_ERRORS, state);
+    reg_write(REG_ERRORS, state);
+    idle_hold = 8'hFF;
+    #600.0;
     go_idle(1'b0);
+    idle_hold = 8'h00;
+    reg_read(REG_ERRORS, state);
+    if (state[7:0] != 0) begin
+      report_error($sformatf("receive FIFOs overflowed in a drain without EIOS (ERRORS %h)", state));
+    end
     for (int i = 0; i < 8; i++) begin
       abort_allowed[i] = 1'b0;
     end

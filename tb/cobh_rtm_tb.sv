@@ -81,7 +81,7 @@ module cobh_rtm_tb;
   int          ts_seq;
   int          skp_seq;
   logic        sds_due;
-  logic [1:0]  fault_kind;
+  logic [2:0]  fault_kind;
   logic [7:0]  fault_lanes;
   int          fault_units;
 
@@ -536,10 +536,14 @@ module cobh_rtm_tb;
     #20.0;
   endtask
 
-  // Enter electrical idle, with or without an EIOS, and check how every stream ended.
-  task automatic go_idle(input logic with_eios);
+  // Enter electrical idle, with or without an EIOS, and check how every stream
+  // ended. Data units sent after the EIOS must not be forwarded.
+  task automatic go_idle(input logic with_eios, input int tail_units = 0);
     if (with_eios) begin
       push_kind(UNIT_EIOS);
+    end
+    for (int k = 0; k < tail_units; k++) begin
+      push_kind(UNIT_DATA);
     end
     set_mode(MODE_IDLE);
     wait_all_tx_idle(10000.0);
@@ -815,6 +819,18 @@ module cobh_rtm_tb;
       report_error($sformatf("core_words_per_cycle %0.4f is below 0.999", lowest_ratio));
     end
     check_traffic_errors(TRAFFIC_ERRORS);
+
+    // Stop rx_clk_3 without an EIOS. Pops stop on every lane, so every
+    // transmit FIFO runs empty mid-stream. The streams are left unchecked
+    // from here, because they end in zeros, so the SKP edits are compared first.
+    check_skp_lanes();
+    lane_checked = 8'h00;
+    rx_run[3] = 1'b0;
+    #600.0;
+    reg_expect(REG_ERRORS, 32'h0000FF00, 32'h0000FF00);
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), 32'h0200, 32'h0200);
+    end
   endtask
 
   // Lane skew with the transmitter 300 ppm off the receiver (sign +1 faster).
@@ -1255,7 +1271,7 @@ module cobh_rtm_tb;
       report_error($sformatf("header error on lane 6 not in ERRORS (%h)", value));
     end
     check_traffic_errors(TRAFFIC_ERRORS);
-    go_idle(1'b1);
+    go_idle(1'b1, 2);
   endtask
 
   // Lane 5 locks a microsecond after the relock timeout, with tx_clk_5 stopped.
@@ -1567,6 +1583,7 @@ module cobh_rtm_tb;
   // 8b/10b traffic at 2.5 and 5 GT/s with one-symbol SKP edits both ways.
   task automatic run_rate_8b10b();
     int fill;
+    logic [31:0] value;
 
     rx_scale = 1.0;
     for (int i = 0; i < 8; i++) begin
@@ -1596,7 +1613,35 @@ module cobh_rtm_tb;
         change_rate(3'd1, 1'b1);
       end
     end
-    go_idle(1'b1);
+
+    // One bad symbol on each of lanes 0 to 6, at every position of a word.
+    // Clear what the training junk left in ERRORS first, because the flush
+    // has cleared the lanes' own bits since.
+    reg_read(REG_ERRORS, value);
+    reg_write(REG_ERRORS, value);
+    reg_expect(REG_ERRORS, 32'h0, 32'h00FF0000);
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), 32'h0, 32'h0400);
+    end
+    begin
+      desc_t step;
+      step = new_step(UNIT_DATA, 8);
+      step.fault = FAULT_SYMBOL;
+      step.lanes = 8'h7F;
+      push_step(step);
+      step = new_step(UNIT_DATA, 4);
+      step.resync = 1'b1;
+      push_step(step);
+    end
+    #800.0;
+    reg_expect(REG_ERRORS, 32'h007F0000, 32'hFFFFFFFF);
+    reg_write(REG_ERRORS, 32'h007F0000);
+    reg_expect(REG_ERRORS, 32'h0, 32'hFFFFFFFF);
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), (i < 7) ? 32'h0400 : 32'h0, 32'h0400);
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+    go_idle(1'b1, 2);
   endtask
 
   // start and dispatch

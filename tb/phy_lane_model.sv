@@ -265,6 +265,55 @@ module phy_lane_model
     training_start[LANE] = $realtime + (slot + offset / 32.0) * rx_word_ns;
   endfunction
 
+  function automatic logic [9:0] line_code(input logic [5:0] six, input logic [3:0] four);
+    logic [9:0] line;
+    for (int b = 0; b < 6; b++) begin
+      line[b] = six[5 - b];
+    end
+    for (int b = 0; b < 4; b++) begin
+      line[6 + b] = four[3 - b];
+    end
+    return line;
+  endfunction
+
+  // Two words with one bad symbol in the second, which depends on the lane:
+  // lanes 0 to 3 send the unused 6b code 111100 at symbol LANE, lane 4 the
+  // unused 4b code 0000 at symbol 3, lane 5 the negative form of D7 at
+  // positive disparity at symbol 2, and lane 6 the negative form of D0 at
+  // positive disparity at symbol 1. The bad symbols are chosen so that the
+  // running disparity still follows the bits, and nothing after them is in
+  // error. D21.5 fills the rest because it has the same code at either disparity.
+  function automatic logic [79:0] bad_symbol_words(inout logic rd);
+    logic [79:0] bits;
+    logic [9:0] neutral;
+    logic dummy;
+
+    dummy = 1'b0;
+    neutral = encode_symbol(8'hB5, 1'b0, dummy);
+    bits = {8{neutral}};
+
+    // bring the disparity to negative with D0.5
+    if (rd) begin
+      bits[9:0] = encode_symbol(8'hA0, 1'b0, rd);
+    end
+
+    // put in this lane's bad symbol
+    case (LANE)
+      0, 1, 2, 3: bits[40 + 10 * LANE +: 10] = line_code(6'b111100, 4'b0100);
+      4: bits[70 +: 10] = line_code(6'b100111, 4'b0000);
+      5: begin
+        bits[50 +: 10] = encode_symbol(8'hA0, 1'b0, rd);
+        bits[60 +: 10] = line_code(6'b111000, 4'b1010);
+      end
+      6: begin
+        bits[40 +: 10] = encode_symbol(8'hA0, 1'b0, rd);
+        bits[50 +: 10] = line_code(6'b100111, 4'b1010);
+      end
+      default: ;
+    endcase
+    return bits;
+  endfunction
+
   // Append one descriptor's line bits to the receive queue.
   function automatic void add_step(input desc_t step);
     unit_t unit;
@@ -297,7 +346,14 @@ module phy_lane_model
     unit = make_unit(step);
     lfsr = rx_lfsr;
     rd = rx_rd;
-    length = unit_bits(unit, 0, -1, SEED, mine && step.fault == FAULT_DISPARITY, lfsr, rd, bits);
+    if (mine && step.fault == FAULT_SYMBOL && uses_8b10b(step.rate)) begin
+      bits = '0;
+      bits[79:0] = bad_symbol_words(rd);
+      length = 80;
+      unit.dont_care = 1'b1;
+    end else begin
+      length = unit_bits(unit, 0, -1, SEED, mine && step.fault == FAULT_DISPARITY, lfsr, rd, bits);
+    end
     rx_lfsr = lfsr;
     rx_rd = rd;
     if (mine && step.fault == FAULT_HEADER && !uses_8b10b(step.rate)) begin

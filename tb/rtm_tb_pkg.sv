@@ -17,10 +17,11 @@ package rtm_tb_pkg;
   localparam logic [3:0] UNIT_ALIGN = 4'd10;
 
   // faults a descriptor can put on its lanes
-  localparam logic [1:0] FAULT_NONE      = 2'd0;
-  localparam logic [1:0] FAULT_GARBLE    = 2'd1;
-  localparam logic [1:0] FAULT_DISPARITY = 2'd2;
-  localparam logic [1:0] FAULT_HEADER    = 2'd3;
+  localparam logic [2:0] FAULT_NONE      = 3'd0;
+  localparam logic [2:0] FAULT_GARBLE    = 3'd1;
+  localparam logic [2:0] FAULT_DISPARITY = 3'd2;
+  localparam logic [2:0] FAULT_HEADER    = 3'd3;
+  localparam logic [2:0] FAULT_SYMBOL    = 3'd4;
 
   // 8b/10b symbols
   localparam logic [7:0] SYM_COM = 8'hBC;
@@ -41,7 +42,7 @@ package rtm_tb_pkg;
     logic [7:0]  count;
     logic [7:0]  rate_id;
     logic [15:0] seq;
-    logic [1:0]  fault;
+    logic [2:0]  fault;
     logic [7:0]  lanes;
     logic [4:0]  spread;
     logic        resync;

@@ -147,7 +147,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(STAMPS)/route-%.sum
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/route.tcl,$(BUILD)/$*/route.log)
 	cat $(BUILD)/$*/reports/grt_summary.rpt
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/lib/eco.tcl
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/lib/eco.tcl flow/%/eco.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/eco.log)
 	grep -E "^(worst slack|Number of violations)|DRT-0199" $(BUILD)/$*/eco.log | tail -4
 

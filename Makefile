@@ -32,6 +32,7 @@ include scripts/power_checks.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/layout_checks.mk
+include scripts/handoff.mk
 
 export BUILD THREADS
 export DONT_USE
@@ -241,7 +242,7 @@ OWN_CHECKS := check-scan-rtm_lane check-scan-cobh_rtm check-reset check-flat-tim
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm picture-rtm_lane picture-cobh_rtm
+	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm
 	status=0; \
 	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) || status=1; \

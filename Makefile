@@ -238,7 +238,7 @@ clean:
 # and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-scan-rtm_lane check-scan-cobh_rtm check-reset check-flat-timing \
-  check-clocks check-vt-util check-idle-power
+  check-clocks check-vt-util check-idle-power check-liberty-flat
 
 .PHONY: signoff
 signoff:

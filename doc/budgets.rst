@@ -294,3 +294,30 @@ owns chains 3i (rx_clk), 3i+1 (core_clk) and 3i+2 (tx_clk), and the top owns
 chain 24 (core_clk) and chain 25 (reg_clk). In the shift mode the functional
 ports have no budget, and are bounded by one shift period so that no port goes
 untimed while the chains run.
+
+Block timing model
+------------------
+
+The block's Liberty views (``cobh_rtm_slow``, ``_typical`` and ``_fast``) are written
+from the routed top, one corner a session, with the lane's view of the same corner as the
+timing of each partition and with the functional constraints less the input drivers
+(``view.sdc``). The setup and hold tables of the model already hold the 5 % derates, but its
+delay and clock tree tables do not, so you apply the chip's derates to the block as you do
+to any cell. The ``phy_rate_<i>`` bound is an exception to a port, which the model can't
+carry, so you must keep it in the chip's constraints (the hand-off SDC holds it). Any arc
+through the buffer SRAMs rests on their typical-only view and is an estimate.
+
+``make check-liberty-flat`` times the model in a wrapper and both routed levels flat, at
+the slow and fast corners, and compares them port by port. Both sides take every port
+against its own clock at the pin with zero delay, no uncertainty, the 5 % derates, zero
+input slew and the 4 fF output load. Each figure is the worst setup and hold slack at a
+port, and the rising-edge insertion (least and greatest) of each clock, which is compared
+without derates because the model's clock tree tables hold none.
+
+The tolerance is 5 ps. A sound model differs from flat timing only where its tables are
+read between their index points, which moves a figure by well under 1 ps at these slews
+and loads. The smallest fault that the check must catch is a derate missing from one arc.
+On the shortest port path (the register port inputs, about 150 ps of data path and capture
+latency) that fault is 7.5 ps, and a lost hold uncertainty would be 10 ps, so the tolerance
+lies below both with several times the interpolation error to spare. On the routed lane-7
+and top-15 the largest difference was 0.65 ps (``tx_data`` setup at the slow corner).

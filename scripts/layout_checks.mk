@@ -24,7 +24,7 @@ FLAT_LIBS_slow = $(call corner_libs,SS)
 FLAT_LIBS_fast = $(call corner_libs,FF)
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) \
   $(sort $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF))))
-FLAT_SCRIPTS := scripts/read_flat.tcl constraints/cobh_rtm/func.sdc constraints/cobh_rtm/shift.sdc \
+FLAT_SCRIPTS := scripts/read_flat.tcl constraints/cobh_rtm/func.sdc constraints/cobh_rtm/shift.sdc constraints/cobh_rtm/view.sdc \
   constraints/cobh_rtm/common.sdc
 
 .PHONY: check-flat-timing check-clocks check-vt-util check-layout
@@ -121,4 +121,50 @@ check-vt-util-bad: $(LANE_FINAL_DB) $(TOP_FINAL_DB) scripts/vt_util.tcl tests/ca
 	grep -q "SLVT is .* of the cells in the lane" $(BAD_CASE_DIR)/vt_util.rpt && \
 	grep -q "channel u_lane2 to u_lane3 is 1[0-9.]* um" $(BAD_CASE_DIR)/vt_util.rpt || \
 	  { echo "the check failed, but not on the planted faults"; exit 1; }
+	@echo "the check failed on the bad case, as it must"
+
+# Block timing model against flat timing
+# The block's Liberty of each corner is timed in a wrapper and compared, port by port and clock
+# by clock, with both routed levels timed flat. The tolerance is derived in the budgets.
+LIBERTY_CORNERS := slow fast
+LIBERTY_TOLERANCE := 5
+LIBERTY_VIEWS ?= $(BUILD)/handoff
+LIBERTY_SCRIPTS := scripts/liberty_flat.tcl scripts/liberty_flat.sdc scripts/liberty_flat_compare.tcl scripts/read_flat.tcl
+
+.PHONY: check-liberty-flat check-liberty-flat-bad
+
+# both sides at every corner, then the comparison: $(call liberty_flat,VIEW_DIR,REPORT_DIR)
+define liberty_flat
+( start=$$(date +%s); \
+  mkdir -p $(2); \
+  rm -f $(2)/liberty_*; \
+  $(foreach corner,$(LIBERTY_CORNERS), \
+    echo "liberty flat: $(corner) corner, $(1)/cobh_rtm_$(corner).lib against both routed levels"; \
+    SIDE=flat $(call flat_session,func,$(corner),$(2)) SDC=scripts/liberty_flat.sdc \
+      $(call layout,scripts/liberty_flat.tcl,$(2)/liberty_flat_$(corner).log) > /dev/null & \
+    SIDE=model CORNER=$(corner) SDC=scripts/liberty_flat.sdc BLOCK_LIB=$(1)/cobh_rtm_$(corner).lib \
+      TOP_NETLIST=$(FLAT_TOP_NETLIST) REPORT_DIR=$(2) \
+      $(call layout,scripts/liberty_flat.tcl,$(2)/liberty_model_$(corner).log) > /dev/null; \
+    wait; \
+    grep -hE "^liberty" $(2)/liberty_flat_$(corner).log $(2)/liberty_model_$(corner).log;) \
+  tclsh scripts/liberty_flat_compare.tcl $(2) $(LIBERTY_TOLERANCE); \
+  status=$$?; \
+  cat $(2)/liberty_flat.rpt; \
+  echo "liberty flat: exit $$status after $$(( $$(date +%s) - start )) s, report $(2)/liberty_flat.rpt"; \
+  test $$status -eq 0 )
+endef
+
+check-liberty-flat: $(FLAT_INPUTS) $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_VIEWS)/cobh_rtm_$(corner).lib) $(LIBERTY_SCRIPTS)
+	@$(call liberty_flat,$(LIBERTY_VIEWS),$(LAYOUT_CHECK_DIR)/liberty)
+
+# A setup arc of rx_data_5[7] made 50 ps shorter in the slow model
+check-liberty-flat-bad: $(FLAT_INPUTS) $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_VIEWS)/cobh_rtm_$(corner).lib) \
+  $(LIBERTY_SCRIPTS) tests/cases/liberty_short_arc.tcl
+	mkdir -p $(BAD_CASE_DIR)/liberty_views
+	tclsh tests/cases/liberty_short_arc.tcl $(LIBERTY_VIEWS)/cobh_rtm_slow.lib $(BAD_CASE_DIR)/liberty_views/cobh_rtm_slow.lib
+	cp $(LIBERTY_VIEWS)/cobh_rtm_fast.lib $(BAD_CASE_DIR)/liberty_views/
+	@if $(call liberty_flat,$(BAD_CASE_DIR)/liberty_views,$(BAD_CASE_DIR)/liberty); then \
+	  echo "the check passed a model with a short arc"; exit 1; fi
+	@grep -q 'rx_data_5\[7\] setup .*over$$' $(BAD_CASE_DIR)/liberty/liberty_flat.rpt || \
+	  { echo "the check failed, but not on the short arc"; exit 1; }
 	@echo "the check failed on the bad case, as it must"

@@ -476,10 +476,12 @@ reset of the domain that holds them.
        rate if there was none since the last flush.
    * - 8
      - rx_overflow
-     - A word found the receive FIFO full and was dropped (sticky). Shown
-       only from the first ``rx_pop`` after a flush, because a lane that arms
-       before the others can overflow while it waits, and the sequencer then
-       flushes it again.
+     - A word found the receive FIFO full and was dropped (sticky). An
+       overflow counts only until the next flush or reset of the FIFO, and
+       it is shown only from the first ``rx_pop`` after a flush, because a
+       lane that arms before the others can overflow while it waits, and the
+       sequencer then flushes it again. See "Cobh-RTM specification",
+       section "Receive overflow".
    * - 9
      - tx_underrun
      - The transmit FIFO ran empty while the transmitter was not idle

@@ -230,6 +230,53 @@ the side stays not ready, and the sequencer sees it as ``status[2]`` or
 ``status[3]`` = 0. When both sides are released together, each sees the other
 cleared and out of reset, so neither waits for the other.
 
+Receive overflow
+~~~~~~~~~~~~~~~~
+
+A receive word that finds the FIFO full is dropped, and the lane shows it as
+``status[8]`` (rx_overflow). The event crosses from ``rx_clk`` into
+``core_clk`` as a toggle, which merges events less than 6 ``rx_clk`` cycles
+apart. A merged event can therefore leave up to 5 cycles after its word was
+lost, which is 64 ns at 2.5 GT/s.
+
+An overflow counts only in the FIFO epoch in which it happened. An epoch
+begins when both sides leave reset and ends at the next flush or reset, which
+discards the words in the FIFO and clears ``status[8]``. Two rules keep each
+event inside its epoch:
+
+* On ``rx_clk``, a merged event that has not yet left is dropped as soon as
+  the write side is not ready.
+* On ``core_clk``, the event waits one cycle after its synchronizer and is
+  ignored while the read side is not ready.
+
+Without them, lanes that waited in RELOCK for a late lane showed rx_overflow
+after the re-flush although nothing was lost. The flush ends within a few
+core cycles, because the read side goes down at once, but at 2.5 GT/s the
+write side goes on dropping words for about three ``rx_clk`` cycles before it
+sees the flush, and the late events arrived after the sticky bit was cleared.
+
+The reset handshake guarantees that no event of an old epoch reaches the next
+one. The last event of an epoch leaves on the ``rx_clk`` edge on which the
+write side stops being ready, or earlier. The read side is ready again only
+after three crossings: the write side's HOLD into ``core_clk``, the read
+side's CLEARED into ``rx_clk`` and the write side's RELEASED into
+``core_clk``, each through two synchronizer stages and a step of the phase.
+That is at least 7 ``core_clk`` edges and 3 ``rx_clk`` edges. The event needs
+one crossing, the edge detect and the one-cycle wait, at most 5 ``core_clk``
+edges, so it is always ignored, at any ratio of the two clocks. The wait
+also covers a flip made on the very edge on which the write side enters
+reset, which crosses alongside that HOLD and would otherwise arrive up to one
+cycle before it.
+
+A real overflow is still reported. The toggle is quiet when an epoch
+begins, because the handshake takes longer than 5 ``rx_clk`` cycles, so the
+first overflow of an epoch leaves at once and only the events merged behind
+it can be dropped. It is lost only if the epoch ends within a few cycles,
+and then the flush clears ``status[8]`` as it always did. An overflow before
+the first ``rx_pop`` after a flush is held back until that pop, because an
+early lane that overflows in RELOCK is flushed again before any word is
+forwarded.
+
 Link sequencer
 --------------
 

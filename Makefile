@@ -248,3 +248,6 @@ signoff:
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Hand-off tables, which read the build through a content stamp of their own
+include scripts/tables.mk

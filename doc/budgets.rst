@@ -321,3 +321,71 @@ On the shortest port path (the register port inputs, about 150 ps of data path a
 latency) that fault is 7.5 ps, and a lost hold uncertainty would be 10 ps, so the tolerance
 lies below both with several times the interpolation error to spare. On the routed lane-7
 and top-15 the largest difference was 0.65 ps (``tx_data`` setup at the slow corner).
+
+Final budget table
+------------------
+
+The table below gathers every port group's budget and how it is shared
+between the top and the partition. The outside column is what each level's
+constraints assume beyond the block or beyond the level, and the inside
+columns are what is left for the level's own logic after the 30 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Counted from
+     - Outside, max / min (ps)
+     - Top (ps)
+     - Partition (ps)
+   * - PHY receive, ``rx_data_<i>``
+     - ``rx_clk_<i>`` pin
+     - 350 / 40
+     - port buffer and wire in the south strip, no share of its own
+     - 1000 - 350 - 30 = 620, less the capture flop's setup
+   * - PHY transmit, ``tx_data_<i>``, ``tx_idle_<i>``
+     - ``tx_clk_<i>`` pin
+     - 400 / -20
+     - port buffer and wire in the south strip, no share of its own
+     - 1000 - 400 - 30 = 570
+   * - Peer handshake, ``peer_in_*``, ``peer_out``
+     - ``core_clk`` mean arrival
+     - 450 / 0
+     - 888.9 - 450 - 30 = 408.9
+     - not used
+   * - Register port, ``mgmt_*``
+     - ``reg_clk`` mean arrival
+     - 5000 / 0
+     - 10000 - 5000 - 300 = 4700
+     - not used
+   * - Top to partition and back, lane core ports
+     - ``core_clk`` mean arrival
+     - 0 / 0 at the block's pins
+     - 55 %, 488.9
+     - 45 %, 400.0
+
+The PHY ports of a partition carry the same budget as the top's PHY pins, so
+the top's port buffer and its wire down to the partition are not budgeted on
+either level alone. Flat timing is where they are checked, and the difference
+between the lane and flat columns below is what they cost.
+
+Measured slack
+--------------
+
+Each group's figure is the worst slack of the paths that start at its inputs
+or end at its outputs. The lane column times ``rtm_lane`` alone with its own
+constraints. The top column times ``cobh_rtm`` with the lane's timing view of
+the same corner, so the boundary is taken at the partition pins. The flat
+column times the top with the lane netlist and parasitics in every partition,
+and the boundary paths run from flop to flop through the partition pins. All
+are at the slow and fast corners with extracted parasitics, propagated clocks
+and 5 % derates. Slack into and out of the SRAMs rests on their typical-only
+model and is an estimate.
+
+.. include:: tables/budget_slack.rst
+
+These figures come from ``make tables``, which runs 12 timing sessions (three
+levels, two modes, two corners) on the final netlists and parasitics of the
+named runs. The typical corner is not timed. The sign-off command's own
+figures for each level are in the run record "Lane and top routed".

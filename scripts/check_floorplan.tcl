@@ -256,6 +256,36 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Trace a clock pin back to the clock gate or the port that it hangs on
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB|CLKBUF)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Find where a net leads past buffers
 # Returns pairs of a kind (pin or port) and the object.
 proc buffered_loads {net} {
@@ -286,6 +316,8 @@ proc buffered_loads {net} {
 # Follow every chain from its scan input
 # Each chain must stay in the clock that the settings give it, pass no synchronizer and
 # reach its scan output. Lane chains at the top run through the partition's own pins.
+# Wherever a chain moves from one clock branch (a clock gate or the ungated clock) to
+# another, it must pass a lockup latch (DLL) clocked by the branch that it leaves.
 set faults {}
 set chained {}
 set summary {}
@@ -298,7 +330,12 @@ foreach chain $scan_chains {
   }
   set net [$in_term getNet]
   set flops 0
+  set lockups 0
+  set branches {}
   set reached ""
+  set previous_flop ""
+  set previous_branch ""
+  set lockup_branch ""
   while {$net ne "NULL" && $reached eq ""} {
     set next "NULL"
     foreach load [buffered_loads $net] {
@@ -312,6 +349,15 @@ foreach chain $scan_chains {
       if {[[$inst getMaster] isBlock]} {
         set reached "[$inst getName]/$pin"
         break
+      }
+      if {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+        incr lockups
+        set lockup_branch [clock_branch [$inst findITerm CLK]]
+        if {$lockup_branch ne $previous_branch} {
+          lappend faults "lockup [$inst getName] is clocked from $lockup_branch, not from $previous_branch, the branch of the flop before it"
+        }
+        set next [[$inst findITerm Q] getNet]
+        continue
       }
       if {$pin ne "SI"} {
         continue
@@ -330,6 +376,16 @@ foreach chain $scan_chains {
       if {$source ne $clock} {
         lappend faults "$name on the $clock chain is clocked from [expr {$source eq "" ? "an unknown source" : $source}]"
       }
+      set branch [clock_branch [$inst findITerm CLK]]
+      if {$branch ni $branches} {
+        lappend branches $branch
+      }
+      if {$previous_flop ne "" && $branch ne $previous_branch && $lockup_branch ne $previous_branch} {
+        lappend faults "$previous_flop ($previous_branch) feeds $name ($branch) without a lockup latch"
+      }
+      set previous_flop $name
+      set previous_branch $branch
+      set lockup_branch ""
       set next [[$inst findITerm QN] getNet]
     }
     set net $next
@@ -337,7 +393,8 @@ foreach chain $scan_chains {
   if {$reached ne $scan_out && ![string match */* $reached]} {
     lappend faults "$scan_in ends at [expr {$reached eq "" ? "nothing" : $reached}], not at $scan_out"
   }
-  lappend summary "$scan_in $clock $flops"
+  set branch_word [expr {[llength $branches] == 1 ? "branch" : "branches"}]
+  lappend summary "$scan_in $clock $flops flops in [llength $branches] $branch_word with $lockups lockups"
 }
 set expected_chains [expr {$level eq "rtm_lane" ? 3 : 2}]
 if {[llength $scan_chains] != $expected_chains} {

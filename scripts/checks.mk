@@ -10,7 +10,7 @@ export KIT
 
 CHECK_DIR := $(BUILD)/checks
 
-.PHONY: check-floorplan-rtm_lane check-floorplan-cobh_rtm check-floorplan-bad def-rtm_lane
+.PHONY: check-floorplan-rtm_lane check-floorplan-cobh_rtm check-floorplan-bad check-floorplan-cobh_rtm-bad def-rtm_lane
 
 # Hold the globally placed partition to the floorplan and scan targets
 check-floorplan-rtm_lane: $(BUILD)/rtm_lane/gpl.odb scripts/check_floorplan.tcl
@@ -31,6 +31,18 @@ check-floorplan-bad: $(BUILD)/rtm_lane/gpl.odb scripts/check_floorplan.tcl tests
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_bad.log); then \
 	  echo "the check passed a misplaced pin"; exit 1; fi
 	grep -E "^(check|  |floorplan)" $(CHECK_DIR)/floorplan_bad.log
+	echo "the check failed on the bad case, as it must"
+
+# Show the check failing on the placed top with one lockup latch taken out of the core_clk chain
+# The target passes only when the check fails on the missing latch.
+check-floorplan-cobh_rtm-bad: $(BUILD)/cobh_rtm/place.odb scripts/check_floorplan.tcl tests/cases/scan_no_lockup.tcl
+	mkdir -p $(CHECK_DIR)
+	if LEVEL=cobh_rtm DATABASE=$< EDIT=tests/cases/scan_no_lockup.tcl \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_cobh_rtm_bad.log); then \
+	  echo "the check passed a chain without its lockup latch"; exit 1; fi
+	grep -E "^(scan lockup|check|  |floorplan)" $(CHECK_DIR)/floorplan_cobh_rtm_bad.log
+	grep -q "without a lockup latch" $(CHECK_DIR)/floorplan_cobh_rtm_bad.log || \
+	  { echo "the check failed, but not on the missing latch"; exit 1; }
 	echo "the check failed on the bad case, as it must"
 
 # Write the placed partition as DEF for the early sign-off run

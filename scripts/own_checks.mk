@@ -10,7 +10,7 @@ SCAN_DIR := $(BUILD)/checks/scan
 RESET_DIR := $(BUILD)/checks/reset
 CHECK_TIMEOUT ?= 900
 
-.PHONY: check-scan-rtm_lane check-scan-cobh_rtm check-scan-bad check-reset check-reset-bad
+.PHONY: check-scan-rtm_lane check-scan-cobh_rtm check-scan-bad check-scan-cobh_rtm-bad check-reset check-reset-bad
 
 # Cell models for gate-level runs
 # The kit models RVT cells only, so the LVT and SLVT cells are copies renamed by their
@@ -69,6 +69,17 @@ check-scan-bad: $(SCAN_DIR)/cells.v $(SCAN_SOURCES) scripts/scan_shift/scan_tb_r
 	@if $(call scan_shift,rtm_lane_cut,scan_tb_rtm_lane,$(SCAN_DIR)/rtm_lane_cut.v,3); then \
 	  echo "the scan check passed a cut chain"; exit 1; fi
 	@grep -q "^SCAN FAIL" $(SCAN_DIR)/rtm_lane_cut.log || { echo "the scan check gave no verdict on the cut chain"; exit 1; }
+	@echo "the scan check failed on the cut chain, as it must"
+
+# Show the scan check failing on a top netlist with one scan input left open
+# The target passes only when the check fails with its own verdict.
+check-scan-cobh_rtm-bad: NETLIST ?= $(TOP_NETLIST)
+check-scan-cobh_rtm-bad: $(SCAN_DIR)/cells.v $(SCAN_SOURCES) scripts/scan_shift/scan_tb_cobh_rtm.sv tests/cases/scan_cut_chain.tcl
+	mkdir -p $(SCAN_DIR)
+	tclsh tests/cases/scan_cut_chain.tcl $(NETLIST) $(SCAN_DIR)/cobh_rtm_cut.v
+	@if $(call scan_shift,cobh_rtm_cut,scan_tb_cobh_rtm,$(SCAN_DIR)/cobh_rtm_cut.v $(LANE_NETLIST),26); then \
+	  echo "the scan check passed a cut chain"; exit 1; fi
+	@grep -q "^SCAN FAIL" $(SCAN_DIR)/cobh_rtm_cut.log || { echo "the scan check gave no verdict on the cut chain"; exit 1; }
 	@echo "the scan check failed on the cut chain, as it must"
 
 # Four-state reset check of the RTL top

@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped and stitched in the layout, and scan_out is tied low in the RTL"
 
+# Lockup latches of the core_clk chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the core_clk chain passes a negative-level lockup latch wherever it moves from one clock gate's branch to another, so that shift hold does not rest on the skew between branches"
+
 # Resets
 [[crossing]]
 scheme = "other"

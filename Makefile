@@ -43,8 +43,9 @@ STEPS := synth floorplan gpl place picture
 
 .PHONY: all ci-flow clean views-rtm_lane check-rtm_lane prove-rtm_lane
 .PHONY: $(foreach step,$(STEPS),$(addprefix $(step)-,$(LEVELS)))
+.PHONY: $(addprefix picture-regions-,$(LEVELS))
 
-all: place-rtm_lane place-cobh_rtm picture-rtm_lane picture-cobh_rtm
+all: place-rtm_lane place-cobh_rtm picture-rtm_lane picture-cobh_rtm picture-regions-rtm_lane picture-regions-cobh_rtm
 
 # Content stamps
 # A checkout lays every file anew, so a stage is redone when the content of its
@@ -229,6 +230,16 @@ doc/images/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 	mkdir -p doc/images
 	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail $(BUILD)/$*/picture.log; exit 1)
 
+# Pictures by clock region, with the supply mesh hidden
+# Highlights need the GUI, so the script runs under -gui on an offscreen display and ends with exit.
+# A failed command leaves the GUI waiting at its prompt, so the run is bounded by a timeout.
+$(foreach level,$(LEVELS),$(eval picture-regions-$(level): doc/images/$(level)_regions.png))
+
+doc/images/%_regions.png: $(BUILD)/%/final.def flow/lib/picture_regions.tcl
+	mkdir -p doc/images
+	LEVEL=$* QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui flow/lib/picture_regions.tcl > $(BUILD)/$*/picture_regions.log 2>&1 || (tail $(BUILD)/$*/picture_regions.log; exit 1)
+	grep "^picture:" $(BUILD)/$*/picture_regions.log
+
 clean:
 	rm -rf $(BUILD)/rtm_lane $(BUILD)/cobh_rtm
 
@@ -242,7 +253,8 @@ OWN_CHECKS := check-scan-rtm_lane check-scan-cobh_rtm check-reset check-flat-tim
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm
+	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
+	  picture-regions-rtm_lane picture-regions-cobh_rtm
 	status=0; \
 	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) || status=1; \

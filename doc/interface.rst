@@ -566,12 +566,12 @@ adjustment is ``floor(e/4)``. An insertion withholds a credit when it takes
 *e* to -1, -5, -9 and so on, and a removal returns one when it takes *e* to 4,
 8, 12 and so on. As a result, the credits held by the top, the words held in
 the partition (a partial word of one to three symbols counts as one) and the
-credits owed or on their way back always add up to 16.
+credits owed or on their way back always add up to 15.
 
-The top starts every lane at 16 credits and spends one for each
+The top starts every lane at 15 credits and spends one for each
 ``tx_valid``. The transmit FIFO can hold one word more than the credits,
 because a SKP insertion at 128b/130b writes two words for the one credit of
-the SKP_END word, so ``FIFO_DEPTH`` must be at least 17.
+the SKP_END word, so ``FIFO_DEPTH`` must be at least 16.
 
 SKP commands
 ~~~~~~~~~~~~
@@ -781,7 +781,7 @@ addresses and unlisted fields read 0, and writes to them are ignored.
    * - 0x008
      - WATERMARK
      - RW
-     - 0x00000208
+     - 0x00000204
    * - 0x00C
      - RELOCK_TIMEOUT
      - RW
@@ -850,11 +850,14 @@ registers follow the hardware from then on.
    * - WATERMARK
      - 5:0
      - watermark
-     - 8
-     - Rows held beyond the 16 credits. REFILL fills to the watermark plus 16
+     - 4
+     - Rows held beyond the 15 credits. REFILL fills to the watermark plus 15
        rows, and SKP decisions hold the rows plus the credits in use at the
        same level, which keeps the fill at the watermark when every credit
-       is in use.
+       is in use. The reset value is the smallest fill that covers the row
+       pattern, one SKP edit, the drift between decisions and the wait for
+       the slowest lane's credit at 32 GT/s. A larger value adds about 1 ns
+       of latency for each row.
    * - WATERMARK
      - 11:8
      - hysteresis
@@ -990,7 +993,7 @@ reset values.
 
 A lane-domain reset restarts the block. When ``status[2]`` or ``status[3]`` of
 any active lane falls outside a flush, the sequencer leaves whatever state it is in
-and flushes every lane, empties the buffer, reloads every lane's credits to 16
+and flushes every lane, empties the buffer, reloads every lane's credits to 15
 and clears its SKP count and any outstanding decision. Every transmitter goes
 idle through the flush. The sequencer then enters RELOCK with all lanes
 active at the current rate, and refills. The receive FIFOs arm only at a lane
@@ -1052,7 +1055,7 @@ Where requests meet
        ``lane_flush`` until two cycles after it lowers it, and it empties the
        buffer.
    * - A flush and a ``tx_valid`` in flight
-     - The word is dropped and the top reloads its credits to 16.
+     - The word is dropped and the top reloads its credits to 15.
    * - A lane-domain reset during DRAIN or RATE_CHANGE
      - The drain is abandoned without an IDLE marker, drain_done falls, and
        the block restarts as under "Resets". A reset in RATE_CHANGE leaves

@@ -334,8 +334,8 @@ Link sequencer
        skew.
    * - REFILL
      - FORWARD
-     - The rows written or popped reach the watermark plus 16, one row for
-       each credit (WATERMARK, reset value 8 rows), or every active lane
+     - The rows written or popped reach the watermark plus 15, one row for
+       each credit (WATERMARK, reset value 4 rows), or every active lane
        reports EIOS.
    * - FORWARD
      - DRAIN
@@ -343,7 +343,7 @@ Link sequencer
        ``rx_idle`` = 1.
    * - DRAIN
      - IDLE
-     - Buffer empty, IDLE marker sent, every active lane holds 16 or more
+     - Buffer empty, IDLE marker sent, every active lane holds 15 or more
        credits and reports ``tx_idle``.
    * - IDLE
      - RATE_CHANGE
@@ -368,7 +368,7 @@ core cycles, about 58 us) from its start:
    wait. Lanes still unlocked at the timeout leave the active mask.
 #. All eight lanes are flushed (``lane_flush`` for at least 4 cycles and until
    every lane shows both ready bits 0), the buffer is emptied, credits are
-   reloaded to 16 and the SKP count and any decision are cleared. Then every
+   reloaded to 15 and the SKP count and any decision are cleared. Then every
    active lane must show both ready bits 1. At the timeout the lanes that are
    not ready leave the mask, and the others are flushed again, because they
    may have armed and overflowed their receive FIFOs while they waited.
@@ -403,7 +403,7 @@ no row has been written for 16 core cycles at 128b/130b or 48 at 8b/10b. It
 then reads out the remaining rows and writes the IDLE marker into every
 active lane's next slot, which costs one credit like a word. It waits for all
 credits back as well as ``tx_idle``, so that a ``tx_idle`` reported before the
-stream started cannot end the drain early. A lane may hold more than 16
+stream started cannot end the drain early. A lane may hold more than 15
 credits at that point, because credits follow its SKP edits. Drain
 completion is reported to the peers as drain_done.
 
@@ -430,8 +430,8 @@ one decision outstanding. It decides on the words held: the rows in the
 buffer plus the credits in use, which are the words on their way to the
 transmitters or already in their FIFOs. A credit waits a cycle in the top
 even when rows are read as fast as credits return, so the credits in use are
-16 less the fewest credits that any active lane held over the last 16 core
-cycles. The target is the watermark plus 16.
+15 less the fewest credits that any active lane held over the last 16 core
+cycles. The target is the watermark plus 15.
 
 * *Remove* when the words held exceed the target, or the target plus the
   hysteresis (WATERMARK[11:8], reset value 2 rows) when the last decision
@@ -446,7 +446,7 @@ the edge of the band. At 32 GT/s every credit is in
 use and the rule holds the fill itself at the watermark. At lower rates the
 credit loop needs fewer words, and the spare credits fill the transmit FIFOs
 instead of the buffer. Deciding on the fill alone would then see an empty
-buffer and add on every set until the transmit FIFOs held 16 words. REFILL
+buffer and add on every set until the transmit FIFOs held 15 words. REFILL
 fills to the same target, so the block starts forwarding in balance at every
 rate.
 
@@ -485,8 +485,9 @@ Credits follow the rows. A removed word returns its credit at once, and an
 added word withholds one, so the top never sees more free space than there is.
 At 8b/10b, where edits are single symbols, the lane counts net removed symbols
 *e* and adjusts credits by ``floor(e/4)``. The sum of the top's credits, the
-owed credits and the words held in the lane (a partial word counted as one)
-stays 16, which the reference model checks across random edits.
+words and credits in flight between top and lane, the owed credits and the
+words held in the lane (a partial word counted as one) stays 15. The
+reference model checks this cycle by cycle across random edits.
 
 Latency and credits
 -------------------
@@ -506,8 +507,8 @@ which the top can spend it again.
      - ns
    * - Read decision, macro read, top flop, lane flop, SKP edit and FIFO
        write
-     - 5 core
-     - 4.4
+     - 4 core
+     - 3.6
    * - Write pointer sync into ``tx_clk`` and the transmit read
      - 3 tx
      - 3.0
@@ -519,20 +520,36 @@ which the top can spend it again.
      - 3.6
    * - Loop
      -
-     - 13.2
+     - 12.4
 
 The credits must cover the loop at the highest word rate, which is one word
-a core cycle in the ``full_rate`` run (14.8 words), so each lane starts with
-16. The testbench shows a shorter loop than this table, about 12 core cycles
-(10.7 ns), in which the first credit comes back after 11 reads.
+a core cycle in the ``full_rate`` run. The loop is 10.5 core and 3 tx cycles,
+13.9 words, so each lane starts with 15 (TX_CREDITS). With 14 the ``full_rate`` run underruns on two lanes.
+
+Each stage that is left has a function:
+
+* The read decision gathers the credits of all eight lanes across the top,
+  and the macro takes its address on a clock edge.
+* The top flop and the lane flop are the boundary flops on either side of
+  the partition port, in both directions. They keep every port path within
+  one lane's width of the 384 um top.
+* At 128b/130b the SKP editor keeps, drops or doubles whole words, so the
+  edit is made in the cycle of the FIFO write. At 8b/10b the edit, place and
+  pack stages stay, because the loop does not limit the word rate there.
+* The two synchronizers cross between ``core_clk`` and ``tx_clk``.
+* The credit counter holds the credits for the read decision. Taking the
+  decision from the top flops directly would put a path across the top
+  from every lane to the macros and back.
 
 Rows are read as soon as every active lane holds a credit, so at 32 GT/s all
-16 credits are in use and the words that the loop does not need wait in the
-transmit FIFO. A word is therefore read 16 words (16.2 ns) before the read
+15 credits are in use and the words that the loop does not need wait in the
+transmit FIFO. A word is therefore read 15 words (15.2 ns) before the read
 that its returned credit pays for, and that credit becomes usable 6.5 core
 cycles (5.8 ns) after the transmit path reads the word. The time from row read
-to transmit FIFO read is the difference, 10.4 ns, whatever the length of the
-read path.
+to transmit FIFO read is the difference, 9.5 ns, whatever the length of the
+read path. The credits are sized for one word a core cycle, so at 32 GT/s,
+0.875 words a cycle, each transmit FIFO holds about 1.6 words more than at
+full rate.
 
 .. list-table::
    :header-rows: 1
@@ -550,37 +567,88 @@ read path.
    * - Lane ``rx_word`` flop, top flop and row write
      - 2 core
      - 1.8
-   * - 8 rows at the watermark, 0.875 rows a cycle
-     - 9.1 core
-     - 8.1
-   * - Row read to transmit FIFO read, set by the 16 credits
+   * - 4 rows at the watermark, 0.875 rows a cycle
+     - 4.6 core
+     - 4.1
+   * - Row read to transmit FIFO read, set by the 15 credits
      -
-     - 10.4
+     - 9.5
    * - Transmit pipeline, FIFO read to pin
      - 4 tx
      - 4.0
    * - Total (the specification's limit is 40 ns)
      -
-     - 37.0
+     - 32.1
 
 The total holds for the latest lane at the watermark. An earlier lane waits
 for the latest one before its receive FIFO is popped, which adds the line
-skew (0.875 ns in the ``workload`` run), and each row above the watermark
-adds 1.0 ns. In the ``workload`` run the fill averages 8.6 rows but reaches
-12 while reads wait for the credit of the slowest lane, and ``latency_ns``
-reads 38.33 (the testbench at commit 6b8fe47), inside the limit by 1.7 ns. The
-receive side is at its minimum for boundary flops on both sides of the
-partition port. The largest part that the flow does not need is the transmit
-FIFO queue. With the loop of about 12 cycles, 16 credits leave four to five
-words in each transmit FIFO, where the budget planned two. Fewer credits would
-shorten it, but 14 and 15 credits were seen to underrun at full rate, so the
-count stays at 16.
+skew, and each row above the watermark adds 1.0 ns. The receive side is at
+its minimum for boundary flops on both sides of the partition port.
+
+The testbench measures the latency against the phase of the PHY clocks. The
+figures below are the highest of 32 runs in which the PHY clocks start k/32
+of a core period later (k = 0 to 31). In the ``workload`` run the fill
+is 3 rows most of the time and stays between 1 and 7, and each transmit FIFO
+holds 3 to 7 words, about two more than the budget counts, which is where the
+measured latency exceeds the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane skew
+     - Latency, highest of 32 phases
+   * - ``workload`` with the skew set to 0
+     - 0 ns
+     - 35.6 ns
+   * - ``workload``
+     - 0.875 ns
+     - 36.4 ns
+   * - ``lane_skew``
+     - 2.5 ns
+     - 37.6 ns
+
+Watermark
+~~~~~~~~~
+
+The watermark is the fill that the SKP decisions hold at 32 GT/s, where
+every credit is in use. It must cover what moves the fill between reads and
+between SKP decisions, and no more, because each row adds about 1.0 ns of
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Rows
+   * - Rows are written on 8 of 9 core cycles and read at the pace of the
+       transmit clocks, so the fill moves by a row within the pattern.
+     - 1
+   * - One SKP edit moves the fill by a row when its set is read.
+     - 1
+   * - SKP ordered sets come every 370 to 375 blocks at 128b/130b, 1,500
+       words. Over one interval, receive and transmit clocks at opposite
+       +-300 ppm limits move the fill by 0.9 words.
+     - 1
+   * - A read waits for the credit of the slowest lane, which can come up
+       to one word later than the others.
+     - 1
+   * - Watermark (WATERMARK reset value)
+     - 4
+
+No margin is added, because the transmit FIFO queue covers the same jitter
+from the other side. At 32 GT/s each transmit FIFO holds words beyond what
+the loop needs, so a cycle in which the buffer runs empty does not reach the
+transmitters. The hysteresis stays at 2 rows. It must exceed the row of
+pattern noise in the words held, so that noise cannot reverse a decision,
+and at a reversal the fill falls to the watermark less the hysteresis less
+that row, 1 row, which is still above empty.
 
 ``FIFO_DEPTH`` follows from the credits. The transmit FIFO must hold every
 credited word when ``tx_clk`` stops, plus the second word that a 128b/130b
-insertion writes for one credit, so at least 17. The Gray-coded pointers run
+insertion writes for one credit, so at least 16. The Gray-coded pointers run
 over 2 x ``FIFO_DEPTH`` positions, which is even for any depth, so any depth
-from 17 works. ``FIFO_DEPTH`` is kept even, at 18 to 24, only to limit the
+from 16 works. ``FIFO_DEPTH`` is kept even, at 18 to 24, only to limit the
 sizes that are verified. It is set once after the first synthesis to bring
 ``rtm_lane`` nearest 24,000 placed cells.
 
@@ -594,12 +662,11 @@ Lane skew
 ~~~~~~~~~
 
 The skew between lanes that the design supports, measured at the
-``rx_data`` ports, is given below. At 32 GT/s it is set by the latency
-limit. The latency total above holds for the latest lane, and the earliest
-lane adds the skew, so with the measured 38.33 ns at 0.875 ns of skew the
-limit of 40 ns leaves 2.5 ns. At 8 and 16 GT/s the latency is not limited,
-and the windows are sized for 6 ns and 5 ns of skew. At 8b/10b the window is
-32 core cycles for both rates.
+``rx_data`` ports, is given below. At 32 GT/s it is 2.5 ns, and the latency
+of the earliest lane at that skew, 37.6 ns at the worst phase, stays inside
+the limit of 40 ns. At 8 and 16 GT/s the latency is not limited, and the
+windows are sized for 6 ns and 5 ns of skew. At 8b/10b the window is 32 core
+cycles for both rates.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,7 @@ from . import framing
 from .framing import (COM, IDL, SKP, DATA, IDLE, KIND_SKP, OS_SKP,
                       make_tag, tag_kind, tag_valid, unpack)
 from .line_code import decode, encode
+from .top import CREDITS
 
 NONE, REMOVE, ADD = 0, 1, 2
 SKP_WORD = 0xAAAAAAAA
@@ -176,7 +177,7 @@ def _word_8b10b(group):
 class CreditLoop:
     """One lane's credits between the top and the transmit FIFO."""
 
-    START = 16
+    START = CREDITS
 
     def __init__(self, rate):
         self.editor = SkpEditor(rate)
@@ -209,6 +210,52 @@ class CreditLoop:
 
     def total(self):
         return self.top_credits + self.owed + self.held_words()
+
+
+class TimedCreditLoop(CreditLoop):
+    """The credit loop cycle by cycle, with the registers between top and lane.
+
+    A row read spends a credit and the word passes the macro, the top flop and
+    the lane flop before the editor writes it. A credit that the lane issues
+    passes its tx_credit flop and the top flop before the top can spend it.
+    """
+
+    FORWARD_STAGES = 3
+    RETURN_STAGES = 2
+
+    def __init__(self, rate):
+        super().__init__(rate)
+        self.forward = [None] * self.FORWARD_STAGES
+        self.returning = [False] * self.RETURN_STAGES
+
+    def tick(self, read, skp_cmd=0, word=None, transmit=False):
+        """One core cycle. read spends a credit on word; transmit reads the FIFO."""
+        arriving = self.forward[-1]
+        self.forward = [None] + self.forward[:-1]
+        if arriving is not None:
+            out, credit = self.editor.push(*arriving)
+            self.fifo += out
+            self.owed += credit
+        if read:
+            assert self.top_credits > 0, "row read without a credit"
+            self.top_credits -= 1
+            self.forward[0] = (word, skp_cmd)
+
+        if self.returning[-1]:
+            self.top_credits += 1
+        issue = self.owed > 0
+        self.owed -= int(issue)
+        self.returning = [issue] + self.returning[:-1]
+
+        if transmit and self.fifo:
+            self.fifo.pop(0)
+            self.owed += 1
+
+    def in_flight(self):
+        return sum(stage is not None for stage in self.forward) + sum(self.returning)
+
+    def total(self):
+        return super().total() + self.in_flight()
 
 
 def edit_stream(words, commands, rate):

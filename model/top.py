@@ -10,7 +10,7 @@ STATE_NAMES = ("FORWARD", "DRAIN", "IDLE", "RATE_CHANGE", "RELOCK", "REFILL")
 LANES = 8
 ALL_LANES = (1 << LANES) - 1
 ROWS = 64
-CREDITS = 16
+CREDITS = 15
 RATE_CHANGE_CYCLES = 16
 FLUSH_CYCLES = 4
 
@@ -52,7 +52,7 @@ def peer_word(skp_count, skp_decision, relock_done, drain_done, target_rate):
 
 @dataclass
 class Sequencer:
-    watermark: int = 8
+    watermark: int = 4
     hysteresis: int = 2
     relock_timeout: int = 0x10000
     rate_override: int | None = None

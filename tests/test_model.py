@@ -267,6 +267,47 @@ def test_credit_conservation_across_edits(rate):
     assert loop.editor.removed + loop.editor.added > 0
 
 
+def random_edit_stream(rng, rate, sets=40):
+    """Words with random SKP set lengths, a command for every set, and the IDLE marker."""
+    if framing.is_8b10b(rate):
+        words = framing.words_from_symbols(stream_8b10b([rng.randint(1, 5) for _ in range(sets)]))
+    else:
+        blocks = []
+        for _ in range(sets):
+            blocks += [framing.skp_block(rng.randint(1, 5)), framing.data_block([rng.randrange(256)] * 16)]
+        words = framing.words_from_blocks(blocks)
+    words.append(framing.IDLE_WORD)
+    count = sum(1 for tag, _ in words if framing.tag_kind(tag) == framing.KIND_SKP
+                and (framing.is_8b10b(rate) or tag & 8))
+    decisions = {n: rng.choice([lane.ADD, lane.REMOVE]) for n in range(count)}
+    return words, lane.commands_for_sets(words, decisions, rate)
+
+
+@pytest.mark.parametrize("seed", range(12))
+@pytest.mark.parametrize("rate", [framing.RATE_2G5, framing.RATE_32G])
+def test_credit_sum_constant_cycle_by_cycle(rate, seed):
+    # Credits at the top, words and credits in flight, words in the transmit FIFO
+    # and the lane's owed balance always add up to the starting credits.
+    rng = random.Random(1000 * rate + seed)
+    words, commands = random_edit_stream(rng, rate)
+    loop = lane.TimedCreditLoop(rate)
+    read_chance = rng.uniform(0.5, 1.0)
+    transmit_chance = rng.uniform(0.5, 1.0)
+    sent = 0
+    for _ in range(20 * len(words)):
+        read = sent < len(words) and loop.top_credits > 0 and rng.random() < read_chance
+        loop.tick(read, commands.get(sent, 0) if read else 0, words[sent] if read else None,
+                  transmit=rng.random() < transmit_chance)
+        sent += int(read)
+        assert loop.total() == top.CREDITS
+        assert len(loop.fifo) <= top.CREDITS + 1
+        if sent == len(words) and not loop.fifo and not loop.in_flight() and loop.owed == 0:
+            break
+    assert sent == len(words)
+    assert loop.top_credits == top.CREDITS
+    assert loop.editor.removed + loop.editor.added > 0
+
+
 def test_8b10b_add_withholds_credit_at_once():
     editor = lane.SkpEditor(framing.RATE_2G5)
     words = framing.words_from_symbols(framing.skp_os(3) + framing.data_symbols(range(4)))
@@ -405,11 +446,11 @@ def test_register_reset_values():
     regs = registers.RegisterFile()
     assert regs.read(registers.ID) == 0x52544D01
     assert regs.read(registers.CONTROL) == 0x1
-    assert regs.read(registers.WATERMARK) == 0x208
+    assert regs.read(registers.WATERMARK) == 0x204
     assert regs.read(registers.RELOCK_TIMEOUT) == 0x10000
     assert regs.read(registers.STATE) == 0x00FF0004
     assert regs.read(0x044) == 0
-    assert (regs.watermark, regs.hysteresis, regs.skp_leader) == (8, 2, 1)
+    assert (regs.watermark, regs.hysteresis, regs.skp_leader) == (4, 2, 1)
 
 
 def test_errors_hardware_set_wins():

@@ -743,6 +743,12 @@ cells rather than 24,000. Its core is 746 sites by 373 rows (40.28 x
 routed partition so that the routed cells and taps fill 62% of it. The die is
 384.1 x 144.5 um, with channels of 5.96 to 6.01 um.
 
+The cell counts planned at RTL freeze are 35,000 for the lane and 22,000 for
+the top, twice the measured sizes. With every unit at full function and
+``FIFO_DEPTH`` at 24, the block places about 148,000 cells, not the 205,000
+of the first estimate, so the plan follows the measured design rather than
+that estimate.
+
 The north strip is 34 um tall. Each ``fakeregfile_64x64`` is 8.36 x 28 um, is
 placed flush with the north core edge in orientation R0 or MY with its pins
 facing the logic, and leaves 6 um of rows below it for the lane boundary

@@ -17,6 +17,10 @@ module cobh_rtm_tb;
   localparam logic [11:0] REG_ERRORS = 12'h01C;
   localparam logic [11:0] REG_LANE_STATUS = 12'h020;
 
+  // The registers run checks the documented reset value. Every other run
+  // restores the value that it read after reset, so it follows a new one.
+  localparam logic [31:0] WATERMARK_DOCUMENTED = 32'h0000_0204;
+
   localparam logic [2:0] STATE_FORWARD = 3'd0;
   localparam logic [2:0] STATE_IDLE = 3'd2;
   localparam logic [2:0] STATE_RELOCK = 3'd4;
@@ -97,6 +101,7 @@ module cobh_rtm_tb;
   realtime     streams_started;
   logic        reset_in_progress;
   logic        hold_transmitters;
+  logic [31:0] watermark_reset;
 
 
   // core and register clocks
@@ -436,6 +441,7 @@ module cobh_rtm_tb;
     #3.0;
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    reg_read(REG_WATERMARK, watermark_reset);
   endtask
 
   // register access
@@ -1199,7 +1205,7 @@ module cobh_rtm_tb;
     read_fill(fill);
     reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
     #1500.0;
-    reg_write(REG_WATERMARK, 32'h0000_0208);
+    reg_write(REG_WATERMARK, watermark_reset);
     #600.0;
     for (int set = start_set; set < first_set + sets_seen[0]; set++) begin
       if (skp_edit[0][set] != 99 && skp_edit[0][set] != 0) begin
@@ -1369,7 +1375,7 @@ module cobh_rtm_tb;
     read_fill(fill);
     reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
     #800.0;
-    reg_write(REG_WATERMARK, 32'h0000_0208);
+    reg_write(REG_WATERMARK, watermark_reset);
     #400.0;
     if (edits_added[0] == 0 || edits_removed[0] == 0) begin
       report_error($sformatf("SKP edits at 128b/130b: %0d added, %0d removed", edits_added[0], edits_removed[0]));
@@ -1526,7 +1532,7 @@ module cobh_rtm_tb;
     fork
       begin
         logic [31:0] unused;
-        u_host.access(1'b1, REG_WATERMARK, 32'h0000_0209, unused, 400);
+        u_host.access(1'b1, REG_WATERMARK, watermark_reset ^ 32'h1, unused, 400);
       end
       begin
         @(posedge reg_clk);
@@ -1543,10 +1549,10 @@ module cobh_rtm_tb;
       report_error($sformatf("ID read in the first cycle after reg_rst_n reads %h", value));
     end
     reg_read(REG_WATERMARK, value);
-    if (value != 32'h0000_0208 && value != 32'h0000_0209) begin
+    if (value != watermark_reset && value != (watermark_reset ^ 32'h1)) begin
       report_error($sformatf("WATERMARK reads %h after a write cut by reg_rst_n", value));
     end
-    reg_write(REG_WATERMARK, 32'h0000_0208);
+    reg_write(REG_WATERMARK, watermark_reset);
     for (int i = 0; i < 8; i++) begin
       if (streams[i] != stream_snapshot[i] || tx_idle[i]) begin
         report_error($sformatf("lane %0d stream interrupted by reg_rst_n", i));
@@ -1653,7 +1659,10 @@ module cobh_rtm_tb;
     reg_expect(REG_LANE_LOCK, 32'h00FFFF00, 32'hFFFFFFFF);
     reg_expect(REG_ID, 32'h52544D01, 32'hFFFFFFFF);
     reg_expect(REG_CONTROL, 32'h00000001, 32'hFFFFFFFF);
-    reg_expect(REG_WATERMARK, 32'h00000208, 32'hFFFFFFFF);
+    reg_read(REG_WATERMARK, watermark_reset);
+    if (watermark_reset != WATERMARK_DOCUMENTED) begin
+      report_error($sformatf("WATERMARK reads %h after reset, expected %h", watermark_reset, WATERMARK_DOCUMENTED));
+    end
     reg_expect(REG_RELOCK_TIMEOUT, 32'h00010000, 32'hFFFFFFFF);
     reg_expect(REG_SKP_COUNT, 32'h0, 32'hFFFFFFFF);
     reg_expect(REG_ERRORS, 32'h0, 32'hFFFFFFFF);
@@ -1669,7 +1678,7 @@ module cobh_rtm_tb;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     u_host.finish(1'b0, REG_WATERMARK, value, 8);
-    if (value != 32'h00000208) begin
+    if (value != watermark_reset) begin
       report_error($sformatf("WATERMARK read in the first cycle after reg_rst_n reads %h", value));
     end
 
@@ -1683,7 +1692,7 @@ module cobh_rtm_tb;
     reg_expect(REG_WATERMARK, 32'h00000F3F, 32'hFFFFFFFF);
     reg_write(REG_WATERMARK, 32'h00000305);
     reg_expect(REG_WATERMARK, 32'h00000305, 32'hFFFFFFFF);
-    reg_write(REG_WATERMARK, 32'h00000208);
+    reg_write(REG_WATERMARK, watermark_reset);
     reg_write(REG_RELOCK_TIMEOUT, 32'hFFFFFFFF);
     reg_expect(REG_RELOCK_TIMEOUT, 32'h000FFFFF, 32'hFFFFFFFF);
     reg_write(REG_RELOCK_TIMEOUT, 32'h00010000);
@@ -1757,7 +1766,7 @@ module cobh_rtm_tb;
       read_fill(fill);
       reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(fill > 5 ? fill - 3 : 2));
       #(pass == 0 ? 5000.0 : 2600.0);
-      reg_write(REG_WATERMARK, 32'h0000_0208);
+      reg_write(REG_WATERMARK, watermark_reset);
       $display("%t %0d SKP symbols added, %0d removed at rate %0d", $realtime, edits_added[0], edits_removed[0], stream_rate);
       if (edits_added[0] == 0 || edits_removed[0] == 0) begin
         report_error($sformatf("8b/10b SKP edits at rate %0d: %0d added, %0d removed", stream_rate,

@@ -32,6 +32,14 @@ module cobh_rtm_tb;
   // errors that must never appear in a clean run: overflow, underrun, buffer overflow
   localparam logic [31:0] TRAFFIC_ERRORS = 32'h0100FFFF;
 
+  // latency sweep, settling and windows
+  localparam int PHASES = 8;
+  localparam int SETTLE_SKP_INTERVAL = 2;
+  localparam real SETTLE_NS = 500.0;
+  localparam real PHASE_WINDOW_NS = 100.0;
+  localparam real LONG_WINDOW_NS = 3500.0;
+  localparam real LATENCY_LIMIT_NS = 40.0;
+
   // clocks
   real        core_period = 0.888889;
   logic       core_clk;
@@ -874,11 +882,74 @@ module cobh_rtm_tb;
 
   // runs
 
+  // Bring the fill down to the watermark before a latency window. Right after a
+  // bring-up the latency is well above its settled value, and the leader
+  // removes one word a SKP ordered set, so a set every other block settles it
+  // in a few hundred ns instead of several microseconds.
+  task automatic settle_fill();
+    int interval;
+
+    interval = skp_interval;
+    skp_interval = SETTLE_SKP_INTERVAL;
+    #(SETTLE_NS);
+    skp_interval = interval;
+  endtask
+
+  task automatic measure_latency(input real window_ns);
+    latency_max = 0.0;
+    window_open = 1'b1;
+    #(window_ns);
+    window_open = 1'b0;
+  endtask
+
+  // Take the link through idle with every PHY clock stopped, and start the
+  // clocks again at each eighth of a core period after a core_clk edge. Each
+  // start is a new bring-up, so its latency is measured on its own.
+  task automatic sweep_latency(input string label, output real worst, output int worst_phase);
+    real offset;
+
+    worst = 0.0;
+    worst_phase = -1;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      // drain and stop the clocks
+      go_idle(1'b1);
+      wait_rx_idle(1000.0);
+      rx_run = 8'h00;
+      tx_run = 8'h00;
+      #(2.0 * word_period_ns(stream_rate));
+
+      // restart at this phase and retrain
+      offset = core_period * phase / PHASES;
+      @(posedge core_clk);
+      #(offset);
+      rx_run = 8'hFF;
+      tx_run = 8'hFF;
+      train(3, 10000.0);
+
+      // measure at the watermark over a SKP interval
+      settle_fill();
+      measure_latency(PHASE_WINDOW_NS);
+      $display("%t %s phase %0d/%0d, clocks %0.3f ns after core_clk: latency %0.2f ns", $realtime, label, phase,
+               PHASES, offset, latency_max);
+      if (latency_max > LATENCY_LIMIT_NS) begin
+        report_error($sformatf("%s latency %0.2f ns at phase %0d/%0d is above %0.0f", label, latency_max, phase,
+                               PHASES, LATENCY_LIMIT_NS));
+      end
+      if (latency_max > worst) begin
+        worst = latency_max;
+        worst_phase = phase;
+      end
+    end
+  endtask
+
   // Sustained 32 GT/s traffic with the transmitter 300 ppm slow.
   task automatic run_workload();
     real gbps;
     real lowest_gbps;
     real window_ns;
+    real worst;
+    int worst_phase;
+    real load_latency;
 
     rx_scale = 1.0;
     for (int i = 0; i < 8; i++) begin
@@ -887,8 +958,8 @@ module cobh_rtm_tb;
     set_skew(0.125);
     link_up(3'd4);
 
-    // let the fill settle, then measure
-    #1000.0;
+    // settle, then measure
+    settle_fill();
     window_ns = 4000.0;
     latency_max = 0.0;
     for (int i = 0; i < 8; i++) begin
@@ -908,14 +979,25 @@ module cobh_rtm_tb;
       end
     end
     $display("FIGURE lane_gbps %0.3f", lowest_gbps);
-    $display("FIGURE latency_ns %0.2f", latency_max);
+    $display("%t latency over the load window %0.2f ns", $realtime, latency_max);
     if (lowest_gbps < 31.9) begin
       report_error($sformatf("lane_gbps %0.3f is below 31.9", lowest_gbps));
     end
-    if (latency_max > 40.0) begin
-      report_error($sformatf("latency_ns %0.2f is above 40", latency_max));
+    if (latency_max > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("latency %0.2f ns over the load window is above %0.0f", latency_max, LATENCY_LIMIT_NS));
     end
+    check_traffic_errors(TRAFFIC_ERRORS);
 
+    // add the latency after a bring-up at every phase
+    load_latency = latency_max;
+    sweep_latency("workload", worst, worst_phase);
+    if (load_latency >= worst) begin
+      $display("%t worst latency %0.2f ns over the load window", $realtime, load_latency);
+      worst = load_latency;
+    end else begin
+      $display("%t worst latency %0.2f ns at phase %0d/%0d", $realtime, worst, worst_phase, PHASES);
+    end
+    $display("FIGURE latency_ns %0.2f", worst);
     check_traffic_errors(TRAFFIC_ERRORS);
     go_idle(1'b1);
   endtask
@@ -1853,6 +1935,8 @@ module cobh_rtm_tb;
     int align_step;
     int dropped_before [8];
     realtime deadline;
+    real worst;
+    int worst_phase;
 
     // Pairs of lanes share a receive clock, 2.5 ns from the first pair to the last.
     rx_scale = 1.0;
@@ -1921,15 +2005,23 @@ module cobh_rtm_tb;
 
     // 32 GT/s with 2.5 ns of skew: the lanes arm inside the window and forward
     change_rate(3'd4, 1'b0);
-    #1000.0;
-    latency_max = 0.0;
-    window_open = 1'b1;
-    #2000.0;
-    window_open = 1'b0;
-    $display("FIGURE latency_skew_ns %0.2f", latency_max);
-    if (latency_max > 40.0) begin
-      report_error($sformatf("latency %0.2f ns at 2.5 ns of skew is above 40", latency_max));
+    sweep_latency("lane_skew", worst, worst_phase);
+
+    // The transmitter runs 300 ppm slow, so the latency climbs by one word in
+    // about 3.3 us before a SKP removal takes it back. A phase window sees only
+    // part of that, so the last phase is held for one long window.
+    measure_latency(LONG_WINDOW_NS);
+    $display("%t lane_skew long window at phase %0d/%0d: latency %0.2f ns", $realtime, PHASES - 1, PHASES, latency_max);
+    if (latency_max > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("lane_skew latency %0.2f ns over the long window is above %0.0f", latency_max,
+                             LATENCY_LIMIT_NS));
     end
+    if (latency_max > worst) begin
+      worst = latency_max;
+      worst_phase = PHASES - 1;
+    end
+    $display("%t worst latency at 2.5 ns of skew %0.2f ns at phase %0d/%0d", $realtime, worst, worst_phase, PHASES);
+    $display("FIGURE latency_skew_ns %0.2f", worst);
     check_traffic_errors(TRAFFIC_ERRORS);
     reg_write(REG_ERRORS, 32'hFFFF_FFFF);
 

@@ -478,6 +478,16 @@ module cobh_rtm_tb;
     end
   endtask
 
+  // Check the traffic errors of one step and clear them, so that the next step is judged on its own.
+  task automatic check_step_errors(input string step);
+    logic [31:0] errors;
+    reg_read(REG_ERRORS, errors);
+    if ((errors & TRAFFIC_ERRORS) != 0) begin
+      report_error($sformatf("ERRORS register reads %h after %s", errors, step));
+    end
+    reg_write(REG_ERRORS, errors);
+  endtask
+
   task automatic read_fill(output int fill);
     logic [31:0] state;
     reg_read(REG_STATE, state);
@@ -1640,6 +1650,7 @@ module cobh_rtm_tb;
         report_error($sformatf("lane %0d stream interrupted by reg_rst_n", i));
       end
     end
+    check_step_errors("reg_rst_n");
 
     // receive reset of lane 3
     $display("%t rx_rst_n_3 alone", $realtime);
@@ -1654,6 +1665,7 @@ module cobh_rtm_tb;
     restart_after_reset();
     abort_allowed = 8'h00;
     #600.0;
+    check_step_errors("the restart after rx_rst_n_3");
 
     // transmit reset of lane 3
     $display("%t tx_rst_n_3 alone", $realtime);
@@ -1668,6 +1680,7 @@ module cobh_rtm_tb;
     restart_after_reset();
     abort_allowed = 8'h00;
     #600.0;
+    check_step_errors("the restart after tx_rst_n_3");
 
     // core reset, with a register read waiting through it
     $display("%t core_rst_n alone", $realtime);
@@ -1687,6 +1700,7 @@ module cobh_rtm_tb;
     restart_after_reset();
     abort_allowed = 8'h00;
     #600.0;
+    check_step_errors("the restart after core_rst_n");
 
     // core reset with every transmit clock stopped: the transmit FIFOs stay not ready
     $display("%t core_rst_n with tx_clk stopped", $realtime);
@@ -1997,7 +2011,7 @@ module cobh_rtm_tb;
     if (value[7:0] != 8'h00) begin
       report_error($sformatf("ERRORS.rx_overflow reads %h after the re-flush, expected 00", value[7:0]));
     end
-    for (int i = 0; i < 8; i += 5) begin
+    for (int i = 0; i < 8; i++) begin
       reg_expect(REG_LANE_STATUS + 12'(4 * i), 32'h0, 32'h0100);
     end
     check_traffic_errors(TRAFFIC_ERRORS);
@@ -2046,6 +2060,9 @@ module cobh_rtm_tb;
       if (armed_seen && !value[12]) begin
         reflushes++;
       end
+      if (value[8]) begin
+        report_error($sformatf("lane 0 shows rx_overflow in RELOCK, where nothing is popped (status %h)", value));
+      end
       armed_seen = value[12];
     end
     $display("%t %0d re-flushes of lane 0 seen in 1.5 us", $realtime, reflushes);
@@ -2092,8 +2109,9 @@ module cobh_rtm_tb;
     if (value[7:0] != 8'h7F) begin
       report_error($sformatf("ERRORS.rx_overflow reads %h, expected 7F", value[7:0]));
     end
-    reg_expect(REG_LANE_STATUS, 32'h0100, 32'h0100);
-    reg_expect(REG_LANE_STATUS + 12'd28, 32'h0, 32'h0100);
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), (i < 7) ? 32'h0100 : 32'h0, 32'h0100);
+    end
 
     // a second overflow before the next flush does not set ERRORS again
     reg_write(REG_ERRORS, 32'h0000_007F);

@@ -849,6 +849,10 @@ module phy_lane_model
       if (tolerant && (try_unit(unit, 0, -1) || try_unit(unit, 1, -1) || try_unit(unit, -1, -1))) begin
         return 1'b1;
       end
+      // A stream that a reset or flush ends may stop inside a SKP ordered set.
+      if (final_bits && abort_allowed[LANE]) begin
+        return 1'b0;
+      end
       if (!tolerant) begin
         report_error($sformatf("lane %0d: SKP set %0d (unit %0d) sent with %0d SKP %s, transmitted with %0d (bits %h)",
                                LANE, unit.set, unit.index, unit.nskp, uses_8b10b(unit.rate) ? "symbols" : "words",

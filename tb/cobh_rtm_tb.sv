@@ -1603,6 +1603,35 @@ module cobh_rtm_tb;
     train(3, 10000.0);
   endtask
 
+  // Stop rx_clk_0 for 34 words. Pops stop, and every other receive FIFO takes
+  // about 27 more words and drops the ones that find it full, which must show
+  // as rx_overflow on exactly those lanes. Lane 0 then trails by 34 words, so
+  // the streams are left unchecked until the link has gone idle, and the next
+  // training gives lane 0 room to catch up.
+  task automatic fill_receive_fifos();
+    logic [31:0] value;
+
+    $display("%t rx_clk_0 stopped for 34 words", $realtime);
+    lane_checked = 8'h00;
+    @(posedge rx_clk[0]);
+    rx_run[0] = 1'b0;
+    #(34.0 * word_period_ns(stream_rate) - rx_phase[0]);
+    rx_run[0] = 1'b1;
+    #400.0;
+    reg_read(REG_ERRORS, value);
+    if (value[7:0] != 8'hFE) begin
+      report_error($sformatf("ERRORS.rx_overflow reads %h with rx_clk_0 stopped, expected FE", value[7:0]));
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(REG_LANE_STATUS + 12'(4 * i), (i > 0) ? 32'h0100 : 32'h0, 32'h0100);
+    end
+    reg_write(REG_ERRORS, value);
+
+    go_idle(1'b0);
+    lane_checked = 8'hFF;
+    lead_in_extra = 40;
+  endtask
+
   // One domain reset at a time in mid-traffic, with an access in the first cycle after each.
   task automatic run_resets();
     logic [31:0] value;
@@ -1702,6 +1731,27 @@ module cobh_rtm_tb;
     #600.0;
     check_step_errors("the restart after core_rst_n");
 
+    // A receive reset of lane 3 inside a core reset, with the link idle. The
+    // receive side of its FIFO has cleared its pointer and waits for the core
+    // side when the receive reset comes, and the FIFO must still count its
+    // words right once the link is up again.
+    $display("%t rx_rst_n_3 inside core_rst_n", $realtime);
+    go_idle(1'b1);
+    reset_in_progress = 1'b1;
+    core_rst_n = 1'b0;
+    #(8.0 * word_period_ns(stream_rate));
+    rx_rst_n[3] = 1'b0;
+    #(4.0 * word_period_ns(stream_rate));
+    rx_rst_n[3] = 1'b1;
+    #(4.0 * word_period_ns(stream_rate));
+    core_rst_n = 1'b1;
+    reset_in_progress = 1'b0;
+    #300.0;
+    train(3, 10000.0);
+    #600.0;
+    check_step_errors("the training after rx_rst_n_3 inside core_rst_n");
+    fill_receive_fifos();
+
     // core reset with every transmit clock stopped: the transmit FIFOs stay not ready
     $display("%t core_rst_n with tx_clk stopped", $realtime);
     abort_allowed = 8'hFF;
@@ -1727,6 +1777,7 @@ module cobh_rtm_tb;
     tx_run = 8'hFF;
     restart_after_reset();
     abort_allowed = 8'h00;
+    lead_in_extra = 0;
     #400.0;
     check_traffic_errors(TRAFFIC_ERRORS);
     go_idle(1'b1);

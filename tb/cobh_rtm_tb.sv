@@ -1024,7 +1024,11 @@ module cobh_rtm_tb;
     end
     set_skew(0.1);
     tolerant = 1'b1;
+    // Some lanes reach the 32 GT/s lead-in two to four words after the first,
+    // so it starts eight words further ahead.
+    lead_in_extra = 8;
     link_up(3'd4);
+    lead_in_extra = 0;
     skp_interval = 100000;
 
     // At 130/128 of the core period every lane offers one payload word a core cycle.
@@ -1072,6 +1076,9 @@ module cobh_rtm_tb;
     logic [31:0] value;
     int added;
     int removed;
+    int fill_sum;
+    int fill_reads;
+    real fill_mean;
     realtime traffic_start;
 
     rx_scale = 1.0;
@@ -1108,20 +1115,33 @@ module cobh_rtm_tb;
       watermark = 2;
     end
     reg_write(REG_WATERMARK, (32'd1 << 8) | 32'(watermark));
+
+    // The fill moves by several rows within a few cycles (the 8-of-9 row
+    // pattern, and reads that wait for the slowest lane's credit), so the
+    // check takes the mean of back-to-back reads over the last 2 us.
+    fill_sum = 0;
+    fill_reads = 0;
     while ($realtime < traffic_start + traffic_ns) begin
-      #1000.0;
-      read_fill(fill);
+      if ($realtime < traffic_start + traffic_ns - 2000.0) begin
+        #1000.0;
+      end else begin
+        read_fill(fill);
+        fill_sum += fill;
+        fill_reads++;
+      end
     end
+    fill_mean = real'(fill_sum) / fill_reads;
     $display("%t %0.1f us of traffic at 32 GT/s", $realtime, ($realtime - traffic_start) / 1000.0);
 
     added = edits_added[0];
     removed = edits_removed[0];
-    $display("%t %0d SKP words added, %0d removed; fill %0d at watermark %0d", $realtime, added, removed, fill, watermark);
+    $display("%t %0d SKP words added, %0d removed; mean fill %0.1f at watermark %0d", $realtime, added, removed,
+             fill_mean, watermark);
     if (added == 0 || removed == 0) begin
       report_error($sformatf("expected SKP words both added and removed, saw %0d and %0d", added, removed));
     end
-    if (fill < watermark - 2 || fill > watermark + 2) begin
-      report_error($sformatf("fill %0d did not come back within the hysteresis of %0d", fill, watermark));
+    if (fill_mean < watermark - 2.0 || fill_mean > watermark + 2.0) begin
+      report_error($sformatf("mean fill %0.1f did not come back within the hysteresis of %0d", fill_mean, watermark));
     end
     reg_read(REG_SKP_COUNT, value);
     if (int'(value[31:16]) < added || int'(value[15:0]) < removed) begin

@@ -222,20 +222,30 @@ class TimedCreditLoop(CreditLoop):
 
     FORWARD_STAGES = 3
     RETURN_STAGES = 2
+    EDIT_CREDIT_LAG = 2
 
     def __init__(self, rate):
         super().__init__(rate)
         self.forward = [None] * self.FORWARD_STAGES
         self.returning = [False] * self.RETURN_STAGES
+        self.lagging = [0] * self.EDIT_CREDIT_LAG
 
     def tick(self, read, skp_cmd=0, word=None, transmit=False):
         """One core cycle. read spends a credit on word; transmit reads the FIFO."""
+        self.owed += self.lagging[-1]
+        self.lagging = [0] + self.lagging[:-1]
+
         arriving = self.forward[-1]
         self.forward = [None] + self.forward[:-1]
         if arriving is not None:
             out, credit = self.editor.push(*arriving)
             self.fifo += out
-            self.owed += credit
+            # At 128b/130b the RTL writes the edited word at once but passes the
+            # edit's credit through two more flops, so the sum is off by one meanwhile.
+            if tag_valid(arriving[0][0]) and not self.editor.code_8b10b:
+                self.lagging[0] = credit
+            else:
+                self.owed += credit
         if read:
             assert self.top_credits > 0, "row read without a credit"
             self.top_credits -= 1
@@ -253,6 +263,10 @@ class TimedCreditLoop(CreditLoop):
 
     def in_flight(self):
         return sum(stage is not None for stage in self.forward) + sum(self.returning)
+
+    def lagging_credit(self):
+        """Edit credits decided but not yet in the owed balance."""
+        return sum(self.lagging)
 
     def total(self):
         return super().total() + self.in_flight()

@@ -287,7 +287,8 @@ def random_edit_stream(rng, rate, sets=40):
 @pytest.mark.parametrize("rate", [framing.RATE_2G5, framing.RATE_32G])
 def test_credit_sum_constant_cycle_by_cycle(rate, seed):
     # Credits at the top, words and credits in flight, words in the transmit FIFO
-    # and the lane's owed balance always add up to the starting credits.
+    # and the lane's owed balance add up to the starting credits, once the edit
+    # credits still on their way at 128b/130b are counted.
     rng = random.Random(1000 * rate + seed)
     words, commands = random_edit_stream(rng, rate)
     loop = lane.TimedCreditLoop(rate)
@@ -299,13 +300,31 @@ def test_credit_sum_constant_cycle_by_cycle(rate, seed):
         loop.tick(read, commands.get(sent, 0) if read else 0, words[sent] if read else None,
                   transmit=rng.random() < transmit_chance)
         sent += int(read)
-        assert loop.total() == top.CREDITS
+        assert loop.total() + loop.lagging_credit() == top.CREDITS
+        assert abs(loop.total() - top.CREDITS) <= 1
         assert len(loop.fifo) <= top.CREDITS + 1
         if sent == len(words) and not loop.fifo and not loop.in_flight() and loop.owed == 0:
             break
     assert sent == len(words)
     assert loop.top_credits == top.CREDITS
     assert loop.editor.removed + loop.editor.added > 0
+
+
+@pytest.mark.parametrize("action, offset", [(lane.REMOVE, -1), (lane.ADD, 1)])
+def test_128b130b_edit_credit_window(action, offset):
+    # The sum is one low after a remove and one high after an add, for two cycles.
+    blocks = [framing.skp_block(3), framing.data_block([5] * 16)]
+    words = framing.words_from_blocks(blocks)
+    commands = lane.commands_for_sets(words, {0: action}, framing.RATE_32G)
+    loop = lane.TimedCreditLoop(framing.RATE_32G)
+    sums = []
+    for index in range(len(words) + 8):
+        read = index < len(words)
+        loop.tick(read, commands.get(index, 0) if read else 0, words[index] if read else None)
+        sums.append(loop.total() - top.CREDITS)
+    assert top.CREDITS == 16
+    assert sorted(set(sums)) == sorted({0, offset})
+    assert sums.count(offset) == 2
 
 
 def test_8b10b_add_withholds_credit_at_once():

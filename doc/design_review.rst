@@ -6,8 +6,8 @@ requirements and the plan (rows R1 to R12), and a second reading of the plan
 gave rows S1 to S6. Rows C1 and C2 are changes to the architecture that were
 found while the specification was written and the testbench was run. A
 review of C1 and C2 by a reviewer who had no part in them gave rows V1 to V6.
-Each
-row gives the failing case, its severity, the fix that the specification now
+A review of the latency change by a reviewer who had no part in it gave rows
+L1 to L8. Each row gives the failing case, its severity, the fix that the specification now
 carries and the run or check that covers it. Run names are those of the
 top-level testbench, given in the specification under "Verification".
 
@@ -213,8 +213,8 @@ top-level testbench, given in the specification under "Verification".
      - The specification gives the supported skew, 2.5 ns at 32 GT/s, set
        by the latency limit at the reset watermark, and the skew window
        follows it (row V2).
-     - ``workload`` (``latency_ns`` at 0.875 ns of skew), ``lane_skew``
-       (``latency_skew_ns`` at 2.5 ns)
+     - The latency change and rows L1 to L8. ``workload`` and ``lane_skew``
+       run at eight start phases of the PHY clocks and assert 40 ns.
    * - V4
      - An 8b/10b L0s exit sends FTS ordered sets, one SKP ordered set and
        data, with no TS1 or TS2, so after the EIOS of the entry no lane armed
@@ -231,7 +231,9 @@ top-level testbench, given in the specification under "Verification".
      - ``status[8]`` shows an overflow only from the first ``rx_pop`` after a
        flush. An overflow before that pop that no flush follows still shows
        at the pop.
-     - ``lane_skew`` (lane 5 misses a SKP ordered set at 2.5 GT/s)
+     - The receive-overflow change. ``lane_skew`` asserts the flag both
+       ways (lane 5 misses a SKP ordered set at 2.5 GT/s, and words are
+       dropped at 7.5 ns of skew).
    * - V6
      - The specification said that the Gray pointers need an even depth.
        They span 2 x ``FIFO_DEPTH`` positions, which is even for any depth.
@@ -239,3 +241,82 @@ top-level testbench, given in the specification under "Verification".
      - The sentence is corrected. The depth stays even, at 18 to 24, only to
        limit the sizes that are verified.
      - ``bench-depths`` at 18 and 24
+   * - L1
+     - With ``rx_clk`` 300 ppm slow and ``tx_clk`` 300 ppm fast, a first
+       remove after REFILL leaves the add to be decided at 1 row, and its
+       set is read up to one SKP interval later at 0.1 row. A follower that
+       is ahead edits two sets later, and its buffer runs 0.8 word short.
+     - medium
+     - The watermark stays at 4 rows and the hysteresis at 2. The
+       derivation adds the time from decision to edit and the transmit FIFO
+       spare at the worst phase, 16 less 12.6 less 1 = 2.4 words, which
+       covers the 0.8 word.
+     - ``skp_peer`` (follower), ``skew_tx_fast`` and ``full_rate``
+       (underrun)
+   * - L2
+     - When the follower's stream is ahead the leader edits SKP set N and
+       the follower N+2, so the two sets differ in length between the
+       blocks. A newer decision replaces one that the follower still holds,
+       and the older edit is lost, leaving its fill one row off each time.
+     - high, in the design before the latency change
+     - None in the RTL yet. The specification states the behaviour and the
+       fix of a later change: the follower applies a late decision to the
+       next set and tells the leader, or the leader delays its own edit by
+       the peer latency.
+     - None, open
+   * - L3
+     - With 15 credits the loop at one word a core cycle is 15.0 words with
+       the slowest lane's credit, which leaves almost no margin. With 14
+       the ``full_rate`` run underran. The loop table gave 13.9 words.
+     - high
+     - 16 credits. The loop table is counted from the RTL, with the 2 core
+       cycles that the testbench shows beyond the stages and the slowest
+       lane's word. The budget gains 1.0 ns, 39.5 ns for the earliest lane
+       at 2.5 ns of skew and the worst phase.
+     - ``full_rate`` (underrun), ``workload`` and ``lane_skew`` at eight
+       start phases of the PHY clocks, 40 ns asserted
+   * - L4
+     - At 128b/130b an edited word is written at once, but its credit
+       change follows two core cycles later, so the credit sum is one high
+       after an add and one low after a remove for two cycles. The model
+       applied both in the same cycle.
+     - low
+     - None in the RTL. The specification states the window and that the
+       transmit FIFO never holds more than the credits plus one word. The
+       model carries the same two-cycle lag.
+     - Model tests of the credit sum cycle by cycle and of the edit window
+   * - L5
+     - The credit sum in the interface left out the words on their way from
+       the top to the lane, so a check written from it read 12 at full rate.
+     - low
+     - The sum includes them, and the interface gives the count that a
+       check without them reads.
+     - Model test of the credit sum cycle by cycle
+   * - L6
+     - The measured latency above the budget was put down to words in the
+       transmit FIFO, but with the credits fixed the time from row read to
+       transmit FIFO read does not depend on them. The fill band explains
+       it: the budget plus 0.9 ns of phase plus 3 rows gives 36.0 ns against
+       35.6 ns measured.
+     - low
+     - The specification gives the highest latency as the budget plus the
+       worst phase plus the fill at the top of the band.
+     - ``workload`` and ``lane_skew`` at eight start phases of the PHY
+       clocks, 40 ns asserted
+   * - L7
+     - At 78 MHz the reset handshake does not take longer than 5
+       ``rx_clk`` cycles. The core side finishes within one 12.8 ns period,
+       and the write side can be ready again about 3 ``rx_clk`` edges later.
+     - low
+     - The reason is replaced. A fresh receive FIFO needs at least
+       ``FIFO_DEPTH`` writes before it can overflow, which is longer than
+       the 6 cycles in which events merge.
+     - ``lane_skew`` (``status[8]`` and ERRORS.rx_overflow both ways)
+   * - L8
+     - The specification said that any depth from 16 works, but at depth
+       16 the receive FIFO has 5 ns of room for skew, less than the 6.3 ns
+       that can pass the arming check.
+     - low
+     - The transmit FIFO needs at least 17 with 16 credits and the receive
+       FIFO at least 18.
+     - ``bench-depths`` at 18 and 24, ``lane_skew``

@@ -564,14 +564,20 @@ At 8b/10b edits are made by the symbol. The partition keeps a net count *e*
 of symbols removed minus symbols added since the last flush, and the credit
 adjustment is ``floor(e/4)``. An insertion withholds a credit when it takes
 *e* to -1, -5, -9 and so on, and a removal returns one when it takes *e* to 4,
-8, 12 and so on. As a result, the credits held by the top, the words held in
-the partition (a partial word of one to three symbols counts as one) and the
-credits owed or on their way back always add up to 15.
+8, 12 and so on. As a result, the credits held by the top, the words on
+their way from the top to the partition, the words held in the partition (a
+partial word of one to three symbols counts as one) and the credits owed or
+on their way back add up to 16. At full rate three words are on their way
+forward, so a check that leaves them out reads 13.
 
-The top starts every lane at 15 credits and spends one for each
+At 128b/130b the credit change of a SKP edit follows the FIFO write of the
+edited set by two core cycles. For those two cycles the sum is 17 after an
+insertion and 15 after a removal.
+
+The top starts every lane at 16 credits and spends one for each
 ``tx_valid``. The transmit FIFO can hold one word more than the credits,
 because a SKP insertion at 128b/130b writes two words for the one credit of
-the SKP_END word, so ``FIFO_DEPTH`` must be at least 16.
+the SKP_END word, so the transmit FIFO needs a ``FIFO_DEPTH`` of at least 17.
 
 SKP commands
 ~~~~~~~~~~~~
@@ -715,6 +721,10 @@ the rows it reads, both blocks edit a set of the same parity. They edit the
 same set when the follower's stream is level with the leader's or behind it
 by less than one SKP interval. A follower whose stream is ahead has already
 read the named set, so it edits the next set of that parity, two sets later.
+The two blocks then edit different sets, and the lengths of those two sets
+differ between the blocks. A newer decision that arrives while the follower
+still holds the older one replaces it, and the follower never makes the older
+edit.
 
 Rate change
 ~~~~~~~~~~~
@@ -851,7 +861,7 @@ registers follow the hardware from then on.
      - 5:0
      - watermark
      - 4
-     - Rows held beyond the 15 credits. REFILL fills to the watermark plus 15
+     - Rows held beyond the 16 credits. REFILL fills to the watermark plus 16
        rows, and SKP decisions hold the rows plus the credits in use at the
        same level, which keeps the fill at the watermark when every credit
        is in use. The reset value is the smallest fill that covers the row
@@ -993,7 +1003,7 @@ reset values.
 
 A lane-domain reset restarts the block. When ``status[2]`` or ``status[3]`` of
 any active lane falls outside a flush, the sequencer leaves whatever state it is in
-and flushes every lane, empties the buffer, reloads every lane's credits to 15
+and flushes every lane, empties the buffer, reloads every lane's credits to 16
 and clears its SKP count and any outstanding decision. Every transmitter goes
 idle through the flush. The sequencer then enters RELOCK with all lanes
 active at the current rate, and refills. The receive FIFOs arm only at a lane
@@ -1055,7 +1065,7 @@ Where requests meet
        ``lane_flush`` until two cycles after it lowers it, and it empties the
        buffer.
    * - A flush and a ``tx_valid`` in flight
-     - The word is dropped and the top reloads its credits to 15.
+     - The word is dropped and the top reloads its credits to 16.
    * - A lane-domain reset during DRAIN or RATE_CHANGE
      - The drain is abandoned without an IDLE marker, drain_done falls, and
        the block restarts as under "Resets". A reset in RATE_CHANGE leaves

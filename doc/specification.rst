@@ -268,10 +268,11 @@ also covers a flip made on the very edge on which the write side enters
 reset, which crosses alongside that HOLD and would otherwise arrive up to one
 cycle before it.
 
-A real overflow is still reported. The toggle is quiet when an epoch
-begins, because the handshake takes longer than 5 ``rx_clk`` cycles, so the
-first overflow of an epoch leaves at once and only the events merged behind
-it can be dropped. It is lost only if the epoch ends within a few cycles,
+A real overflow is still reported. A fresh FIFO is empty, so the first
+overflow of an epoch comes at least ``FIFO_DEPTH`` writes (18 or more) after
+the write side becomes ready. By then the toggle has been quiet for longer
+than the 6 ``rx_clk`` cycles in which events merge, so that overflow leaves at
+once and only the events merged behind it can be dropped. It is lost only if the epoch ends within a few cycles,
 and then the flush clears ``status[8]`` as it always did. An overflow before
 the first ``rx_pop`` after a flush is held back until that pop, because an
 early lane that overflows in RELOCK is flushed again before any word is
@@ -334,7 +335,7 @@ Link sequencer
        skew.
    * - REFILL
      - FORWARD
-     - The rows written or popped reach the watermark plus 15, one row for
+     - The rows written or popped reach the watermark plus 16, one row for
        each credit (WATERMARK, reset value 4 rows), or every active lane
        reports EIOS.
    * - FORWARD
@@ -343,7 +344,7 @@ Link sequencer
        ``rx_idle`` = 1.
    * - DRAIN
      - IDLE
-     - Buffer empty, IDLE marker sent, every active lane holds 15 or more
+     - Buffer empty, IDLE marker sent, every active lane holds 16 or more
        credits and reports ``tx_idle``.
    * - IDLE
      - RATE_CHANGE
@@ -368,7 +369,7 @@ core cycles, about 58 us) from its start:
    wait. Lanes still unlocked at the timeout leave the active mask.
 #. All eight lanes are flushed (``lane_flush`` for at least 4 cycles and until
    every lane shows both ready bits 0), the buffer is emptied, credits are
-   reloaded to 15 and the SKP count and any decision are cleared. Then every
+   reloaded to 16 and the SKP count and any decision are cleared. Then every
    active lane must show both ready bits 1. At the timeout the lanes that are
    not ready leave the mask, and the others are flushed again, because they
    may have armed and overflowed their receive FIFOs while they waited.
@@ -403,7 +404,7 @@ no row has been written for 16 core cycles at 128b/130b or 48 at 8b/10b. It
 then reads out the remaining rows and writes the IDLE marker into every
 active lane's next slot, which costs one credit like a word. It waits for all
 credits back as well as ``tx_idle``, so that a ``tx_idle`` reported before the
-stream started cannot end the drain early. A lane may hold more than 15
+stream started cannot end the drain early. A lane may hold more than 16
 credits at that point, because credits follow its SKP edits. Drain
 completion is reported to the peers as drain_done.
 
@@ -430,8 +431,8 @@ one decision outstanding. It decides on the words held: the rows in the
 buffer plus the credits in use, which are the words on their way to the
 transmitters or already in their FIFOs. A credit waits a cycle in the top
 even when rows are read as fast as credits return, so the credits in use are
-15 less the fewest credits that any active lane held over the last 16 core
-cycles. The target is the watermark plus 15.
+16 less the fewest credits that any active lane held over the last 16 core
+cycles. The target is the watermark plus 16.
 
 * *Remove* when the words held exceed the target, or the target plus the
   hysteresis (WATERMARK[11:8], reset value 2 rows) when the last decision
@@ -446,7 +447,7 @@ the edge of the band. At 32 GT/s every credit is in
 use and the rule holds the fill itself at the watermark. At lower rates the
 credit loop needs fewer words, and the spare credits fill the transmit FIFOs
 instead of the buffer. Deciding on the fill alone would then see an empty
-buffer and add on every set until the transmit FIFOs held 15 words. REFILL
+buffer and add on every set until the transmit FIFOs held 16 words. REFILL
 fills to the same target, so the block starts forwarding in balance at every
 rate.
 
@@ -455,12 +456,22 @@ count bit (the parity of the SKP sets that the top has read since the last
 flush, counted in the slot of the lowest active lane). It goes to every lane
 with the next row, and it is done when the top reads that set. A follower
 takes the leader's decision from ``peer_in`` instead of deciding. Because all
-lanes receive the same rows and the same command on the same cycle, they edit
-the same set, and every SKP set has the same length on all lanes of both
-blocks. A follower edits the same set as its leader when its stream is level
-with the leader's or behind it by less than one SKP interval. A follower
-whose stream is ahead has already read the named set when the decision
-arrives, so it edits the next set with the same count bit, two sets later.
+lanes of a block receive the same rows and the same command on the same
+cycle, they edit the same set, and every SKP set has the same length on the
+eight lanes of a block. A follower edits the same set as its leader when its
+stream is level with the leader's or behind it by less than one SKP interval.
+
+A follower whose stream is ahead has already read the named set when the
+decision arrives, so it edits the next set with the same count bit, two sets
+later. The two blocks then edit different sets (N at the leader, N+2 at the
+follower), and the lengths of those two sets differ between the blocks by
+one word at 128b/130b or one symbol at 8b/10b. While the follower waits for
+set N+2 it still holds the decision, and a newer decision from the leader
+replaces it, so the follower never makes the older edit and its fill ends one
+row away from the leader's each time. This is not fixed in the RTL. A later
+change will either have the follower apply a late decision to the next set
+and report that to the leader, or have the leader delay its own edit by the
+peer latency.
 
 A lane edits words at 128b/130b and symbols at 8b/10b. Every edit keeps the
 set within its legal length.
@@ -486,8 +497,14 @@ added word withholds one, so the top never sees more free space than there is.
 At 8b/10b, where edits are single symbols, the lane counts net removed symbols
 *e* and adjusts credits by ``floor(e/4)``. The sum of the top's credits, the
 words and credits in flight between top and lane, the owed credits and the
-words held in the lane (a partial word counted as one) stays 15. The
-reference model checks this cycle by cycle across random edits.
+words held in the lane (a partial word counted as one) stays 16.
+
+At 128b/130b the credit adjustment of an edit reaches the owed count two core
+cycles after the FIFO write, because the word is written in the cycle of its
+edit and the adjustment passes two more flops. For those two cycles the sum
+is one high after an add and one low after a remove. The transmit FIFO never
+holds more than the credits plus one word. The reference model checks the sum
+cycle by cycle across random edits, with this window.
 
 Latency and credits
 -------------------
@@ -497,7 +514,8 @@ moves 128/130 x 32 = 31.5 Gb/s of payload, 0.985 words/ns, which is 0.875
 words per core cycle. Synchronizers are taken at 2.5 cycles of their clock.
 
 The credit loop runs from the row read that spends a credit to the cycle in
-which the top can spend it again.
+which the top can spend it again. The stages below are counted from the RTL,
+at the worst phase of the PHY clocks against ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -505,28 +523,45 @@ which the top can spend it again.
    * - Stage
      - Cycles
      - ns
-   * - Read decision, macro read, top flop, lane flop, SKP edit and FIFO
-       write
+   * - Read decision, macro output register, top flop, lane flop with the
+       SKP edit, FIFO write
      - 4 core
      - 3.6
-   * - Write pointer sync into ``tx_clk`` and the transmit read
-     - 3 tx
+   * - Write pointer through two ``tx_clk`` synchronizer flops, read into
+       the transmit head register
+     - 2 to 3 tx
      - 3.0
-   * - Read pointer sync into ``core_clk``
-     - 2.5 core
-     - 2.2
-   * - Owed counter, ``tx_credit`` flop, top flop, credit counter
-     - 4 core
-     - 3.6
-   * - Loop
-     -
-     - 12.4
+   * - Read pointer through two ``core_clk`` synchronizer flops,
+       ``tx_credit`` flop
+     - 2 to 3 core
+     - 2.7
+   * - Top flop, credit counter
+     - 2 core
+     - 1.8
+   * - Not located in the RTL, seen in the testbench (below)
+     - 2 core
+     - 1.8
+   * - Loop at the worst phase
+     - 11 core, 3 tx
+     - 12.8
+   * - Wait for the slowest lane's credit
+     - up to 1 word
+     - 1.0
+
+The stages alone give 9 core and 3 tx cycles. Two testbench results show a
+loop about 2 core cycles longer. With 14 credits the ``full_rate`` run
+underran on two lanes, which needs a loop of more than 14 words with the
+slowest lane, and the latency measured in the ``workload`` run fits a credit
+that becomes usable 6.5 core cycles after the transmit FIFO read instead of
+4.5. The credits and the watermark are sized on the longer loop.
 
 The credits must cover the loop at the highest word rate, which is one word
-a core cycle in the ``full_rate`` run. The loop is 10.5 core and 3 tx cycles,
-13.9 words, so each lane starts with 15 (TX_CREDITS). With 14 the ``full_rate`` run underruns on two lanes.
+a core cycle in the ``full_rate`` run. There the loop is 14.0 words and 15.0
+with the slowest lane's credit. The ``full_rate`` run passed at all 32 phases
+with 15 credits, but with no margin, so each lane starts with 16
+(TX_CREDITS), one word more than the loop.
 
-Each stage that is left has a function:
+Each stage has a function:
 
 * The read decision gathers the credits of all eight lanes across the top,
   and the macro takes its address on a clock edge.
@@ -542,14 +577,14 @@ Each stage that is left has a function:
   from every lane to the macros and back.
 
 Rows are read as soon as every active lane holds a credit, so at 32 GT/s all
-15 credits are in use and the words that the loop does not need wait in the
-transmit FIFO. A word is therefore read 15 words (15.2 ns) before the read
+16 credits are in use and the words that the loop does not need wait in the
+transmit FIFO. A word is therefore read 16 words (16.2 ns) before the read
 that its returned credit pays for, and that credit becomes usable 6.5 core
 cycles (5.8 ns) after the transmit path reads the word. The time from row read
-to transmit FIFO read is the difference, 9.5 ns, whatever the length of the
-read path. The credits are sized for one word a core cycle, so at 32 GT/s,
-0.875 words a cycle, each transmit FIFO holds about 1.6 words more than at
-full rate.
+to transmit FIFO read is the difference, 10.4 ns, whatever the length of the
+read path and whatever the FIFO holds. At 0.985 words/ns the loop with the
+slowest lane needs 13.6 words, so each transmit FIFO holds a spare of 2.4
+words at the worst phase.
 
 .. list-table::
    :header-rows: 1
@@ -570,43 +605,69 @@ full rate.
    * - 4 rows at the watermark, 0.875 rows a cycle
      - 4.6 core
      - 4.1
-   * - Row read to transmit FIFO read, set by the 15 credits
+   * - Row read to transmit FIFO read, set by the 16 credits
      -
-     - 9.5
+     - 10.4
    * - Transmit pipeline, FIFO read to pin
      - 4 tx
      - 4.0
-   * - Total (the specification's limit is 40 ns)
+   * - Total at the watermark
      -
-     - 32.1
+     - 33.0
+   * - Worst phase of the PHY clocks
+     - 1 core
+     - 0.9
+   * - Fill at the top of the band, 3 rows above the watermark
+     - 3 rows
+     - 3.1
+   * - Highest latency of the latest lane
+     -
+     - 37.0
+   * - Line skew of 2.5 ns, for the earliest lane
+     -
+     - 2.5
+   * - Highest latency of the earliest lane (the specification's limit is
+       40 ns)
+     -
+     - 39.5
 
-The total holds for the latest lane at the watermark. An earlier lane waits
+The total at the watermark holds for the latest lane. An earlier lane waits
 for the latest one before its receive FIFO is popped, which adds the line
-skew, and each row above the watermark adds 1.0 ns. The receive side is at
-its minimum for boundary flops on both sides of the partition port.
+skew. The receive side is at its minimum for boundary flops on both sides of
+the partition port.
+
+The fill moves within the hysteresis band, and that is where the measured
+latency exceeds the total at the watermark. In the ``workload`` run the fill
+is 3 rows most of the time and reaches 7, the watermark plus the hysteresis
+plus one row. Each row above the watermark adds 1.02 ns, so the highest
+latency is the total plus the worst phase plus 3 rows. With 15 credits the
+same sum gives 36.0 ns against the 35.6 ns measured.
 
 The testbench measures the latency against the phase of the PHY clocks. The
 figures below are the highest of 32 runs in which the PHY clocks start k/32
-of a core period later (k = 0 to 31). In the ``workload`` run the fill
-is 3 rows most of the time and stays between 1 and 7, and each transmit FIFO
-holds 3 to 7 words, about two more than the budget counts, which is where the
-measured latency exceeds the budget.
+of a core period later (k = 0 to 31). They were measured with 15 credits.
+Each credit adds 1.0 ns, so the figures for 16 credits are expected to be
+1.0 ns higher. The runs with 16 credits have not been made yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Lane skew
-     - Latency, highest of 32 phases
+     - 15 credits, measured
+     - 16 credits, expected
    * - ``workload`` with the skew set to 0
      - 0 ns
      - 35.6 ns
+     - 36.6 ns
    * - ``workload``
      - 0.875 ns
      - 36.4 ns
+     - 37.4 ns
    * - ``lane_skew``
      - 2.5 ns
      - 37.6 ns
+     - 38.6 ns
 
 Watermark
 ~~~~~~~~~
@@ -636,35 +697,59 @@ latency.
    * - Watermark (WATERMARK reset value)
      - 4
 
-No margin is added, because the transmit FIFO queue covers the same jitter
-from the other side. At 32 GT/s each transmit FIFO holds words beyond what
-the loop needs, so a cycle in which the buffer runs empty does not reach the
-transmitters. The hysteresis stays at 2 rows. It must exceed the row of
-pattern noise in the words held, so that noise cannot reverse a decision,
-and at a reversal the fill falls to the watermark less the hysteresis less
-that row, 1 row, which is still above empty.
+The hysteresis is 2 rows. It must exceed the row of pattern noise in the
+words held, so that noise cannot reverse a decision.
 
-``FIFO_DEPTH`` follows from the credits. The transmit FIFO must hold every
-credited word when ``tx_clk`` stops, plus the second word that a 128b/130b
-insertion writes for one credit, so at least 16. The Gray-coded pointers run
-over 2 x ``FIFO_DEPTH`` positions, which is even for any depth, so any depth
-from 16 works. ``FIFO_DEPTH`` is kept even, at 18 to 24, only to limit the
+The lowest fill comes after a reversal, because a decision names a set that
+is read up to one SKP interval later. Take ``rx_clk`` 300 ppm slow and
+``tx_clk`` 300 ppm fast. After REFILL the first decision has no hysteresis,
+and taken at a peak of the row pattern it is a remove. The fill then falls,
+and the next add is decided only when the words held fall below the target
+less the hysteresis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Fill, rows
+   * - Add decided, the watermark less the hysteresis less the pattern row
+     - 1
+   * - Leader reads the named set, up to one interval later
+     - 0.1
+   * - A follower whose stream is ahead edits two sets later
+     - -0.8
+
+Below zero the buffer runs empty and reads stop until rows arrive, so the
+transmit FIFOs pay out the missing words from their spare. That spare is the
+16 credits less the loop at the worst phase (12.6 words) less the slowest
+lane's word, 2.4 words. It covers the follower's 0.8 words with 1.6 words
+left, and the leader stays 0.1 row above empty.
+
+``FIFO_DEPTH`` sets the depth of both crossing FIFOs. The transmit FIFO must
+hold every credited word when ``tx_clk`` stops, plus the second word that a
+128b/130b insertion writes for one credit, so it needs at least 17.
+
+The receive FIFO needs more. Its latest lane reaches 8 words at 32 GT/s. Its
+writer sees the read pointer about 3.5 ``rx_clk`` cycles late and so counts
+about 3 more, 11 in all. The earliest lane also holds the line skew in words,
+so the room for skew is ``FIFO_DEPTH`` - 11 words. Up to 6.3 ns of skew can
+pass the arming check (see "Lane skew"), so the receive FIFO needs at least
+18. The room is about 7 ns at depth 18 and 13 ns at depth 24. Larger skew
+overflows the earliest lane (``status[8]``).
+
+The Gray-coded pointers run over 2 x ``FIFO_DEPTH`` positions, which is even
+for any depth. ``FIFO_DEPTH`` is kept even, at 18 to 24, only to limit the
 sizes that are verified. It is set once after the first synthesis to bring
 ``rtm_lane`` nearest 24,000 placed cells.
-
-The receive FIFO of the latest lane reaches 8 words at 32 GT/s. Its writer
-sees the read pointer about 3.5 ``rx_clk`` cycles late and so counts about 3
-more, 11 in all. The earliest lane also holds the line skew in words, so the
-room for skew is ``FIFO_DEPTH`` - 11 words, about 7 ns at depth 18 and 13 ns
-at depth 24. Larger skew overflows the earliest lane (``status[8]``).
 
 Lane skew
 ~~~~~~~~~
 
 The skew between lanes that the design supports, measured at the
-``rx_data`` ports, is given below. At 32 GT/s it is 2.5 ns, and the latency
-of the earliest lane at that skew, 37.6 ns at the worst phase, stays inside
-the limit of 40 ns. At 8 and 16 GT/s the latency is not limited, and the
+``rx_data`` ports, is given below. At 32 GT/s it is 2.5 ns, and the
+budgeted latency of the earliest lane at that skew, 39.5 ns at the worst
+phase and the top of the fill band, stays inside the limit of 40 ns. At 8 and
+16 GT/s the latency is not limited, and the
 windows are sized for 6 ns and 5 ns of skew. At 8b/10b the window is 32 core
 cycles for both rates.
 

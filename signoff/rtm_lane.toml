@@ -141,3 +141,12 @@ reason = "requested rate, held from before its toggle crosses until it is taken"
 scheme = "synchroniser"
 from = ["u_core_side.rate_q", "u_core_side.lane_number_q"]
 reason = "bit-wise synchronized settings that change only while the lane is idle or flushed"
+
+# Committed views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/rtm_lane/rtm_lane.lef"
+built = "build/handoff/rtm_lane.lef"
+
+[[rebuilt]]
+committed = "views/rtm_lane/rtm_lane_*.lib"
+built = "build/handoff/rtm_lane_*.lib"

@@ -969,7 +969,8 @@ length. Each run prints its figures as ``FIGURE name value``.
      - SKP removes, fill back within the band
    * - ``skp_peer``
      - Lane skew, a follower block model, decisions across the SKP interval
-     - Same set edited on every lane of both blocks
+     - Every lane edits the named set, or the next set of its parity when
+       the decision arrives as that set is read, never both
    * - ``idle_rate``
      - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
        every rate

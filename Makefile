@@ -248,16 +248,19 @@ clean:
 # levels reads it, and the project's own checks follow. Every step runs even after a failure,
 # and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS := check-scan-rtm_lane check-scan-cobh_rtm check-reset check-flat-timing \
-  check-clocks check-vt-util check-idle-power check-liberty-flat
+
+# Give SIGNOFF_ARGS=--record to write the figures of both runs to runs/signoff.csv
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_lane check-scan-cobh_rtm \
+  check-reset check-flat-timing check-clocks check-vt-util check-idle-power check-liberty-flat
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
 	  picture-regions-rtm_lane picture-regions-cobh_rtm
 	status=0; \
-	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -1092,7 +1092,11 @@ module cobh_rtm_tb;
       tx_phase[i] = 0.05;
     end
     skp_interval = 32;
+    // Some lanes reach the 32 GT/s lead-in two words after the first, as in full_rate,
+    // so it starts eight words further ahead.
+    lead_in_extra = 8;
     link_up(3'd4);
+    lead_in_extra = 0;
     clear_edits();
     traffic_start = streams_started;
 

@@ -1,6 +1,7 @@
 # Tool commands
 
-THREADS ?= 4
+# Pinned, so that layout runs repeat exactly and rebuild the committed views
+THREADS ?= 8
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr

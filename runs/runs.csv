@@ -21,3 +21,7 @@ lane-7,rtm_lane,final,24,17150,2501.7,62.3,102.9,112.5,148.2,0.0,10.2,1 track,0,
 top-13,cobh_rtm,final,24,,,,62.8,89.4,77.1,0.0,10.6,,0,,lane-and-top-routed
 top-14,cobh_rtm,final,24,10880,,,97.0,113.1,75.9,0.0,9.8,1 track,0,8.5,lane-and-top-routed
 top-15,cobh_rtm,final,24,10630,,,69.9,101.4,63.3,0.0,10.3,,0,6.8,lane-and-top-routed
+lane-8,rtm_lane,final,24,,,,,95.3,,0.0,10.1,,,,closure-latency-and-overflow
+lane-9,rtm_lane,final,24,17750,2535.0,63.2,88.4,90.5,87.5,0.0,10.9,,0,0.3,closure-latency-and-overflow
+top-16,cobh_rtm,final,24,,,,114.2,102.3,94.4,0.0,9.6,,,2.1,closure-latency-and-overflow
+top-17,cobh_rtm,final,24,10943,1255.3,,80.4,94.0,62.4,0.0,10.7,,0,3.0,closure-latency-and-overflow

@@ -49,12 +49,15 @@ def read_cells(paths):
                     elif kind == "ff":
                         group = {"vars": names}
                         cell["ff"] = group
+                    elif kind == "latch":
+                        group = {"vars": names}
+                        cell["latch"] = group
                     else:
                         group = {}
                         cell["latch"] = True
                 if "clock_gating_integrated_cell" in stripped:
                     cell["icg"] = True
-                match = re.match(r"(direction|function|state_function|next_state|clocked_on|clear|preset)\s*:\s*\"?([^\";]*)\"?\s*;",
+                match = re.match(r"(direction|function|state_function|next_state|clocked_on|clear|preset|data_in|enable)\s*:\s*\"?([^\";]*)\"?\s*;",
                                  stripped)
                 if match and group is not None and depth == 2:
                     group[match.group(1)] = match.group(2).strip()
@@ -71,7 +74,9 @@ def write_model(name, cell):
     pins = cell["pins"]
     inputs = [pin for pin, group in pins.items() if group.get("direction") == "input"]
     outputs = [pin for pin, group in pins.items() if group.get("direction") == "output"]
-    if not outputs or (cell.get("latch") and not cell["icg"]):
+    latch = cell.get("latch")
+    plain_latch = isinstance(latch, dict) and "data_in" in latch and "enable" in latch
+    if not outputs or (latch and not cell["icg"] and not plain_latch):
         return None
     out = io.StringIO()
     out.write(f"module {name} ({', '.join(inputs + outputs)});\n")
@@ -88,6 +93,13 @@ def write_model(name, cell):
         out.write(f"  assign {outputs[0]} = CLK & enabled;\n")
         out.write("endmodule\n\n")
         return out.getvalue()
+
+    # A plain latch, such as a scan lockup, follows its data while enabled.
+    if plain_latch and not cell["icg"]:
+        state, inverse = latch["vars"]
+        out.write(f"  reg {state};\n")
+        out.write(f"  wire {inverse} = ~{state};\n")
+        out.write(f"  always @(*) if ({to_verilog(latch['enable'])}) {state} = {to_verilog(latch['data_in'])};\n")
 
     if cell["ff"]:
         state, inverse = cell["ff"]["vars"]

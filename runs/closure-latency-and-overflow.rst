@@ -72,3 +72,84 @@ in the top's ``core_clk`` chain) did not move the worst shift hold, which was ne
 branch crossing: sign-off read +10.8 ps at the fast corner before and +9.8 ps after in a
 trial build, and the chain's worst crossing hold went from 29.0 ps without a latch to
 24.8 ps into a latch.
+
+Clean run ``clean-1``
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty build folder at
+commit 50a396a, from 19:28 to about 21:20 on 15 cores, with a CI trial beside it for the
+first 18 minutes. Both levels were laid out again from synthesis and came out as
+``lane-9`` and ``top-17``, and the committed views equalled the rebuilt ones.
+
+::
+
+    SIGNOFF PASS rtm_lane: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS cobh_rtm: 29 passed; not applicable: lock, frozen, antenna, faults, record
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+
+``lock`` had nothing to compare in the clone, and the limits files were compared in the
+working tree before the run (PASS, 2 of 2 items, in the layout group runs). The longest
+checks at the top were DRC (2,901 s) and mutants (3,064 s).
+
+=============================  ================  ================
+Figure                         ``rtm_lane``      ``cobh_rtm``
+=============================  ================  ================
+Setup, func, slow              +91.3 ps          +63.9 ps
+Hold, func, fast               +10.6 ps          +10.1 ps
+Hold, shift, fast              +10.6 ps          +10.4 ps
+IR drop, worst rail            0.13 %            1.57 %
+Power, typical                 7.97 mW           113.7 mW
+Coverage, lines and branches   98.6 %, 98.0 %    97.6 %, 97.4 %
+Mutants, all and control       28/30, 16/20      27/30, 16/20
+Placed cells                   17,750            10,943
+=============================  ================  ================
+
+The project's own checks followed. Floorplan, scan shift through all 26 chains, the
+four-state reset run, flat timing (func setup +75.9 ps slow, hold +10.5 ps fast; shift hold
++10.8 ps fast) and the clock report (``core_clk`` 361.3 ps insertion, 68.8 ps skew) passed.
+Two failed:
+
+- ``check-vt-util``: lane utilization 63.2 % against the window of 61 to 63 %. The latency
+  change added 33 um2 of cells (2,501.7 to 2,535.0 um2) in the outline frozen at
+  42.228 x 102.87 um, whose die-area goal of 4,350 um2 leaves no room to widen the core.
+  SLVT is 1.3 % of the block.
+- ``check-idle-power``: the gate-level bench did not build, because its cell models,
+  written from Liberty, skipped plain latches, and the top now holds nine lockup latches.
+  The model writer now writes them (commit 3a56d79).
+
+Mutants
+-------
+
+The top's mutant score rose from 24 to 27 of 30 (16 of 20 in control logic). The resets run
+now asserts a receive reset inside a core reset and then fills the receive FIFOs until they
+overflow, which catches an inverted bit of the write side's reset pointer. The lane_skew
+pause catches an inverted read pointer bit on the write side, and the phase sweep's drains
+catch an inverted reset value of the buffer's EIOS count. The survivors of run ``clean-1``
+and the reason that no port shows them:
+
+======================================================  =====================================================
+Survivor                                                Reason
+======================================================  =====================================================
+Top: lane 5 gearbox ``marker_done`` stuck at 0          The IDLE marker reaches the gearbox only after at
+                                                        least one word, so the idle condition never meets it.
+Top: SRAM 4 write clock inverted                        Every write moves half a cycle with the same enable,
+                                                        address and data, and no read hits the row being
+                                                        written. A timing fault, judged by timing sign-off.
+Top: lane 2 scrambler advance at 8b/10b                 The scrambler output is unused at 8b/10b, and every
+                                                        stream there ends in a seed reload.
+Top (control): lane 1 receive FIFO read phase,          Only the number of cycles until READY changes, which
+lane 5 transmit FIFO CLEARED step, lane 4 transmit      the specification does not fix.
+FIFO pending bit
+Top (control): lane 5 ``start_at_32_q`` reset value     Read only with an EIEOS found, which the same reset
+                                                        clears.
+Lane: ``start_wait`` with ``fifo_ready`` stuck at 1     Not analysed in this session.
+Lane: overflow toggle fires without its quiet time      The core clock is faster than every ``rx_clk``, so it
+                                                        sees toggles closer than six cycles too.
+Lane (control): four survivors in the FIFO reset        Not analysed in this session.
+handshake, the aligner's header count, the gearbox
+and a toggle's reset
+======================================================  =====================================================
+
+No new test was written for the lane's survivors in this session. Both levels pass both
+bars of the mutant check.

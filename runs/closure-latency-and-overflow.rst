@@ -105,6 +105,18 @@ Mutants, all and control       28/30, 16/20      27/30, 16/20
 Placed cells                   17,750            10,943
 =============================  ================  ================
 
+The worst paths of each group, from the sign-off reports:
+
+::
+
+    rtm_lane setup/func/SS   +0.092781 ns  u_rx_fifo.g_pointer_sync[5].u_wr_to_rd.sync_q[1] to u_rx_fifo.rd_level[4]
+    rtm_lane output_setup/func/SS +0.091277 ns  u_tx_reset.sync_q[1] to tx_idle
+    rtm_lane hold/func/FF    +0.01059 ns   u_rx_path.u_aligner.rate_q[1] to u_rx_path.u_aligner.rate_q[2]/SI
+    cobh_rtm output_setup/func/SS +0.063906 ns  u_lane2/scan_out[2] to scan_out[8]
+    cobh_rtm setup/func/SS   +0.0714 ns    peer_in_0[1] to u_peer.peer_0[1]
+    cobh_rtm hold/func/FF    +0.010128 ns  mgmt_wdata[2] to u_port.request_data[2]
+    cobh_rtm hold/shift/FF   +0.010366 ns  u_sequencer.active[3] to u_sequencer.active[1]/SI
+
 The project's own checks followed. Floorplan, scan shift through all 26 chains, the
 four-state reset run, flat timing (func setup +75.9 ps slow, hold +10.5 ps fast; shift hold
 +10.8 ps fast) and the clock report (``core_clk`` 361.3 ps insertion, 68.8 ps skew) passed.
@@ -116,7 +128,8 @@ Two failed:
   SLVT is 1.3 % of the block.
 - ``check-idle-power``: the gate-level bench did not build, because its cell models,
   written from Liberty, skipped plain latches, and the top now holds nine lockup latches.
-  The model writer now writes them (commit 3a56d79).
+  The model writer now writes them (commit 3a56d79), and the check, run again on the
+  same build, passed: standard cells at idle draw 1.17 % of full load (0.96 of 82.03 mW).
 
 Mutants
 -------

@@ -645,29 +645,30 @@ same sum gives 36.0 ns against the 35.6 ns measured.
 
 The testbench measures the latency against the phase of the PHY clocks. The
 figures below are the highest of 32 runs in which the PHY clocks start k/32
-of a core period later (k = 0 to 31). They were measured with 15 credits.
-Each credit adds 1.0 ns, so the figures for 16 credits are expected to be
-1.0 ns higher. The runs with 16 credits have not been made yet.
+of a core period later (k = 0 to 31), measured with 15 credits in a copy of
+the testbench. With 16 credits the testbench's own sweep, eight start phases
+and the long load windows, gave the last column in run ``clean-1``. The run
+with no lane skew was not repeated with 16 credits.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Lane skew
-     - 15 credits, measured
-     - 16 credits, expected
+     - 15 credits, 32 phases
+     - 16 credits, 8 phases
    * - ``workload`` with the skew set to 0
      - 0 ns
      - 35.6 ns
-     - 36.6 ns
+     - not run
    * - ``workload``
      - 0.875 ns
      - 36.4 ns
-     - 37.4 ns
+     - 36.53 ns
    * - ``lane_skew``
      - 2.5 ns
      - 37.6 ns
-     - 38.6 ns
+     - 38.31 ns
 
 Watermark
 ~~~~~~~~~

@@ -56,13 +56,13 @@ Layout
 Run         Commit       What changed                                                Result
 ==========  ===========  ==========================================================  ===========================
 ``lane-8``  7e9c285      receive overflow by FIFO epoch                              flow: setup +95.3 ps,
-                                                                                      hold +10.1 ps
+                                                                                     hold +10.1 ps
 ``lane-9``  c136841      SKP edit in the FIFO write cycle; rebuilt at 7fbc3f6        flow: setup +87.5 ps,
                          with identical results                                      hold +10.9 ps; sign-off
-                                                                                      layout and timing groups
-                                                                                      pass (23 checks)
+                                                                                     layout and timing groups
+                                                                                     pass (23 checks)
 ``top-16``  7e9c285      lane-8 views, functional constraints split into view.sdc    flow: setup +94.4 ps,
-                                                                                      hold +9.6 ps
+                                                                                     hold +9.6 ps
 ``top-17``  7fbc3f6      16 credits, watermark 4, lockup latches in the              flow: setup +62.4 ps,
                          ``core_clk`` chain                                          hold +10.7 ps
 ==========  ===========  ==========================================================  ===========================

@@ -689,12 +689,13 @@ sets in cycle *t* is seen by the sequencer of another block in cycle *t*\ +1.
      - Name
      - Meaning
    * - 7
-     - skp_count
-     - Count bit of the SKP set that the decision in bits 6:5 applies to.
+     - skp_mark
+     - 1 for one cycle when the block reads an eligible SKP set in FORWARD
+       or DRAIN (specification, section "SKP").
    * - 6:5
-     - skp_decision
-     - ``{add, remove}``. Nonzero for exactly one cycle for each decision of
-       the SKP leader. A follower drives 00.
+     - skp_commit
+     - ``{add, remove}``. Nonzero for one cycle for each decision of a
+       paired leader. A follower and a block alone drive 00.
    * - 4
      - relock_done
      - 1 while the sequencer is in REFILL or FORWARD.
@@ -708,26 +709,43 @@ sets in cycle *t* is seen by the sequencer of another block in cycle *t*\ +1.
 SKP leader and follower
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One block of each direction is the SKP leader (``CONTROL.skp_leader`` = 1) and
-its partner is the follower (``CONTROL.skp_leader`` = 0, with
-``CONTROL.partner`` naming the ``peer_in`` port that carries the leader).
+One block of each direction is the SKP leader and its partner is the
+follower. You set them up as follows, before the link trains:
 
-The leader decides from the words that it holds (see the specification,
-section "SKP"), drives the decision on ``peer_out[7:5]`` and applies it to its
-own lanes in the same cycle. The follower never decides from its own fill. It
-applies every decision seen on its partner's ``peer_in[6:5]`` with that word's
-count bit, one cycle after the leader. Because every block counts SKP sets in
-the rows it reads, both blocks edit a set of the same parity. They edit the
-same set when the follower's stream is level with the leader's or behind it
-by less than one SKP interval, unless the leader's next decision arrives before
-the follower has read that set, which happens on consecutive sets when the
-follower is behind by more than the peer latency. A follower whose stream is
-ahead has already
-read the named set, so it edits the next set of that parity, two sets later.
-The two blocks then edit different sets, and the lengths of those two sets
-differ between the blocks. A newer decision that arrives while the follower
-still holds the older one replaces it, and the follower never makes the older
-edit.
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - ``skp_leader``
+     - ``skp_paired``
+     - ``partner``
+   * - Leader of an x16 link
+     - 1
+     - 1
+     - the ``peer_in`` port that carries the follower
+   * - Follower of an x16 link
+     - 0
+     - ignored
+     - the ``peer_in`` port that carries the leader
+   * - Block alone
+     - 1
+     - 0
+     - ignored
+
+Both blocks mark every eligible SKP set that they read. The leader decides
+from the words that it holds, only on an eligible set that its partner has
+marked within the match window, and drives the decision on
+``peer_out[6:5]``. Both blocks then edit the next eligible set with the same
+sign (see the specification, section "SKP", for the window and the eligible
+sets). The follower never decides from its own fill. A commit that the
+follower cannot place before its next threshold row is dropped and sets
+ERRORS.skp_late. Sets that are not eligible (back-to-back sets, sets held
+together behind a long packet, the first set after a flush) are not edited in
+a pair. The rule holds while the two streams are within the supported offset
+of the specification's table.
+
+A block alone decides in any cycle and edits the next set that its lanes can
+take, whether eligible or not.
 
 Rate change
 ~~~~~~~~~~~
@@ -838,12 +856,13 @@ registers follow the hardware from then on.
      - 0
      - skp_leader
      - 1
-     - This block decides SKP edits and sends them to its peers.
+     - This block decides SKP edits.
    * - CONTROL
      - 2:1
      - partner
      - 0
-     - Index of the ``peer_in`` port that carries the leader, for a follower.
+     - Index of the ``peer_in`` port that carries the other block of the
+       direction, for a follower and for a paired leader.
    * - CONTROL
      - 3
      - lane_half
@@ -860,6 +879,13 @@ registers follow the hardware from then on.
      - rate_override
      - 0
      - Target rate code when ``rate_override_en`` is 1.
+   * - CONTROL
+     - 8
+     - skp_paired
+     - 0
+     - A leader decides only on eligible SKP sets that its partner has
+       marked, and sends each decision on ``peer_out[6:5]``. Ignored by a
+       follower.
    * - WATERMARK
      - 5:0
      - watermark
@@ -948,6 +974,13 @@ registers follow the hardware from then on.
      - buffer_overflow
      - 0
      - A row was written while the buffer held 64 rows.
+   * - ERRORS
+     - 25
+     - skp_late
+     - 0
+     - A follower dropped a commit of its partner, because it came after the
+       follower's threshold row or before it had read an eligible set since
+       its last flush.
    * - LANE_STATUS_i
      - 15:0
      - status
@@ -1039,8 +1072,8 @@ Where requests meet
        uses the field
      - The new value is used from the next core cycle, except that
        ``lane_half`` is applied at the next flush, the target rate is latched
-       at IDLE entry, and ``skp_leader`` and ``partner`` apply from the next
-       decision.
+       at IDLE entry, and ``skp_leader``, ``skp_paired`` and ``partner``
+       apply from the next decision.
    * - A register request while ``core_rst_n`` is asserted, or one already
        waiting when it is asserted
      - The request waits, ``mgmt_ack`` stays 0, and it is carried out once on

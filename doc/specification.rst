@@ -426,13 +426,44 @@ The PHY must raise ``rx_idle`` after EIOS for the link to leave IDLE.
 SKP
 ---
 
-The leader (``CONTROL.skp_leader`` = 1) decides only in FORWARD, with at most
-one decision outstanding. It decides on the words held: the rows in the
-buffer plus the credits in use, which are the words on their way to the
-transmitters or already in their FIFOs. A credit waits a cycle in the top
-even when rows are read as fast as credits return, so the credits in use are
-16 less the fewest credits that any active lane held over the last 16 core
-cycles. The target is the watermark plus 16.
+A block makes its SKP edits in its lanes, one SKP ordered set at a time, and
+the top tells the lanes which set to edit. Every lane counts the set starts in
+the words that the top sends it and keeps their parity. The top sends a
+command, a count bit and an edit, with a row, and each lane applies it to the
+first later set start whose parity equals the count bit. Because all lanes of
+a block receive the same rows and the same command on the same cycle, they
+edit the same set, and every SKP set has the same length on the eight lanes of
+a block.
+
+Set starts
+~~~~~~~~~~
+
+The top counts the set starts of the reference lane (the lowest active lane)
+in the rows it reads, by the lanes' own rules, so that the parity it holds for
+a row is the parity that every lane holds when that row reaches it.
+
+* At 128b/130b a set starts on a word with the block-start tag and the SKP
+  kind. A command that comes with that word applies to it.
+* At 8b/10b a set starts on a SKP symbol whose previous symbol is a COM, and
+  the previous symbol of symbol 0 is symbol 3 of the last word. A flush and an
+  IDLE marker clear that last symbol. A word can hold two starts (COM SKP COM
+  SKP, two sets of one SKP each), of opposite parity. A command that comes with
+  a word applies to starts in symbols 1 to 3 of that word, but not to a start
+  in symbol 0, which only a command sent before the word can take.
+
+Release 1.0 counted one start for each row whose tag named a SKP set, so a
+word with two starts left its count one set out of step with the lanes and
+the block's edits stopped until the next flush (design review, row P6).
+
+Decisions
+~~~~~~~~~
+
+The leader (``CONTROL.skp_leader`` = 1) decides only in FORWARD. It decides
+on the words held: the rows in the buffer plus the credits in use, which are
+the words on their way to the transmitters or already in their FIFOs. A credit
+waits a cycle in the top even when rows are read as fast as credits return,
+so the credits in use are 16 less the fewest credits that any active lane held
+over the last 16 core cycles. The target is the watermark plus 16.
 
 * *Remove* when the words held exceed the target, or the target plus the
   hysteresis (WATERMARK[11:8], reset value 2 rows) when the last decision
@@ -451,42 +482,105 @@ buffer and add on every set until the transmit FIFOs held 16 words. REFILL
 fills to the same target, so the block starts forwarding in balance at every
 rate.
 
-The decision names the next SKP ordered set that the top will read, by its
-count bit (the parity of the SKP sets that the top has read since the last
-flush, counted in the slot of the lowest active lane). It goes to every lane
-with the next row, and it is done when the top reads that set. A follower
-takes the leader's decision from ``peer_in`` instead of deciding. Because all
-lanes of a block receive the same rows and the same command on the same
-cycle, they edit the same set, and every SKP set has the same length on the
-eight lanes of a block. A follower edits the same set as its leader when its
-stream is level with the leader's or behind it by less than one SKP interval,
-as long as it has read that set before the leader's next decision arrives.
-When decisions come on consecutive sets, a follower whose stream is behind by
-more than the peer latency still holds the last decision as the next one
-arrives, and the newer one replaces it. The ``skp_peer_runs`` run shows this
-with the follower 30 core cycles behind, where five of six edits are lost.
+A block alone (``CONTROL.skp_paired`` = 0, the reset value) decides in any
+cycle with no decision outstanding and sends the command with the next row
+that it reads. The count bit names the first set start that the lanes can
+take with that row: the parity of the sets read before the row, inverted at
+8b/10b when the row starts a set in symbol 0. The decision is done when the
+top reads that set.
 
-A follower whose stream is ahead has already read the named set when the
-decision arrives, so it edits the next set with the same count bit, two sets
-later. The two blocks then edit different sets (N at the leader, N+2 at the
-follower), and the lengths of those two sets differ between the blocks by
-one word at 128b/130b or one symbol at 8b/10b. While the follower waits for
-set N+2 it still holds the decision, and a newer decision from the leader
-replaces it, so the follower never makes the older edit and its fill ends one
-row away from the leader's each time. The two blocks also count sets from
-flushes of their own, so after a flush of one block alone the count bit can
-name a different set at the follower, and a decision that falls on the row
-before two SKP ordered sets sent back to back at 8b/10b has the same effect.
-None of this is fixed in the RTL. Two changes were tried and withdrawn after
-review (see the design review, rows P and T). A working fix needs the follower
-to count the leader's sets against its own from a set that both have read,
-for example from a peer bit that marks each set that the leader reads.
+Two blocks of an x16 link
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 8b/10b a word of the reference lane can hold two set starts (COM SKP COM
-SKP, two sets of one SKP each). The lanes count both and the top counts one,
-so the top's count bit then names sets that the lanes pass by, and the
-block's edits stop until the next flush. The fix is for the top to count set
-starts by the lane editor's rules. This is not fixed in the RTL either.
+The two blocks of one direction must edit the same SKP sets with the same
+sign, although their streams reach their read points at different times. One
+is the leader (``CONTROL.skp_leader`` = 1, ``CONTROL.skp_paired`` = 1) and
+the other the follower (``CONTROL.skp_leader`` = 0), and each names the
+other's ``peer_in`` port in ``CONTROL.partner``. They edit only *eligible*
+sets, which both can name without a common count.
+
+* The gap of a set start is the number of symbols (8b/10b) or words
+  (128b/130b) from the previous set start. It does not depend on where the
+  word boundaries fall, so both blocks see the same gaps.
+* A set is eligible when the block has read the previous set since its last
+  flush and the gap is at least G, which is 256 symbols at 8b/10b and 64 words
+  at 128b/130b. The first set after a flush is never eligible.
+* The threshold row is the row that holds the symbol or word G-1 after the
+  last set start. The next set start after it is eligible, and it lies after
+  that symbol, so a command that comes with the threshold row applies to it.
+
+Each block pulses ``peer_out[7]`` (mark) for one cycle when it reads an
+eligible set in FORWARD or DRAIN. The leader, in FORWARD, matches each
+eligible set that it reads with a mark of its partner that arrived at most M
+core cycles before that read or arrives at most M cycles after it. M is 24
+cycles at 32 GT/s, 48 at 16 GT/s, 96 at 8 GT/s and 160 at 8b/10b. Once a set
+is matched, and at least 16 cycles after its read, so that the credit of an
+edit on that set has come back, the leader decides. An edit goes out on
+``peer_out[6:5]`` (commit) for one cycle, and both blocks then send the
+command to their lanes with their own threshold rows, so that both edit the
+next eligible set. A set that is not matched is not decided on, because the
+partner has not read it (it is flushing, refilling or has restarted its
+stream). The leader also makes no decision when its threshold row has passed
+before the match.
+
+The follower never decides from its own fill. A commit that arrives after the
+follower has read an eligible set since its last flush, and before the
+threshold row that follows that set, is sent to its lanes with that threshold
+row. Any other commit is dropped and sets ERRORS.skp_late.
+
+The rule holds while the follower's stream is within M less the peer latency
+of the leader's, ahead or behind. Eligible sets are at least G apart in the
+stream, and their reads stay more than 2M apart even when the buffer gives up
+a few rows between them, so each eligible set matches at most the partner's
+mark of the same set. The leader commits only after the follower has read
+that set, so the commit arrives before the follower's next threshold row,
+because G-1 symbols or words take longer to read than M plus 16 cycles plus
+the peer latency. The offset that the design supports is the largest lane
+skew that can pass the arming check (see "Lane skew") plus 4 rows of fill
+difference between the blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Supported offset
+     - M less the peer latency
+     - Shortest read time of G
+   * - 32 GT/s
+     - 6.3 + 4.0 = 10.3 ns
+     - 21 cycles, 18.7 ns
+     - 64 cycles, 56.9 ns
+   * - 16 GT/s
+     - 10.9 + 8.0 = 18.9 ns
+     - 45 cycles, 40.0 ns
+     - 126 cycles, 112 ns
+   * - 8 GT/s
+     - 16.4 + 16.0 = 32.4 ns
+     - 93 cycles, 82.7 ns
+     - 252 cycles, 224 ns
+   * - 5 GT/s
+     - 36.6 + 32.0 = 68.6 ns
+     - 157 cycles, 140 ns
+     - 504 cycles, 448 ns
+   * - 2.5 GT/s
+     - 43.0 + 64.0 = 107 ns
+     - 157 cycles, 140 ns
+     - 1,008 cycles, 896 ns
+
+The shortest read time takes the reads of G as one row a cycle at 32 GT/s and
+as 8 rows short of the arrival time at the other rates.
+
+Sets that are not eligible are never edited in a pair. These are SKP sets sent
+back to back, sets held together behind a long packet, and the first set after
+a flush. A scheduled SKP ordered set comes every 1,180 to 1,538 symbols at
+8b/10b and every 370 to 375 blocks at 128b/130b, so regular sets are always
+eligible.
+
+In release 1.0 the leader named the set by its count bit alone. A follower
+ahead of the leader edited two sets later, one behind by more than the peer
+latency lost the older of two decisions on consecutive sets, and a flush of
+one block alone or two sets back to back put the blocks' counts out of step
+(design review, row L2).
 
 A lane edits words at 128b/130b and symbols at 8b/10b. Every edit keeps the
 set within its legal length.

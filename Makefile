@@ -272,3 +272,4 @@ signoff:
 
 # Hand-off tables, which read the build through a content stamp of their own
 include scripts/tables.mk
+include eco/eco.mk

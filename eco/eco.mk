@@ -58,11 +58,12 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(STAMPS)/synth-cobh_rtm_eco.sum
 ECO_DIFF_LIBS := $(CELL_LIBS)
 ECO_DIFF_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/rtm_lane/rtm_lane.lef
 
-eco-diff-cobh_rtm: $(ECO_DIR)/diff.json
+eco-diff-cobh_rtm: $(ECO_DIR)/diff.tcl
 
-$(ECO_DIR)/diff.json: $(ECO_DIR)/synth.v $(BUILD)/cobh_rtm/final.v eco/netlist_diff.py
-	$(PYTHON_EXE) eco/netlist_diff.py --released $(BUILD)/cobh_rtm/final.v --resynthesized $(ECO_DIR)/synth.v \
-	  --liberty $(ECO_DIFF_LIBS) --lef $(ECO_DIFF_LEFS) --json $@.new --report $(ECO_DIR)/diff.rpt \
+$(ECO_DIR)/diff.tcl: $(ECO_DIR)/synth.v $(BUILD)/cobh_rtm/final.v eco/netlist_diff.py
+	@echo "eco diff: $(BUILD)/cobh_rtm/final.v against $(ECO_DIR)/synth.v"
+	@$(PYTHON_EXE) eco/netlist_diff.py --released $(BUILD)/cobh_rtm/final.v --resynthesized $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_DIFF_LIBS) --lef $(ECO_DIFF_LEFS) --tcl $@.new --report $(ECO_DIR)/diff.rpt \
 	  | grep -E "^eco diff|^register"
 	mv $@.new $@
 
@@ -70,3 +71,61 @@ $(ECO_DIR)/diff.json: $(ECO_DIR)/synth.v $(BUILD)/cobh_rtm/final.v eco/netlist_d
 eco-except: $(ECO_DIR)/removed_cells.txt
 	$(PYTHON_EXE) eco/frozen_except.py $< signoff/cobh_rtm_eco.toml
 	signoff validate signoff/cobh_rtm_eco.toml
+
+# Layout stages on the released database, each saved for the next
+ECO_LAYOUT_ENV = FUNC_SDC=$(SDC_cobh_rtm) FAST_LIBS="$(FAST_LIBS)"
+
+eco-edit-cobh_rtm: $(ECO_DIR)/edit.odb
+
+$(ECO_DIR)/edit.odb: $(ECO_DIR)/diff.tcl $(BUILD)/cobh_rtm/final.odb eco/edit.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/edit.tcl,$(ECO_DIR)/edit.log)
+	grep "^eco edit" $(ECO_DIR)/edit.log
+
+$(ECO_DIR)/removed_cells.txt: $(ECO_DIR)/edit.odb
+	@test -f $@
+
+eco-place-cobh_rtm: $(ECO_DIR)/place.odb
+
+$(ECO_DIR)/place.odb: $(ECO_DIR)/edit.odb eco/place.tcl eco/start_cells.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/place.tcl,$(ECO_DIR)/place.log)
+	grep "^eco place" $(ECO_DIR)/place.log
+
+eco-repair-cobh_rtm: $(ECO_DIR)/repair.odb
+
+$(ECO_DIR)/repair.odb: $(ECO_DIR)/place.odb eco/repair.tcl eco/start_cells.tcl flow/cobh_rtm/eco.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/repair.tcl,$(ECO_DIR)/repair.log)
+	grep "^eco repair" $(ECO_DIR)/repair.log
+
+eco-route-cobh_rtm: $(ECO_DIR)/route.odb
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/repair.odb eco/route.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/route.tcl,$(ECO_DIR)/route.log)
+	grep -E "^eco route|DRT-0199" $(ECO_DIR)/route.log
+
+eco-final-cobh_rtm: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route.odb eco/final.tcl eco/slack.tcl flow/lib/report_timing.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/final.tcl,$(ECO_DIR)/final.log)
+	grep -E "^(eco final|slack)" $(ECO_DIR)/final.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+	@test -f $@
+
+# Slack of the released layout, measured as the ECO's
+eco-slack-released: $(ECO_DIR)/reports/released_slack.rpt
+
+$(ECO_DIR)/reports/released_slack.rpt: $(BUILD)/cobh_rtm/final.odb $(BUILD)/cobh_rtm/final.spef eco/released_slack.tcl eco/slack.tcl
+	$(ECO_LAYOUT_ENV) $(call layout,eco/released_slack.tcl,$(ECO_DIR)/released_slack.log)
+	cat $@
+
+# GDS, merged as the top's
+# The pattern rule of the levels would name the design after the folder, so the ECO has its own.
+eco-cobh_rtm: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(BUILD)/rtm_lane/final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(ECO_DIR)/klayout.lyt --lef-files $(LEFS_cobh_rtm) --reference-dir $(ECO_DIR)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=cobh_rtm -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(GDS_cobh_rtm)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
+	grep -E "ERROR|\[ERROR\]" $(ECO_DIR)/gds.log && exit 1 || true

@@ -3,7 +3,6 @@
 import argparse
 import gzip
 import hashlib
-import json
 import os
 import random
 import re
@@ -436,7 +435,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=8192)
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -497,7 +496,7 @@ def main():
             unproven.append(end)
     say(f"eco diff: {len(common) - len(changed) - len(unproven)} equal in structure, "
         f"{len(unproven)} to prove in ABC")
-    work = os.path.join(os.path.dirname(os.path.abspath(arguments.json)), "miters")
+    work = os.path.join(os.path.dirname(os.path.abspath(arguments.tcl)), "miters")
     os.makedirs(work, exist_ok=True)
     answers = prove_equal([(old_ends[end], new_ends[end]) for end in unproven], old, new, work)
     for end, answer in zip(unproven, answers):
@@ -545,10 +544,10 @@ def main():
             return {"const": int(net[3] == "1")}
         key = source_key(new, net)
         if key is None:
-            return {"new": "eco_" + net.strip("_").replace("$", "_")}
+            return {"new": "eco_net_" + net.strip("_").replace("$", "_")}
         if key[0] == "pin":
             if key[1] in added_registers:
-                return {"new": "eco_" + net.strip("_").replace("$", "_")}
+                return {"new": "eco_net_" + net.strip("_").replace("$", "_")}
             return {"inst": key[1], "pin": key[2]}
         if key[0] == "port":
             return {"port": key[1]}
@@ -593,10 +592,27 @@ def main():
     for name in sorted(removed_cells):
         say(f"cell removed     {name} {old.instances[name]['master']}")
 
-    with open(arguments.json, "w") as file:
-        json.dump({"removed_cells": sorted(removed_cells | set(removed_registers)),
-                   "removed_registers": removed_registers,
-                   "cells": cells_out, "registers": registers_out, "reconnects": reconnects}, file, indent=1)
+    # Write the edit for the layout as Tcl lists
+    def tcl_reference(entry):
+        kind, = [key for key in entry if key != "pin"]
+        if kind == "inst":
+            return f"inst {{{entry['inst']}}} {{{entry['pin']}}}"
+        return f"{kind} {{{entry[kind]}}}"
+
+    def tcl_pins(pins):
+        return " ".join(f"{{{pin} {{{tcl_reference(entry)}}}}}" for pin, entry in sorted(pins.items()))
+
+    with open(arguments.tcl, "w") as file:
+        file.write("set eco_removed_cells {\n" + "".join(f"  {{{name}}}\n" for name in sorted(removed_cells)) + "}\n")
+        file.write("set eco_removed_registers {\n" + "".join(f"  {{{name}}}\n" for name in removed_registers) + "}\n")
+        file.write("set eco_cells {\n" + "".join(
+            f"  {{{{{cell['name']}}} {cell['master']} {{{tcl_pins(cell['pins'])}}}}}\n" for cell in cells_out) + "}\n")
+        file.write("set eco_registers {\n" + "".join(
+            f"  {{{{{register['name']}}} {register['master']} {{{tcl_pins(register['pins'])}}} "
+            f"{{{' '.join('{' + part + '}' for part in register['clock_root'][1:])}}}}}\n" for register in registers_out) + "}\n")
+        file.write("set eco_reconnects {\n" + "".join(
+            (f"  {{pin {{{entry['inst']}}} {entry['pin']} {{{tcl_reference(entry['net'])}}}}}\n" if "inst" in entry
+             else f"  {{port {{{entry['port']}}} {{}} {{{tcl_reference(entry['net'])}}}}}\n") for entry in reconnects) + "}\n")
     with open(arguments.report, "w") as file:
         file.write("\n".join(lines) + "\n")
 

@@ -1,0 +1,41 @@
+# ECO placement of the new cells
+
+source flow/cobh_rtm/setup.tcl
+set eco_dir $::env(BUILD)/cobh_rtm_eco
+set start_db $eco_dir/edit.odb
+source flow/lib/read_design.tcl
+source eco/start_cells.tcl
+
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# Legalize the new cells around the locked start cells
+set locked [lock_start_cells $block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# Count the cells that moved
+set moved 0
+set start_moved 0
+set distance 0
+foreach inst [$block getInsts] {
+  lassign [dict get $before [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  if {$x != $new_x || $y != $new_y} {
+    incr moved
+    set distance [expr {max($distance, abs($x - $new_x) + abs($y - $new_y))}]
+    if {[is_start_cell [$inst getName]]} {
+      incr start_moved
+    }
+  }
+}
+puts "eco place: $moved new cells legalized, at most [ord::dbu_to_microns $distance] um from their first place, $start_moved start cells moved, in [expr {[clock seconds] - $start_time}] s"
+if {$start_moved} {
+  error "eco place: $start_moved start cells moved"
+}
+write_db $eco_dir/place.odb

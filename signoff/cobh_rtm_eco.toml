@@ -264,6 +264,142 @@ sources.VSS = [
 start = "build/cobh_rtm/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
+  "_07187_",
+  "_07210_",
+  "_07730_",
+  "_07731_",
+  "_07732_",
+  "_10167_",
+  "_10169_",
+  "_10171_",
+  "_10172_",
+  "_10173_",
+  "_10175_",
+  "_10176_",
+  "_10177_",
+  "_10178_",
+  "_10180_",
+  "_10181_",
+  "_10183_",
+  "_10184_",
+  "_10185_",
+  "_10187_",
+  "_10189_",
+  "_10191_",
+  "_10192_",
+  "_10193_",
+  "_10194_",
+  "_10198_",
+  "_10199_",
+  "_10200_",
+  "_10201_",
+  "_10202_",
+  "_10203_",
+  "_10288_",
+  "_10289_",
+  "_10290_",
+  "_10390_",
+  "_10391_",
+  "_10392_",
+  "_10393_",
+  "_10394_",
+  "hold5714",
+  "hold6759",
+  "hold6788",
+  "hold6798",
+  "hold6845",
+  "hold6849",
+  "hold6864",
+  "load_slew5933",
+  "load_slew5978",
+  "load_slew6346",
+  "load_slew6362",
+  "load_slew6363",
+  "load_slew6376",
+  "load_slew6377",
+  "load_slew6380",
+  "load_slew6414",
+  "load_slew6415",
+  "load_slew6621",
+  "load_slew6622",
+  "load_slew6635",
+  "load_slew6702",
+  "max_length5871",
+  "max_length5872",
+  "max_length5873",
+  "max_length5874",
+  "max_length5876",
+  "max_length5910",
+  "max_length5911",
+  "max_length5914",
+  "max_length5915",
+  "max_length5918",
+  "max_length5919",
+  "max_length6364",
+  "max_length6592",
+  "max_length6644",
+  "rebuffer1306",
+  "rebuffer1318",
+  "rebuffer2202",
+  "rebuffer2203",
+  "rebuffer2328",
+  "rebuffer2329",
+  "rebuffer2330",
+  "rebuffer2331",
+  "rebuffer2332",
+  "rebuffer2333",
+  "rebuffer2336",
+  "rebuffer2337",
+  "rebuffer2339",
+  "rebuffer2340",
+  "rebuffer2341",
+  "rebuffer2342",
+  "rebuffer2343",
+  "rebuffer2344",
+  "rebuffer2345",
+  "rebuffer2346",
+  "rebuffer2347",
+  "rebuffer2348",
+  "rebuffer2349",
+  "rebuffer2350",
+  "rebuffer2351",
+  "rebuffer2352",
+  "rebuffer2353",
+  "rebuffer2354",
+  "rebuffer2356",
+  "rebuffer2357",
+  "rebuffer2358",
+  "rebuffer2359",
+  "rebuffer2360",
+  "rebuffer2361",
+  "rebuffer2587",
+  "rebuffer2613",
+  "rebuffer2614",
+  "rebuffer2615",
+  "rebuffer2616",
+  "rebuffer2619",
+  "rebuffer2620",
+  "rebuffer3126",
+  "rebuffer4855",
+  "rebuffer4858",
+  "rebuffer4860",
+  "rebuffer4862",
+  "rebuffer4929",
+  "rebuffer5558",
+  "remap5349",
+  "remap5350",
+  "remap5351",
+  "remap5352",
+  "remap5361",
+  "remap5362",
+  "remap5363",
+  "remap5364",
+  "remap5620",
+  "remap5621",
+  "remap6729",
+  "remap6730",
+  "u_buffer.row_parity$_SDFFE_PP0P_",
+  "u_sequencer.sent_count$_SDFFE_PP0P_",
 ]
 reason = "cells of the logic cones that the ECO's RTL patches change, removed from the released layout and built anew beside it"
 

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 
 # Legalize the new cells around the locked start cells
+set places [start_places $block]
 set locked [lock_start_cells $block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -18,6 +19,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
+check_start_places $block $places "eco place"
 
 # Count the cells that moved
 set moved 0

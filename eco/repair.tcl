@@ -27,7 +27,10 @@ foreach corner {slow fast} {
 }
 
 # Repair only the new logic and the nets that reach it
-# Start cells keep their size, so that none of them moves, and repair buffers its nets instead.
+# Start cells keep their size and stay locked, so that none of them moves, and repair buffers
+# their nets instead. Unlocked, the repair's own legalization shifted some of them by a site.
+set places [start_places $block]
+set locked [lock_start_cells $block]
 set held {}
 foreach inst [$block getInsts] {
   if {[is_start_cell [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -43,10 +46,10 @@ foreach inst $held {
 }
 
 # Legalize the repair's cells around the locked start cells
-set locked [lock_start_cells $block]
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
+check_start_places $block $places "eco repair"
 
 # Destroy the wires of every net whose pins changed, so that the router routes it anew
 set nets [dict create]

@@ -8,6 +8,7 @@ source eco/start_cells.tcl
 
 set block [ord::get_db_block]
 set start_time [clock seconds]
+set places [start_places $block]
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 
@@ -33,6 +34,65 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   global_route -end_incremental
 }
 
+# Repair setup and hold once more on the extracted wires
+# Estimates before routing put the new cones' long wires short by up to 60 ps. Cells that
+# this round adds or resizes get their nets routed again.
+source flow/cobh_rtm/eco.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $eco_dir/route_first.spef
+read_spef $eco_dir/route_first.spef
+puts "eco route: extracted setup wns [format %.1f [worst_slack -max]] hold wns [format %.1f [worst_slack -min]]"
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set locked [lock_start_cells $block]
+  set held {}
+  foreach inst $locked {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  unlock_cells $locked
+
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+          dict set nets [[$term getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  set file [open $eco_dir/rerouted_nets.txt a]
+  puts $file [join [dict keys $nets] \n]
+  close $file
+  puts "eco route: second round routed [dict size $nets] nets again"
+}
+
 # Count the violations left
 set file [open $report_dir/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
@@ -42,4 +102,5 @@ puts "eco route: $violations violations after detailed route, in [expr {[clock s
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement
+check_start_places $block $places "eco route"
 write_db $eco_dir/route.odb

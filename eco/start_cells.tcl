@@ -29,3 +29,28 @@ proc unlock_cells {cells} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Places of the start cells, to show that a stage moved none of them
+proc start_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_start_cell [$inst getName]]} {
+      dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+proc check_start_places {block places stage} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "$stage: [llength $moved] start cells moved, first [lrange $moved 0 4]"
+  }
+  puts "$stage: no start cell moved"
+}

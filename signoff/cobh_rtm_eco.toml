@@ -406,15 +406,15 @@ reason = "cells of the logic cones that the ECO's RTL patches change, removed fr
 # Size of the change, derived in the run record ECO layout of the top
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 800
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 150
 
 [[goal]]
 figure = "cells_resized"
-max = 100
+max = 0
 
 [[goal]]
 figure = "cells_moved"

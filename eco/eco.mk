@@ -7,7 +7,7 @@ ECO_TREES := rtl tb model models
 ECO_TREE_FILES := $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
 
 .PHONY: eco-src eco-synth-cobh_rtm eco-diff-cobh_rtm eco-edit-cobh_rtm eco-place-cobh_rtm
-.PHONY: eco-repair-cobh_rtm eco-route-cobh_rtm eco-final-cobh_rtm eco-cobh_rtm eco-except
+.PHONY: eco-repair-cobh_rtm eco-route-cobh_rtm eco-final-cobh_rtm eco-cobh_rtm eco-except eco-slack-released
 
 # Patched sources
 # The stamp holds the patch names as well as the content, so that a renamed or

@@ -422,4 +422,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1900

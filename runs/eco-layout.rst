@@ -113,7 +113,8 @@ run ``build/so_eco_3`` (rtl) passed every check but goals::
   figures: ... setup_slack_ns=0.018712 hold_slack_ns=0.009852 ...
   fail nets_rerouted: 1698 (at most 1500)
 
-The first bound of 1,500 had been taken from the scripts' count, so it was raised to 1,900.
+The first bound of 1,500 had been taken from the scripts' count, so it was raised to 1,900,
+and run ``build/so_eco_4`` (frozen and goals) then passed all five bounds of the ECO.
 The three bench goals of the top's limits (bench_lane_gbps, bench_core_words_per_cycle and
 bench_latency_ns) have no figure in a run without the bench, and fail there as errors.
 

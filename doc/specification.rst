@@ -484,10 +484,12 @@ rate.
 
 A block alone (``CONTROL.skp_paired`` = 0, the reset value) decides in any
 cycle with no decision outstanding and sends the command with the next row
-that it reads. The count bit names the first set start that the lanes can
-take with that row: the parity of the sets read before the row, inverted at
-8b/10b when the row starts a set in symbol 0. The decision is done when the
-top reads that set.
+that it reads. The count bit is the parity of the sets read before that row,
+which the top holds in a register, so that no compare on the row just read
+from the SRAMs lies on the way to the lanes. The lanes apply the command to
+the first start of that parity that they can take. At 8b/10b a row that starts
+a set in symbol 0 therefore moves the edit to the set after next. The decision
+is done when the top reads the set that the lanes take.
 
 Two blocks of an x16 link
 ~~~~~~~~~~~~~~~~~~~~~~~~~

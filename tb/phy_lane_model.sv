@@ -991,6 +991,11 @@ module phy_lane_model
     if (!last_complete[LANE] && !abort_allowed[LANE] && check_state != CHECK_LOST) begin
       report_error($sformatf("lane %0d: %0d bits %h left over when tx_idle rose", LANE, tx_fill, tx_queue[63:0]));
     end
+
+    // tx_idle rises in the cycle after the last stream bit, so less than a word of padding is left
+    if (last_complete[LANE] && !tolerant && !abort_allowed[LANE] && tx_fill >= 32) begin
+      report_error($sformatf("lane %0d: %0d bits of zeros after the last stream bit when tx_idle rose", LANE, tx_fill));
+    end
     tx_queue = '0;
     tx_fill = 0;
   endfunction

@@ -1688,8 +1688,32 @@ module cobh_rtm_tb;
       report_error($sformatf("lanes %h lost lock on three invalid sync headers in 16 blocks", ~value[7:0]));
     end
     wait_rx_idle(4000.0);
+    check_no_lock_on_idle_line(2000.0);
     train(3, 10000.0);
     go_idle(1'b1, 2);
+  endtask
+
+  // An all-zero line has neither a valid sync header nor an EIEOS, so no lane
+  // may lock on it at 128b/130b. LANE_LOCK is read over the window while the
+  // sequencer waits in RELOCK with every lane gate open, once the lanes have
+  // dropped lock on the invalid headers.
+  task automatic check_no_lock_on_idle_line(input real window_ns);
+    realtime deadline;
+    logic [31:0] value;
+    int reads;
+
+    #200.0;
+    deadline = $realtime + window_ns;
+    reads = 0;
+    while ($realtime < deadline) begin
+      reg_read(REG_LANE_LOCK, value);
+      reads++;
+      if (value[7:0] != 8'h00) begin
+        report_error($sformatf("LANE_LOCK reads %h on an all-zero line", value));
+        break;
+      end
+    end
+    $display("%t no lane locked on an all-zero line, %0d reads of LANE_LOCK", $realtime, reads);
   endtask
 
   // Lane 5 locks a microsecond after the relock timeout, with tx_clk_5 stopped.

@@ -15,7 +15,7 @@ BENCH_SOURCES = $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 
-.PHONY: bench bench-build bench-one bench-depths bench-sim bench-misses
+.PHONY: bench bench-build bench-one bench-depths bench-sim bench-misses lane-bench lane-bench-build
 
 # Run every entry in turn and print its time; RUNS=... picks some.
 define run_all
@@ -95,3 +95,22 @@ bench-sim: $(BENCH_DIR)/files.f
 	  $(call simulate_bench,$(BENCH_DIR)/files.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/sim/$$run.log); \
 	  printf "%-14s %s\n" $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sim/$$run.log | tail -1)"; \
 	done
+
+# Lane partition bench, for rules at the partition's own ports that the top
+# cannot reach. Sign-off runs it as an extra bench of rtm_lane.
+LANE_BENCH_TOP := rtm_lane_tb
+LANE_BENCH_FILES := tb/rtm_lane_tb.sv
+LANE_BENCH_RUNS := rx_reset tx_start idle_line header_hunt eieos_flush
+LANE_BENCH_RTL := rtl/common/rtm_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv $(sort $(wildcard rtl/lane/*.sv))
+LANE_BENCH_DIR := $(BUILD)/lane_tb
+
+lane-bench-build: $(LANE_BENCH_DIR)/verilator/$(LANE_BENCH_TOP)
+
+$(LANE_BENCH_DIR)/verilator/$(LANE_BENCH_TOP): $(LANE_BENCH_RTL) $(LANE_BENCH_FILES)
+	@mkdir -p $(LANE_BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module $(LANE_BENCH_TOP) --Mdir $(LANE_BENCH_DIR)/verilator -o $(LANE_BENCH_TOP) \
+	  $(LANE_BENCH_RTL) $(LANE_BENCH_FILES) > $(LANE_BENCH_DIR)/verilator.log 2>&1 || (grep "%Error" $(LANE_BENCH_DIR)/verilator.log | head -20; exit 1)
+
+lane-bench: BENCH_RUNS = $(LANE_BENCH_RUNS)
+lane-bench: lane-bench-build
+	$(call run_all,$(LANE_BENCH_DIR)/verilator/$(LANE_BENCH_TOP),$(LANE_BENCH_DIR)/logs)

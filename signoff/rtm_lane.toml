@@ -62,6 +62,13 @@ modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Lane bench, driving the partition's own ports
+[[extra_bench]]
+top = "rtm_lane_tb"
+files = ["tb/rtm_lane_tb.sv"]
+plusargs = ["+test=rx_reset", "+test=tx_start", "+test=idle_line", "+test=header_hunt",
+            "+test=eieos_flush"]
+
 # Buffer SRAM of the top's bench
 # The partition is tested where it stands, so the bench builds the top around it.
 [[macro]]

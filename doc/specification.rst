@@ -1120,8 +1120,9 @@ length. Each run prints its figures as ``FIGURE name value``.
        ``phy_rate`` only while idle, TS rate field, power ratio
    * - ``relock_errors``
      - EIEOS relock, symbol and header errors, lanes locking at different
-       times, SKP sets of 8 to 24 symbols
-     - Alignment marker and re-flush, status and ERRORS bits
+       times, SKP sets of 8 to 24 symbols, an all-zero line in RELOCK
+     - Alignment marker and re-flush, status and ERRORS bits, no lock
+       without a valid header or EIEOS
    * - ``no_relock``
      - Lane 5 locks 1 us after the timeout with ``tx_clk_5`` stopped
      - Fill below 64, other lanes match
@@ -1168,7 +1169,10 @@ length. Each run prints its figures as ``FIGURE name value``.
      - ``latency_ns`` with 2.5 ns of skew, the supported skew at 32 GT/s
      - 40 or less
 
-The testbench also runs at the smallest and largest ``FIFO_DEPTH``. The
+The testbench also runs at the smallest and largest ``FIFO_DEPTH``. A
+second bench, ``rtm_lane_tb``, drives the ports of one lane partition
+directly, for the partition's own rules that the sequencer never exercises
+(see "Cobh-RTM test notes", section "Lane bench"). The
 project's own checks are the scan shift through every chain, a four-state
 reset simulation in which no control output is unknown, flat timing across
 the hierarchy, the clock report, the idle-to-full-load power ratio (15% at

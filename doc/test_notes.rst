@@ -98,3 +98,172 @@ chain cut. The tables above are rewritten by ``make tables``.
 Not done yet: no test patterns have been generated, so there is no fault
 coverage figure. Capture has not been simulated, and the block has no
 at-speed test mode.
+
+Lane bench
+----------
+
+The top-level testbench judges the lanes only at the top's pins, and some
+rules of "Cobh-RTM interfaces", section "Lane partition", are never
+exercised through the sequencer. The lane bench, ``rtm_lane_tb``, places
+one ``rtm_lane`` as its design and drives every partition port itself.
+``make lane-bench`` builds it and runs the five runs below, and the
+sign-off configuration of ``rtm_lane`` lists it as an extra bench, so its
+runs count for the lane's coverage and mutant checks (not at a release,
+where only the top-level testbench counts). Each run simulates under 1 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rate
+     - What is checked
+   * - ``rx_reset``
+     - 2.5 GT/s
+     - ``rx_rst_n`` is asserted on a ready receive FIFO and released 1 ns
+       after an ``rx_clk`` edge, once the core side has cleared and waits,
+       not flushed. ``status[2]`` must rise within 6 core cycles of the
+       fourth ``rx_clk`` edge. Two edges release the reset synchronizer, the
+       third clears the write pointer and the fourth takes the write side
+       out of reset. The core side then needs its synchronizer, one step of
+       its phase and the status flop.
+   * - ``tx_start``
+     - 2.5 GT/s
+     - A lone data word, and its IDLE marker three ``tx_clk`` cycles later,
+       must start within 20 ``tx_clk`` cycles of the marker (8 of waiting,
+       the crossing, the head register and the gearbox) and take two
+       ``tx_data`` words. The marker is held back because a marker written
+       right behind the word still counts in the FIFO level when the word
+       is loaded, and the stream would then start without waiting. Four
+       words and a marker (160 bits) must take exactly five ``tx_data``
+       words, with ``tx_idle`` rising right after them.
+   * - ``idle_line``
+     - 8 GT/s
+     - ``status[0]`` stays 0 for 600 ns on an all-zero line, which has no
+       valid sync header and no EIEOS. An EIEOS then locks the aligner.
+   * - ``header_hunt``
+     - 8 GT/s
+     - The aligner locks on an EIEOS and loses lock on four invalid sync
+       headers. Seven valid headers and an invalid one follow, and then 40
+       data blocks whose payload is all ones, so that no other offset gives
+       a valid header. ``status[0]`` must stay 0 for 600 ns, because lock
+       needs eight valid headers in a row at one offset.
+   * - ``eieos_flush``
+     - 8 GT/s
+     - Two EIEOS in a row each follow a slip of a few bits, so each moves
+       the block boundary, the second about four ``rx_clk`` words after the
+       first. ``lane_flush`` is pulsed as soon as ``status[15]`` shows the
+       first move. The flush must clear the bit, and the second move, which
+       comes after the flush, must set it again.
+
+Two checks of the top-level testbench cover similar ground at the pins. In
+every run the PHY model fails a transmit stream that leaves a whole word of
+zeros after its last bit when ``tx_idle`` rises, because ``tx_idle`` rises
+in the cycle after the word that holds that bit. In ``relock_errors`` the
+line is held at zeros for 2 us at 32 GT/s while the sequencer waits in
+RELOCK, and LANE_LOCK must read no lane locked in any of its 23 reads.
+
+Mutants
+-------
+
+The mutant check of ``rtm_lane`` in run ``clean-2`` left six survivors in
+its draw, numbered as in its ``mutants.csv``. Each was applied by hand to a
+copy of the lane RTL, as the sign-off describes it, and the lane bench was
+run on that copy. The table gives the first error of the run that now
+fails. Every run passes on the released RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 14, all
+     - ``start_wait`` of the transmit path held at 0
+     - ``tx_start``: ``a lone word and an IDLE marker did not start within
+       20 tx_clk cycles`` (9 cycles on the released RTL)
+   * - 17, all
+     - Overflow toggle flips on every dropped word
+     - Not caught, see below
+   * - 90, control
+     - Write side of the receive FIFO keeps its pending reset through HOLD
+     - ``rx_reset``: ``status[2] rose 15.82 ns after the fourth rx_clk
+       edge, limit 5.33 ns`` (3.39 ns on the released RTL)
+   * - 94, control
+     - The lock state takes an invalid eighth header as valid when seven
+       valid ones came before it
+     - ``header_hunt``: ``locked on seven valid sync headers and an invalid
+       one``
+   * - 95, control
+     - An extra cycle with ``tx_idle`` = 0 after a stream that ends on a
+       word boundary
+     - ``tx_start``: ``a 160-bit stream took 6 tx_data words, expected 5``,
+       and the end-of-stream check of the top-level testbench in seven
+       runs, for example ``workload``: ``lane 0: 32 bits of zeros after
+       the last stream bit when tx_idle rose``
+   * - 97, control
+     - A second EIEOS move within 6 ``rx_clk`` cycles of the first is lost
+     - ``eieos_flush``: ``status[15] clear after an EIEOS that moved the
+       block boundary after the flush``
+
+The sign-off's own mutant check, run on these benches with the draw of
+the release, confirms every verdict of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0 (``clean-2``)
+     - Both benches
+     - Top-level testbench alone
+   * - All, 30 mutants
+     - 28
+     - 29
+     - 28
+   * - Control, 20 mutants
+     - 16
+     - 20
+     - 17
+
+Mutant 95 is the only one of them that the top-level testbench catches,
+so it is the only one that counts at a release. In the top's operation a
+transmit stream starts with at least two words behind its first, an active
+lane stays flushed after a receive reset until it has locked again,
+``status[15]`` is cleared only by the flushes of RELOCK, and a lane that
+loses lock hunts on scrambled data, where seven valid headers and then an
+invalid one at the right offset are not arranged. The top-level runs pass
+with mutants 14, 90, 94 and 97.
+
+Mutant 17 removes the quiet wait from the overflow toggle of the receive
+side (``u_rx_events.u_overflow``), so the toggle flips on every dropped
+word instead of at most once in 6 ``rx_clk`` cycles. The flips reach the
+ports only through the sticky ``status[8]`` and, from it,
+ERRORS.rx_overflow:
+
+* The first overflow of a FIFO epoch flips the toggle at once in both
+  designs. The quiet counter is loaded only by a flip and runs out 6
+  ``rx_clk`` cycles later, and a fresh FIFO takes ``FIFO_DEPTH`` writes (18
+  or more) before a word can find it full.
+* Every later flip of the epoch finds ``status[8]`` already set. At the end
+  of an epoch the mutant sends its flips earlier than the released RTL,
+  never later, and neither design flips while its write side is not ready.
+  The argument of "Cobh-RTM specification", section "Receive overflow",
+  therefore holds for the mutant too, and every flip of an old epoch
+  arrives while the read side is not ready.
+* A flip is lost in the crossing only when the next one follows within one
+  ``core_clk`` period. ``rx_clk`` is at most 1.0003 GHz and ``core_clk``
+  1.125 GHz, so every value of the toggle is sampled.
+
+The argument does not cover one case. In IDLE the lane's gate is closed,
+and a lane that keeps writing its receive FIFO after the pops have stopped
+(``rx_idle`` without an EIOS while data still arrives) can overflow behind
+the closed gate. When the gate reopens, the core side sees a change only if
+the number of flips is odd, and the RELOCK flush follows within a few
+cycles. The outcome then depends on that parity in both designs, so no
+check from the specification can tell them apart. The mutant is not shown
+equivalent and stays a survivor.
+
+The outputs of ``u_lane0`` were also recorded in a copy of the top-level
+testbench and compared between the released lane and mutant 17 in every
+sign-off run. They were identical, also in ``lane_skew``, where lane 0
+overflows, and in ``full_rate``, whose ``rx_clk`` is faster than
+``core_clk``.

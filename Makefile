@@ -33,6 +33,7 @@ include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
+include scripts/model.mk
 
 export BUILD THREADS
 export DONT_USE

@@ -1,0 +1,56 @@
+# Protocol model of the peer SKP exchange
+
+BUILD ?= build
+MODEL_DIR := $(BUILD)/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model
+
+# Configurations of model/skp_peer.m, each a list of constants set from their default
+# A configuration with an expected error must fail with exactly that message, so that the
+# model is seen to catch the release 1.0 rule.
+MODEL_CONFIGS := scheme-128b130b scheme-8b10b
+
+MODEL_SET_scheme-128b130b := Symbols=1 Patterns=1 Gap=12 CloseSpan=1 Slack=2 Flushes=2
+MODEL_EXPECT_scheme-128b130b :=
+
+MODEL_SET_scheme-8b10b := Flushes=0
+MODEL_EXPECT_scheme-8b10b :=
+
+model_sed = $(foreach setting,$(MODEL_SET_$(1)),-e 's/^  $(word 1,$(subst =, ,$(setting))) : .*;/  $(word 1,$(subst =, ,$(setting))) : $(word 2,$(subst =, ,$(setting)));/')
+
+model: $(foreach config,$(MODEL_CONFIGS),$(MODEL_DIR)/$(config).done)
+
+# Set the constants of one configuration, and check that each one was found
+$(MODEL_DIR)/%.m: model/skp_peer.m scripts/model.mk
+	mkdir -p $(@D)
+	sed $(call model_sed,$*) $< > $@
+	for setting in $(MODEL_SET_$*); do \
+	  grep -q "^  $${setting%%=*} : $${setting#*=};" $@ || { echo "model: no constant $${setting%%=*}"; exit 1; }; \
+	done
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# Run one configuration within the time limit
+# A time-out, a crash or an uncovered cover statement fails, like an error.
+$(MODEL_DIR)/%.done: $(MODEL_DIR)/%.verifier
+	@echo "model: $* running"
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \
+	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if [ -z "$(MODEL_EXPECT_$*)" ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	    grep -E "failed|not hit|rror" $(MODEL_DIR)/$*.log | head -5; echo "model: $* FAILED"; exit 1; fi; \
+	  echo "model: $* passed"; \
+	else \
+	  if [ $$status -eq 0 ] || ! grep -q "$(MODEL_EXPECT_$*)" $(MODEL_DIR)/$*.log; then \
+	    grep -E "failed|not hit|rror" $(MODEL_DIR)/$*.log | head -5; \
+	    echo "model: $* did not fail with \"$(MODEL_EXPECT_$*)\""; exit 1; fi; \
+	  echo "model: $* failed with \"$(MODEL_EXPECT_$*)\", as it must"; \
+	fi
+	@touch $@

@@ -16,8 +16,14 @@ const
   -- flushes of one block alone in a run
   Flushes : 1;
 
+  -- accept a set that the partner edited before a flush of one block and the flushed block reads after it
+  FlushCostsOneSet : true;
+
   -- follow each mark to its set (ghost), which costs states
   TrackMarks : true;
+
+  -- check that the leader can always commit again, which costs time
+  CommitLiveness : true;
 
   -- scaled sizes in rows, symbols and core cycles
   RowPeriod : 2;
@@ -242,7 +248,8 @@ begin
   line[r].edit[b][k] := result;
   if theirs != Unread & theirs != Skipped & theirs != Orphan
      & result != Skipped & result != Orphan then
-    assert theirs = result "blocks edit a set differently";
+    assert theirs = result | flushes_left < Flushes "blocks edit a set differently";
+    assert theirs = result "blocks edit a set differently after a flush";
   endif;
 end;
 
@@ -788,7 +795,7 @@ begin
   for r := 0 to WindowRows - 1 do
     for j := 0 to 1 do
       if j < starts(r) then
-        if line[r].edit[b][j] = Unread
+        if FlushCostsOneSet & line[r].edit[b][j] = Unread
            & (line[r].edit[other(b)][j] = Add | line[r].edit[other(b)][j] = Remove) then
           line[r].edit[other(b)][j] := Orphan;
         endif;
@@ -825,4 +832,4 @@ invariant "a held command can still reach its threshold row"
 invariant "at most one decision owed to each block"
   Release | (forall b : Block do !(top[b].held.valid & top[b].lane_pending.valid) end);
 
-liveness "the leader can commit" committed;
+liveness "the leader can commit" committed | !CommitLiveness;

@@ -10,13 +10,37 @@ MODEL_TIMEOUT ?= 300
 # Configurations of model/skp_peer.m, each a list of constants set from their default
 # A configuration with an expected error must fail with exactly that message, so that the
 # model is seen to catch the release 1.0 rule.
-MODEL_CONFIGS := scheme-128b130b scheme-8b10b
+MODEL_CONFIGS := scheme-8b10b-groups scheme-8b10b-flush scheme-128b130b scheme-flush-strict \
+  release-ahead release-behind release-flush release-symbol0
+
+# Sets in close groups, no flush, no liveness check (it alone would take five minutes)
+MODEL_SET_scheme-8b10b-groups := Flushes=0 CommitLiveness=false
+MODEL_EXPECT_scheme-8b10b-groups :=
+
+# One flush of either block, sets at least Gap - Slack apart
+MODEL_SET_scheme-8b10b-flush := CloseSpan=0
+MODEL_EXPECT_scheme-8b10b-flush :=
 
 MODEL_SET_scheme-128b130b := Symbols=1 Patterns=1 Gap=12 CloseSpan=1 Slack=2 Flushes=2
 MODEL_EXPECT_scheme-128b130b :=
 
-MODEL_SET_scheme-8b10b := Flushes=0
-MODEL_EXPECT_scheme-8b10b :=
+# The set that a flush of one block alone costs, shown as an error
+MODEL_SET_scheme-flush-strict := Symbols=1 Patterns=1 Gap=12 CloseSpan=1 Slack=2 FlushCostsOneSet=false CommitLiveness=false
+MODEL_EXPECT_scheme-flush-strict := blocks edit a set differently after a flush
+
+# The release 1.0 rule, one configuration for each of its failures
+MODEL_SET_release-ahead := Release=true FollowerSide=1 Flushes=0 CloseSpan=0 CommitLiveness=false
+MODEL_EXPECT_release-ahead := blocks edit a set differently
+
+MODEL_SET_release-behind := Release=true FollowerSide=2 SkewMax=3 Flushes=0 CloseSpan=0 CommitLiveness=false
+MODEL_EXPECT_release-behind := lanes replace a command that they still hold
+
+MODEL_SET_release-flush := Release=true FollowerSide=2 SkewMax=3 ReleaseSpacing=4 Symbols=1 Patterns=1 \
+  Gap=12 CloseSpan=1 Slack=2 CommitLiveness=false
+MODEL_EXPECT_release-flush := blocks edit a set differently after a flush
+
+MODEL_SET_release-symbol0 := Release=true FollowerSide=2 SkewMax=3 ReleaseSpacing=16 Flushes=0 CommitLiveness=false
+MODEL_EXPECT_release-symbol0 := blocks edit a set differently
 
 model_sed = $(foreach setting,$(MODEL_SET_$(1)),-e 's/^  $(word 1,$(subst =, ,$(setting))) : .*;/  $(word 1,$(subst =, ,$(setting))) : $(word 2,$(subst =, ,$(setting)));/')
 
@@ -48,7 +72,7 @@ $(MODEL_DIR)/%.done: $(MODEL_DIR)/%.verifier
 	    grep -E "failed|not hit|rror" $(MODEL_DIR)/$*.log | head -5; echo "model: $* FAILED"; exit 1; fi; \
 	  echo "model: $* passed"; \
 	else \
-	  if [ $$status -eq 0 ] || ! grep -q "$(MODEL_EXPECT_$*)" $(MODEL_DIR)/$*.log; then \
+	  if [ $$status -eq 0 ] || ! grep -q ": $(MODEL_EXPECT_$*)$$" $(MODEL_DIR)/$*.log; then \
 	    grep -E "failed|not hit|rror" $(MODEL_DIR)/$*.log | head -5; \
 	    echo "model: $* did not fail with \"$(MODEL_EXPECT_$*)\""; exit 1; fi; \
 	  echo "model: $* failed with \"$(MODEL_EXPECT_$*)\", as it must"; \

@@ -617,6 +617,274 @@ is one high after an add and one low after a remove. The transmit FIFO never
 holds more than the credits plus one word. The reference model checks the sum
 cycle by cycle across random edits, with this window.
 
+Peer SKP model
+~~~~~~~~~~~~~~
+
+The exchange of marks and commits between the SKP leader and its follower is
+checked by a Murphi model, ``model/skp_peer.m``, before its RTL is written.
+You run it with ``make model``, which is kept out of CI. It needs the
+``rumur`` package, compiles each verifier with ``cc -O2 -mcx16`` and fails on
+an error, on a cover statement that is never reached and on a run of more
+than five minutes.
+
+The model holds the two blocks of one direction, the stream that both of them
+read, and the peer links between them. Every step is one core cycle.
+
+* A row arrives every second cycle. At 8b/10b it holds 0, 1 or 2 set starts
+  at any symbol, at 128b/130b 0 or 1, with sets at least two symbols (or two
+  words) apart. Sets come in close groups (2 to 5 symbols apart), back to
+  back within a row or across a row boundary, or at least G - 8 symbols
+  apart, which covers a long packet that delays them and the regular
+  interval.
+* Each block reads at most one row a cycle and holds at most one unread row,
+  so reads stall and catch up freely. The rows reach one block up to two rows
+  after the other (skew), in either direction.
+* Each top counts set starts and symbols as its lanes do, and finds eligible
+  sets and threshold rows in its own stream. The eight lanes of a block get
+  the same rows and commands, so one lane editor stands for them. It follows
+  the rule of ``lane_skp_editor`` exactly, including the start at symbol 0 of
+  an 8b/10b word, which only a command held before that word can take.
+* Each peer link is a shift register of 3 cycles, from the cycle in which a
+  block reads a row to the cycle in which the partner's sequencer acts on it.
+* The leader's fill rule is replaced by a free choice of add, remove or
+  nothing at every commit point.
+* A flush of one block clears its top and lanes and drops its unread rows
+  and the rows that reach it until it arms again, at least one cycle later.
+  It then refills and forwards. Its partner is left as it is.
+
+The sizes are scaled down so that every inequality that the scheme relies on
+holds with a small margin, as in the design. The row period of 2 cycles lets
+a block catch up twice as fast as at 32 GT/s, which shortens the read time of
+an interval and makes the model stricter than the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 32 GT/s
+     - 5 GT/s
+     - Model
+   * - Row period, core cycles
+     - 1.125
+     - 9
+     - 2
+   * - Eligible gap G
+     - 64 words
+     - 256 symbols (64 rows)
+     - 12 rows (48 symbols, 12 words)
+   * - Match window M, cycles
+     - 24
+     - 160
+     - 9
+   * - Commit delay K, cycles
+     - 16
+     - 16
+     - 3
+   * - Peer latency, cycles
+     - 3 to 4
+     - 3 to 4
+     - 3
+   * - Largest offset between the two blocks' reads, cycles
+     - 12 (6.3 ns of skew and 4 rows of fill)
+     - 77 (36.6 ns and 4 rows)
+     - 5 (2 rows of skew and 1 row of fill)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inequality
+     - Why
+     - 32 GT/s
+     - 5 GT/s
+     - Model
+   * - Offset plus latency is at most M
+     - The mark of the same set lands in the window
+     - 16 <= 24
+     - 81 <= 160
+     - 8 <= 9
+   * - Shortest read time of G is more than 2M plus latency
+     - Each eligible set can match only one mark
+     - 64 > 52
+     - 540 > 324
+     - 23 > 21
+   * - Offset plus K plus latency is less than the shortest read time of G - 1
+       symbols
+     - A commit reaches a follower that is ahead before its threshold row
+     - 32 < 63
+     - 97 < 540
+     - 11 < 21
+
+The model checks the following, and fails on the first violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Both blocks edit the same sets with the same sign
+     - Each set start carries the edit that each block made to it (ghost
+       state). When the second block passes it, the two must be equal.
+   * - Only eligible sets are edited
+     - A lane edit of a set that its top did not find eligible fails, and
+       so does an eligible set passed by lanes that owe a decision.
+   * - No decision is lost or made twice
+     - A command sent to lanes that still hold one fails, as do a commit
+       that reaches a follower that holds one and a leader that commits with
+       one outstanding.
+   * - No unexpected message
+     - A commit that the follower cannot place (the skp_late path) fails
+       unless a flush explains it.
+   * - Marks match their own set
+     - Each mark carries its row (ghost state). A match with the mark of
+       another set fails, and so does a set that both blocks marked but the
+       leader left unmatched.
+   * - No deadlock
+     - The model checker's deadlock check, a held command that can always
+       still reach its threshold row, and a leader that can always commit
+       again (a liveness property).
+
+The sizes of the runs are given below, each with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Stream and flushes
+     - States
+     - Time
+     - Result
+   * - ``scheme-8b10b-groups``
+     - 8b/10b, close groups and sets back to back, no flush
+     - 596,746
+     - 76 s
+     - Passes
+   * - ``scheme-8b10b-flush``
+     - 8b/10b, sets G - 8 symbols or more apart, one flush of either block
+     - 392,755
+     - 178 s, 145 s of it for the liveness check
+     - Passes
+   * - ``scheme-128b130b``
+     - 128b/130b, close groups, up to two flushes
+     - 185,907
+     - 10 s
+     - Passes
+   * - ``scheme-flush-strict``
+     - As ``scheme-128b130b``, with the set that a flush costs taken as an error
+     - 69,438
+     - 1 s
+     - Fails as it must (F1)
+   * - ``release-ahead``
+     - Release 1.0 rule, follower 2 rows ahead
+     - 313
+     - below 1 s
+     - Fails as it must (R1)
+   * - ``release-behind``
+     - Release 1.0 rule, follower 3 rows behind
+     - 1,358
+     - below 1 s
+     - Fails as it must (R2)
+   * - ``release-flush``
+     - Release 1.0 rule at 128b/130b, one flush
+     - 8,074
+     - below 1 s
+     - Fails as it must (R3)
+   * - ``release-symbol0``
+     - Release 1.0 rule at 8b/10b, follower 3 rows behind, decisions late in the interval
+     - 198,079
+     - 17 s
+     - Fails as it must (R4)
+
+The scheme holds within the supported offset. Both blocks edit exactly the
+same sets with the same sign, every match is with the follower's mark of the
+same set, no decision is lost, replaced or late, and the leader can always
+commit again. The skp_late path is reached only after a flush.
+
+A flush of one block alone can leave one set edited in one block only: the
+set named by the decision that is outstanding at the flush. The flush clears
+the lane editors of the flushed block and the command that they hold, and no
+peer bit can withdraw the command that the partner's lanes hold. The two
+blocks agree again from the next eligible set that both have read, so the
+model checks this as the defined outcome and fails on any other difference.
+This is the first counterexample below (F1), and it is the outcome that the
+specification gives.
+
+The model found no case in which a commit reaches a follower in the cycle of
+its threshold row within the supported offset, but it had to fix these
+details of the scheme, which the RTL must follow:
+
+* A commit is placed only if the follower had read an eligible set and not
+  its threshold row before the cycle of the commit, and the row read in that
+  cycle is not the threshold row. Otherwise the commit is late. A commit
+  that is seen in the cycle of a threshold row that also holds the next
+  eligible start would else be taken for the set after it.
+* The leader likewise commits only while its own threshold row is still
+  ahead, and a commit in the cycle of that row is dropped.
+* The threshold row counts from the last set start, eligible or not, so a
+  close set after an eligible one moves it later.
+* A mark that arrives in the cycle of the leader's eligible set counts as
+  early. The leader keeps one mark, a newer one replaces it, and a match
+  consumes it. The window is M cycles on each side, bounds included.
+* The held command goes to the lanes with the threshold row, never earlier,
+  with the row parity as its count bit.
+
+Counterexamples
+^^^^^^^^^^^^^^^
+
+Each of these becomes a run of the testbench. The offsets are in rows of the
+stream at the rate named, and the model's cycles are given for reference.
+
+F1, a flush of one block alone (release 1.1). At 128b/130b, sets at the
+regular interval, and the follower 2 rows ahead of the leader by skew. The
+leader matches set N with the follower's mark and commits an add, which the
+follower places before its threshold row, and the follower adds a word to
+set N+1. The leader is then flushed alone before it reads set N+1 (a reset
+of one of its lanes' ``rx_rst_n``), relocks on an EIEOS before set N+1 and
+refills, and reads set N+1 as the first set after its flush, so it adds
+nothing. The same happens with the roles swapped, with the follower behind.
+You check that exactly one set differs, that skp_late stays 0, and that the
+next decision after both blocks have read an eligible set edits the same set
+in both.
+
+F2, a commit that reaches a flushed follower. As F1, but the follower is
+flushed between its mark of set N and the arrival of the commit. You check
+that skp_late is set, that the follower edits nothing, and that the leader
+edits set N+1 alone.
+
+R1, release 1.0, follower ahead. Sets at the regular interval at 32 GT/s,
+the follower level with the leader or ahead of it by up to the supported
+offset. The leader's decision goes out with the row that holds set N, and
+the leader edits N. The decision reaches the follower after it has read N,
+so the follower edits N+2 (model, 4 cycles ahead).
+
+R2, release 1.0, follower behind. Sets at the regular interval, the
+follower behind by more than the peer latency (model, 6 cycles; the
+``skp_peer_runs`` run, 30 cycles). The leader decides on set N and, right
+after reading it, on set N+1. The second decision reaches the follower while
+its lanes still hold the first, which is replaced and lost.
+
+R3, release 1.0, flush of the leader alone. At 128b/130b, the follower
+behind by 3 rows. The leader reads one set and is flushed, which clears its
+count. After both blocks have read the next sets, the leader's count bit is
+the opposite of the follower's, so each later decision names a different
+set in the follower.
+
+R4, release 1.0, a set that starts at symbol 0. At 8b/10b, a set whose COM
+is in symbol 3 of a word, for example the second of two sets sent back to
+back across a word boundary, and the follower behind by more than the peer
+latency. The leader's decision goes out with the word that holds the start at
+symbol 0, which a command arriving with that word cannot take, so the
+leader's lanes edit the next set of that parity, N+2. The follower places
+its copy on an earlier word and edits N.
+
+The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks,
+the fill rule and the credit loop, skew between the lanes of one block, and
+the depth of the lane command pipeline, because rows and commands pass it
+together. It generates no set gaps between 6 and G - 9 symbols, which behave
+as close sets. At 8b/10b the model with close groups runs without flushes,
+and the one with a flush has no close groups, because together they run far
+past five minutes. At 128b/130b both are checked together, with up to two
+flushes.
+
 Latency and credits
 -------------------
 

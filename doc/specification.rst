@@ -632,10 +632,10 @@ read, and the peer links between them. Every step is one core cycle.
 
 * A row arrives every second cycle. At 8b/10b it holds 0, 1 or 2 set starts
   at any symbol, at 128b/130b 0 or 1, with sets at least two symbols (or two
-  words) apart. Sets come in close groups (2 to 5 symbols apart), back to
-  back within a row or across a row boundary, or at least G - 8 symbols
-  apart, which covers a long packet that delays them and the regular
-  interval.
+  words) apart. The gap from one set to the next is free, so sets come back
+  to back within a row or across a row boundary, in close groups such as
+  after a long packet that delayed them, or at the regular interval. The
+  8b/10b runs leave out some gaps, as given below.
 * Each block reads at most one row a cycle and holds at most one unread row,
   so reads stall and catch up freely. The rows reach one block up to two rows
   after the other (skew), in either direction.
@@ -702,11 +702,12 @@ an interval and makes the model stricter than the design.
      - 16 <= 24
      - 81 <= 160
      - 8 <= 9
-   * - Shortest read time of G is more than 2M plus latency
-     - Each eligible set can match only one mark
-     - 64 > 52
-     - 540 > 324
-     - 23 > 21
+   * - Shortest read time of G is more than M plus offset plus latency
+     - A mark that the leader keeps from a set that was not eligible for it
+       is gone before its next eligible set
+     - 64 > 40
+     - 540 > 241
+     - 23 > 17
    * - Offset plus K plus latency is less than the shortest read time of G - 1
        symbols
      - A commit reaches a follower that is ahead before its threshold row
@@ -743,7 +744,10 @@ The model checks the following, and fails on the first violation.
        still reach its threshold row, and a leader that can always commit
        again (a liveness property).
 
-The sizes of the runs are given below, each with 4 threads.
+The runs below used rumur 2025.02.02 with 4 threads. The times are those of
+the verifiers, and ``make model`` took 8 minutes in all with generation and
+compilation. A failing run stops at its first error, so its state count
+varies from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -754,44 +758,54 @@ The sizes of the runs are given below, each with 4 threads.
      - Time
      - Result
    * - ``scheme-8b10b-groups``
-     - 8b/10b, close groups and sets back to back, no flush
-     - 596,746
-     - 76 s
+     - 8b/10b, gaps up to 25 symbols or from G - 8, no flush
+     - 1,433,142
+     - 159 s
      - Passes
    * - ``scheme-8b10b-flush``
-     - 8b/10b, sets G - 8 symbols or more apart, one flush of either block
+     - 8b/10b, gaps from G - 8, one flush of either block, liveness
      - 392,755
-     - 178 s, 145 s of it for the liveness check
+     - 165 s
      - Passes
    * - ``scheme-128b130b``
-     - 128b/130b, close groups, up to two flushes
-     - 185,907
-     - 10 s
+     - 128b/130b, every gap, up to two flushes, liveness
+     - 289,128
+     - 15 s
      - Passes
    * - ``scheme-flush-strict``
      - As ``scheme-128b130b``, with the set that a flush costs taken as an error
-     - 69,438
+     - 96,040
      - 1 s
      - Fails as it must (F1)
+   * - ``margin-window``
+     - As ``scheme-128b130b`` without flushes, M = 7
+     - 1,993
+     - 1 s
+     - Fails as it must
+   * - ``margin-gap``
+     - As ``scheme-128b130b``, G = 8 rows
+     - 137,590
+     - 1 s
+     - Fails as it must
    * - ``release-ahead``
      - Release 1.0 rule, follower 2 rows ahead
-     - 313
+     - 197
      - below 1 s
      - Fails as it must (R1)
    * - ``release-behind``
      - Release 1.0 rule, follower 3 rows behind
-     - 1,358
+     - 165
      - below 1 s
      - Fails as it must (R2)
    * - ``release-flush``
      - Release 1.0 rule at 128b/130b, one flush
-     - 8,074
+     - 6,692
      - below 1 s
      - Fails as it must (R3)
    * - ``release-symbol0``
      - Release 1.0 rule at 8b/10b, follower 3 rows behind, decisions late in the interval
-     - 198,079
-     - 17 s
+     - 183,284
+     - 11 s
      - Fails as it must (R4)
 
 The scheme holds within the supported offset. Both blocks edit exactly the
@@ -805,8 +819,7 @@ the lane editors of the flushed block and the command that they hold, and no
 peer bit can withdraw the command that the partner's lanes hold. The two
 blocks agree again from the next eligible set that both have read, so the
 model checks this as the defined outcome and fails on any other difference.
-This is the first counterexample below (F1), and it is the outcome that the
-specification gives.
+The first counterexample below (F1) shows it.
 
 The model found no case in which a commit reaches a follower in the cycle of
 its threshold row within the supported offset, but it had to fix these
@@ -834,16 +847,17 @@ Each of these becomes a run of the testbench. The offsets are in rows of the
 stream at the rate named, and the model's cycles are given for reference.
 
 F1, a flush of one block alone (release 1.1). At 128b/130b, sets at the
-regular interval, and the follower 2 rows ahead of the leader by skew. The
+regular interval, and the follower 2 rows behind the leader by skew. The
 leader matches set N with the follower's mark and commits an add, which the
-follower places before its threshold row, and the follower adds a word to
-set N+1. The leader is then flushed alone before it reads set N+1 (a reset
-of one of its lanes' ``rx_rst_n``), relocks on an EIEOS before set N+1 and
-refills, and reads set N+1 as the first set after its flush, so it adds
-nothing. The same happens with the roles swapped, with the follower behind.
-You check that exactly one set differs, that skp_late stays 0, and that the
-next decision after both blocks have read an eligible set edits the same set
-in both.
+follower holds for its threshold row. The leader adds a word to set N+1.
+Before the follower reads set N+1 it is flushed alone (a reset of one of its
+lanes' ``rx_rst_n``), relocks on an EIEOS ahead of set N+1 and refills, and
+reads set N+1 as the first set after its flush, so it adds nothing. The
+model finds the same with the roles swapped, where a follower 2 rows ahead
+adds to set N+1 and the leader is flushed before it reads that set. You
+check that exactly one set differs, that skp_late stays 0, and that the next
+decision after both blocks have read an eligible set edits the same set in
+both.
 
 F2, a commit that reaches a flushed follower. As F1, but the follower is
 flushed between its mark of set N and the arrival of the commit. You check
@@ -871,19 +885,32 @@ set in the follower.
 R4, release 1.0, a set that starts at symbol 0. At 8b/10b, a set whose COM
 is in symbol 3 of a word, for example the second of two sets sent back to
 back across a word boundary, and the follower behind by more than the peer
-latency. The leader's decision goes out with the word that holds the start at
+latency (model, 6 cycles). The leader's decision goes out with the word that holds the start at
 symbol 0, which a command arriving with that word cannot take, so the
 leader's lanes edit the next set of that parity, N+2. The follower places
 its copy on an earlier word and edits N.
 
+The margins of the model were found by shrinking M and G. The model passes
+with M down to 8 cycles, the offset plus the latency, and fails at 7
+(``margin-window``), where the mark of a follower that is behind arrives
+after the leader's window has closed. It passes with G down to 9 rows. At 8
+rows (``margin-gap``) the leader is flushed, its first set after the flush
+is not eligible for it, and the follower's mark of that set is still kept
+when the leader reads its next, eligible set, which then matches it. At 6
+rows a commit reaches a follower that is ahead after its threshold row. A
+read time of G above 2M plus the latency is therefore more than the scheme
+needs, because a match consumes its mark, and only the second and third
+inequalities above limit G.
+
 The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks,
 the fill rule and the credit loop, skew between the lanes of one block, and
 the depth of the lane command pipeline, because rows and commands pass it
-together. It generates no set gaps between 6 and G - 9 symbols, which behave
-as close sets. At 8b/10b the model with close groups runs without flushes,
-and the one with a flush has no close groups, because together they run far
-past five minutes. At 128b/130b both are checked together, with up to two
-flushes.
+together. At 128b/130b it generates every gap between sets, with up to two
+flushes. At 8b/10b the run without flushes leaves out gaps of 26 to G - 9
+symbols (6.5 to 10 rows), and the run with one flush keeps sets at least
+G - 8 symbols apart, because either run would otherwise take five minutes or
+more. Those gaps behave like close sets, and the 128b/130b run covers them
+against the same timing.
 
 Latency and credits
 -------------------

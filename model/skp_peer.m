@@ -16,7 +16,7 @@ const
   -- flushes of one block alone in a run
   Flushes : 1;
 
-  -- accept a set that the partner edited before a flush of one block and the flushed block reads after it
+  -- accept the one set that a flush of one block alone can leave edited in the partner only
   FlushCostsOneSet : true;
 
   -- follow each mark to its set (ghost), which costs states
@@ -36,7 +36,7 @@ const
 
   WindowRows : SkewMax + FillMax;
 
-  -- set spacing the stream may use besides Gap and more
+  -- gaps between sets: below 2 + CloseSpan symbols, or Gap - Slack and more
   CloseSpan : 4;
   Slack : 8;
 

@@ -11,22 +11,32 @@ MODEL_TIMEOUT ?= 300
 # A configuration with an expected error must fail with exactly that message, so that the
 # model is seen to catch the release 1.0 rule.
 MODEL_CONFIGS := scheme-8b10b-groups scheme-8b10b-flush scheme-128b130b scheme-flush-strict \
-  release-ahead release-behind release-flush release-symbol0
+  margin-window margin-gap release-ahead release-behind release-flush release-symbol0
 
-# Sets in close groups, no flush, no liveness check (it alone would take five minutes)
-MODEL_SET_scheme-8b10b-groups := Flushes=0 CommitLiveness=false
+# Sets up to 25 symbols apart or at least G - 8, no flush, no liveness check
+# Every gap, or the liveness check, brings the run close to five minutes.
+MODEL_SET_scheme-8b10b-groups := Flushes=0 CommitLiveness=false CloseSpan=24
 MODEL_EXPECT_scheme-8b10b-groups :=
 
-# One flush of either block, sets at least Gap - Slack apart
+# One flush of either block, sets at least G - 8 symbols apart
 MODEL_SET_scheme-8b10b-flush := CloseSpan=0
 MODEL_EXPECT_scheme-8b10b-flush :=
 
-MODEL_SET_scheme-128b130b := Symbols=1 Patterns=1 Gap=12 CloseSpan=1 Slack=2 Flushes=2
+# Every gap between sets, up to two flushes
+MODEL_128B := Symbols=1 Patterns=1 Gap=12 CloseSpan=12 Slack=0
+MODEL_SET_scheme-128b130b := $(MODEL_128B) Flushes=2
 MODEL_EXPECT_scheme-128b130b :=
 
 # The set that a flush of one block alone costs, shown as an error
-MODEL_SET_scheme-flush-strict := Symbols=1 Patterns=1 Gap=12 CloseSpan=1 Slack=2 FlushCostsOneSet=false CommitLiveness=false
+MODEL_SET_scheme-flush-strict := $(MODEL_128B) FlushCostsOneSet=false CommitLiveness=false
 MODEL_EXPECT_scheme-flush-strict := blocks edit a set differently after a flush
+
+# A match window one cycle short of the offset and latency, and an eligible gap of 8 rows
+MODEL_SET_margin-window := $(MODEL_128B) Flushes=0 MatchWindow=7 CommitLiveness=false
+MODEL_EXPECT_margin-window := follower's mark arrives after the leader's window closed
+
+MODEL_SET_margin-gap := Symbols=1 Patterns=1 Gap=8 CloseSpan=8 Slack=0 Flushes=2 CommitLiveness=false
+MODEL_EXPECT_margin-gap := leader matches the mark of another set
 
 # The release 1.0 rule, one configuration for each of its failures
 MODEL_SET_release-ahead := Release=true FollowerSide=1 Flushes=0 CloseSpan=0 CommitLiveness=false
@@ -62,7 +72,7 @@ $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 
 # Run one configuration within the time limit
 # A time-out, a crash or an uncovered cover statement fails, like an error.
-$(MODEL_DIR)/%.done: $(MODEL_DIR)/%.verifier
+$(MODEL_DIR)/%.done: $(MODEL_DIR)/%.verifier FORCE
 	@echo "model: $* running"
 	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
 	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \

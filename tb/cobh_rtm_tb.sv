@@ -884,6 +884,15 @@ module cobh_rtm_tb;
     last_rate <= phy_rate[0];
   end
 
+  // The PHY stops rx_clk only while it shows rx_idle.
+  for (genvar i = 0; i < 8; i++) begin : g_stop_check
+    always @(negedge rx_run[i]) begin
+      if (rx_idle[i] !== 1'b1) begin
+        report_error($sformatf("rx_clk_%0d stopped while rx_idle_%0d is %b", i, i, rx_idle[i]));
+      end
+    end
+  end
+
   // No transmitter leaves idle while the lanes are held out of step.
   always @(posedge core_clk) begin
     if (hold_transmitters) begin
@@ -1061,11 +1070,14 @@ module cobh_rtm_tb;
     end
     check_traffic_errors(TRAFFIC_ERRORS);
 
-    // Stop rx_clk_3 without an EIOS. Pops stop on every lane, so every
-    // transmit FIFO runs empty mid-stream. The streams are left unchecked
-    // from here, because they end in zeros, so the SKP edits are compared first.
+    // Stop rx_clk_3 behind rx_idle_3 and without an EIOS. Pops stop on every
+    // lane, so every transmit FIFO runs empty mid-stream. The streams are left
+    // unchecked from here, because they end in zeros, so the SKP edits are
+    // compared first.
     check_skp_lanes();
     lane_checked = 8'h00;
+    idle_hold[3] = 1'b1;
+    wait (rx_idle[3] === 1'b1);
     rx_run[3] = 1'b0;
     #600.0;
     reg_expect(REG_ERRORS, 32'h0000FF00, 32'h0000FF00);
@@ -1801,10 +1813,10 @@ module cobh_rtm_tb;
 
     $display("%t rx_clk_0 stopped for 34 words", $realtime);
     lane_checked = 8'h00;
+    idle_hold[0] = 1'b1;
+    wait (rx_idle[0] === 1'b1);
     @(posedge rx_clk[0]);
-    rx_run[0] = 1'b0;
-    #(34.0 * word_period_ns(stream_rate) - rx_phase[0]);
-    rx_run[0] = 1'b1;
+    pause_receiver(0, 34.0 * word_period_ns(stream_rate) - rx_phase[0]);
     #400.0;
     reg_read(REG_ERRORS, value);
     if (value[7:0] != 8'hFE) begin
@@ -2146,11 +2158,15 @@ module cobh_rtm_tb;
 
   // Stop one lane's receive clock for a while. Rows need a word from every
   // lane, so pops stop, and the other lanes' receive FIFOs fill and overflow.
+  // The clock may stop only while rx_idle is 1, so the caller raises it at
+  // least one word ahead, and it falls with the first word after the restart.
+  // One lane's rx_idle alone leaves the sequencer in FORWARD.
   task automatic pause_receiver(input int lane, input real pause_ns);
     rx_run[lane] = 1'b0;
     #(pause_ns);
     rx_run[lane] = 1'b1;
-    $display("%t rx_clk_%0d stopped for %0.1f ns", $realtime, lane, pause_ns);
+    idle_hold[lane] = 1'b0;
+    $display("%t rx_clk_%0d stopped for %0.1f ns behind rx_idle_%0d", $realtime, lane, pause_ns, lane);
   endtask
 
   // Every lane but the stopped one must have dropped words, and two lanes on
@@ -2337,6 +2353,7 @@ module cobh_rtm_tb;
 
     // pops stop for 24 ns: every other lane overflows and drops a run of words
     #600.0;
+    idle_hold[7] = 1'b1;
     read_fill(fill);
     $display("%t fill %0d rows before the pause", $realtime, fill);
     drop_lanes = 8'hFF;
@@ -2353,6 +2370,7 @@ module cobh_rtm_tb;
     end
 
     // a second overflow before the next flush does not set ERRORS again
+    idle_hold[7] = 1'b1;
     reg_write(REG_ERRORS, 32'h0000_007F);
     dropped_before = dropped_words;
     pause_receiver(7, 16.0);

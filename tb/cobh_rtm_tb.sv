@@ -40,6 +40,10 @@ module cobh_rtm_tb;
   localparam real LONG_WINDOW_NS = 3500.0;
   localparam real LATENCY_LIMIT_NS = 40.0;
 
+  // PCIe sends a SKP ordered set every 370 to 375 blocks at 128b/130b.
+  localparam int SKP_BLOCKS = 370;
+  localparam int PEAK_INTERVALS = 6;
+
   // SKP timing at 32 GT/s
   // A row reaches the transmit pins 10.4 ns (row read to transmit FIFO read)
   // plus 4 tx cycles after it is read.
@@ -117,6 +121,7 @@ module cobh_rtm_tb;
   logic        reset_in_progress;
   logic        hold_transmitters;
   logic [31:0] watermark_reset;
+  real         run_limit_ns = 200000.0;
 
 
   // core and register clocks
@@ -928,6 +933,21 @@ module cobh_rtm_tb;
     window_open = 1'b0;
   endtask
 
+  // Drain the link, stop every PHY clock and start them again at the given
+  // eighth of a core period after a core_clk edge.
+  task automatic restart_at_phase(input int phase, output real offset);
+    go_idle(1'b1);
+    wait_rx_idle(1000.0);
+    rx_run = 8'h00;
+    tx_run = 8'h00;
+    #(2.0 * word_period_ns(stream_rate));
+    offset = core_period * phase / PHASES;
+    @(posedge core_clk);
+    #(offset);
+    rx_run = 8'hFF;
+    tx_run = 8'hFF;
+  endtask
+
   // Take the link through idle with every PHY clock stopped, and start the
   // clocks again at each eighth of a core period after a core_clk edge. Each
   // start is a new bring-up, so its latency is measured on its own.
@@ -937,19 +957,7 @@ module cobh_rtm_tb;
     worst = 0.0;
     worst_phase = -1;
     for (int phase = 0; phase < PHASES; phase++) begin
-      // drain and stop the clocks
-      go_idle(1'b1);
-      wait_rx_idle(1000.0);
-      rx_run = 8'h00;
-      tx_run = 8'h00;
-      #(2.0 * word_period_ns(stream_rate));
-
-      // restart at this phase and retrain
-      offset = core_period * phase / PHASES;
-      @(posedge core_clk);
-      #(offset);
-      rx_run = 8'hFF;
-      tx_run = 8'hFF;
+      restart_at_phase(phase, offset);
       train(3, 10000.0);
 
       // measure at the watermark over a SKP interval
@@ -2389,6 +2397,233 @@ module cobh_rtm_tb;
     lane_checked = 8'h00;
   endtask
 
+  // Latency over whole SKP intervals at 32 GT/s
+
+  // Lanes in pairs on one receive clock, 2.5 ns of skew from the first pair to
+  // the last, the supported skew at 32 GT/s. Lanes 0 and 1 are the earliest.
+  function automatic void set_supported_skew();
+    for (int i = 0; i < 8; i++) begin
+      rx_phase[i] = 2.5 * (i / 2) / 3.0;
+      rx_delay[i] = 0.0;
+      tx_phase[i] = 0.3 * ((i * 3) % 8) / 8.0;
+    end
+  endfunction
+
+  // Move every PHY clock to new ppm offsets. Each clock takes a new edge grid,
+  // which shifts its phase once by less than a period, as a restart would.
+  function automatic void set_ppm(input real rx_ppm, input real tx_ppm);
+    rx_scale = 1.0 - rx_ppm * 1.0e-6;
+    for (int i = 0; i < 8; i++) begin
+      tx_scale[i] = 1.0 - tx_ppm * 1.0e-6;
+    end
+    set_clock_rate(stream_rate);
+  endfunction
+
+  function automatic real skp_interval_ns();
+    return (skp_interval + 1) * 130.0 / 32.0 * word_period_ns(3'd4) * rx_scale;
+  endfunction
+
+  // Follow the earliest lane over whole SKP intervals. The record of the
+  // first interval starts wherever the caller last cleared it, so that a
+  // bring-up can be followed from its first word.
+  task automatic follow_latency(input string label, input int first, input int intervals, inout real highest,
+                                inout int intervals_above, output real last);
+    realtime start;
+    int fill;
+
+    for (int k = 0; k < intervals; k++) begin
+      start = $realtime;
+      read_fill(fill);
+      #(start + skp_interval_ns() - $realtime);
+      $display("%t %s interval %0d: fill %0d at its start, lane 0 latency %0.2f ns, %0d added, %0d removed",
+               $realtime, label, first + k, fill, lane_latency[0], edits_added[0], edits_removed[0]);
+      last = lane_latency[0];
+      if (last > highest) begin
+        highest = last;
+      end
+      if (last > LATENCY_LIMIT_NS) begin
+        intervals_above++;
+      end
+      lane_latency[0] = 0.0;
+    end
+  endtask
+
+  // Print how long lane 0 stayed above the limit, from its own record.
+  function automatic real time_above(input string label);
+    real span;
+    span = (above_first[0] > 0.0) ? above_last[0] - above_first[0] : 0.0;
+    if (above_first[0] > 0.0) begin
+      $display("%t %s: lane 0 above %0.0f ns from %0.1f to %0.1f ns, %0.2f us", $realtime, label,
+               LATENCY_LIMIT_NS, above_first[0], above_last[0], span / 1000.0);
+    end
+    return span;
+  endfunction
+
+  // Bring the link up at every phase and follow the earliest lane over the
+  // first SKP intervals, where the fill is highest. Then bring it up again at
+  // the worst phase and follow it until a whole interval stays within the limit.
+  task automatic bring_up_latency(input string label, input int longest, output real worst, output real span);
+    real offset;
+    real highest;
+    real last;
+    int worst_phase;
+    int above;
+
+    worst = 0.0;
+    worst_phase = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      restart_at_phase(phase, offset);
+      clear_lane_latency();
+      window_open = 1'b1;
+      train(3, 10000.0);
+      highest = 0.0;
+      above = 0;
+      follow_latency($sformatf("%s phase %0d/%0d", label, phase, PHASES), 0, PEAK_INTERVALS, highest, above, last);
+      window_open = 1'b0;
+      $display("%t %s phase %0d/%0d, clocks %0.3f ns after core_clk: lane 0 latency %0.2f ns", $realtime, label,
+               phase, PHASES, offset, highest);
+      if (highest > worst) begin
+        worst = highest;
+        worst_phase = phase;
+      end
+      check_traffic_errors(TRAFFIC_ERRORS);
+    end
+
+    restart_at_phase(worst_phase, offset);
+    clear_lane_latency();
+    window_open = 1'b1;
+    train(3, 10000.0);
+    highest = 0.0;
+    above = 0;
+    last = LATENCY_LIMIT_NS + 1.0;
+    for (int k = 0; k < longest && last > LATENCY_LIMIT_NS; k++) begin
+      follow_latency($sformatf("%s phase %0d/%0d again", label, worst_phase, PHASES), k, 1, highest, above, last);
+    end
+    window_open = 1'b0;
+    span = time_above($sformatf("%s phase %0d/%0d", label, worst_phase, PHASES));
+    $display("%t worst latency %s %0.2f ns at phase %0d/%0d, above %0.0f ns for %0.2f us (%0d SKP intervals)",
+             $realtime, label, worst, worst_phase, PHASES, LATENCY_LIMIT_NS, span / 1000.0, above);
+    if (last > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("%s: lane 0 still above %0.0f ns after %0d SKP intervals", label, LATENCY_LIMIT_NS,
+                             longest));
+    end
+    check_traffic_errors(TRAFFIC_ERRORS);
+  endtask
+
+  // Latency right after a bring-up, with SKP ordered sets at the PCIe
+  // interval, the transmitter 300 ppm slow and the supported lane skew.
+  task automatic run_latency_start();
+    real worst;
+    real span;
+
+    run_limit_ns = 400000.0;
+    set_supported_skew();
+    set_ppm(0.0, -300.0);
+    link_up(3'd4);
+    skp_interval = SKP_BLOCKS;
+    bring_up_latency("after a bring-up", 40, worst, span);
+    $display("FIGURE latency_start_ns %0.2f", worst);
+    $display("FIGURE latency_start_above_us %0.2f", span / 1000.0);
+    if (worst > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("latency %0.2f ns after a bring-up is above %0.0f", worst, LATENCY_LIMIT_NS));
+    end
+    go_idle(1'b1);
+  endtask
+
+  // The same with the receive and transmit clocks at opposite 300 ppm limits,
+  // the receiver fast, so that the fill drifts up by 0.9 words an interval
+  // against the one word that each removal takes.
+  task automatic run_latency_refill();
+    real worst;
+    real span;
+
+    run_limit_ns = 800000.0;
+    set_supported_skew();
+    set_ppm(300.0, -300.0);
+    link_up(3'd4);
+    skp_interval = SKP_BLOCKS;
+    bring_up_latency("after REFILL", 160, worst, span);
+    $display("FIGURE latency_refill_ns %0.2f", worst);
+    $display("FIGURE latency_refill_above_us %0.2f", span / 1000.0);
+    if (worst > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("latency %0.2f ns after REFILL at opposite 300 ppm limits is above %0.0f", worst,
+                             LATENCY_LIMIT_NS));
+    end
+    go_idle(1'b1);
+  endtask
+
+  // Reverse the ppm sign at opposite limits. With the receiver slow the
+  // leader adds once the fill is down, so the next remove is decided only at
+  // the watermark plus the hysteresis. The receiver then turns fast, and the
+  // earliest lane is followed from the reversal, at every phase.
+  task automatic run_latency_reversal();
+    real offset;
+    real highest;
+    real last;
+    real worst;
+    real span;
+    real worst_span;
+    int worst_phase;
+    int above;
+    int adds_from;
+    int waited;
+
+    run_limit_ns = 400000.0;
+    set_supported_skew();
+    set_ppm(-300.0, 300.0);
+    link_up(3'd4);
+    skp_interval = SKP_BLOCKS;
+
+    worst = 0.0;
+    worst_span = 0.0;
+    worst_phase = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      // bring-up with the receiver slow, up to the second add
+      set_ppm(-300.0, 300.0);
+      restart_at_phase(phase, offset);
+      clear_edits();
+      train(3, 10000.0);
+      adds_from = -1;
+      waited = 0;
+      while ((adds_from < 0 || edits_added[0] < adds_from + 2) && waited < 3 * PEAK_INTERVALS) begin
+        follow_latency($sformatf("slow phase %0d/%0d", phase, PHASES), waited, 1, highest, above, last);
+        if (adds_from < 0 && edits_removed[0] > 0) begin
+          adds_from = edits_added[0];
+        end
+        waited++;
+      end
+      if (adds_from < 0 || edits_added[0] < adds_from + 2) begin
+        report_error($sformatf("phase %0d: no two SKP adds within %0d intervals with the receiver slow", phase,
+                               waited));
+      end
+
+      // receiver fast from here
+      set_ppm(300.0, -300.0);
+      clear_lane_latency();
+      window_open = 1'b1;
+      highest = 0.0;
+      above = 0;
+      follow_latency($sformatf("reversal phase %0d/%0d", phase, PHASES), 0, PEAK_INTERVALS, highest, above, last);
+      window_open = 1'b0;
+      span = time_above($sformatf("reversal phase %0d/%0d", phase, PHASES));
+      $display("%t reversal phase %0d/%0d, clocks %0.3f ns after core_clk: lane 0 latency %0.2f ns", $realtime, phase,
+               PHASES, offset, highest);
+      if (highest > worst) begin
+        worst = highest;
+        worst_phase = phase;
+        worst_span = span;
+      end
+      check_traffic_errors(TRAFFIC_ERRORS);
+    end
+    $display("%t worst latency after a reversal %0.2f ns at phase %0d/%0d, above %0.0f ns for %0.2f us", $realtime,
+             worst, worst_phase, PHASES, LATENCY_LIMIT_NS, worst_span / 1000.0);
+    $display("FIGURE latency_reversal_ns %0.2f", worst);
+    if (worst > LATENCY_LIMIT_NS) begin
+      report_error($sformatf("latency %0.2f ns after a ppm reversal is above %0.0f", worst, LATENCY_LIMIT_NS));
+    end
+    go_idle(1'b1);
+  endtask
+
   // start and dispatch
 
   initial begin
@@ -2485,6 +2720,9 @@ module cobh_rtm_tb;
       "registers": run_registers();
       "rate_8b10b": run_rate_8b10b();
       "lane_skew": run_lane_skew();
+      "latency_start": run_latency_start();
+      "latency_refill": run_latency_refill();
+      "latency_reversal": run_latency_reversal();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2492,8 +2730,10 @@ module cobh_rtm_tb;
 
   // watchdog
   initial begin
-    #200000.0;
-    report_error("watchdog: the run did not finish in 200 us");
+    while ($realtime < run_limit_ns) begin
+      #(run_limit_ns - $realtime);
+    end
+    report_error($sformatf("watchdog: the run did not finish in %0.0f us", run_limit_ns / 1000.0));
     finish_run();
   end
 

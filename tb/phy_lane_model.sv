@@ -507,6 +507,15 @@ module phy_lane_model
       if (sent - received > latency_max) begin
         latency_max = sent - received;
       end
+      if (sent - received > lane_latency[LANE]) begin
+        lane_latency[LANE] = sent - received;
+      end
+      if (sent - received > latency_limit) begin
+        if (above_first[LANE] == 0.0) begin
+          above_first[LANE] = sent;
+        end
+        above_last[LANE] = sent;
+      end
     end
 
     words = (int'(unit.nsym) + 3) / 4;

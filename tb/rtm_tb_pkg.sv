@@ -95,6 +95,10 @@ package rtm_tb_pkg;
   int          error_count = 0;
   longint      window_bits [8];
   realtime     latency_max;
+  realtime     lane_latency [8];
+  realtime     above_first [8];
+  realtime     above_last [8];
+  real         latency_limit = 40.0;
   int          streams [8];
   int          first_index [8];
   int          last_kind [8];
@@ -114,6 +118,15 @@ package rtm_tb_pkg;
     error_count++;
     if (error_count <= 200) begin
       $display("%t ERROR %s", $realtime, text);
+    end
+  endfunction
+
+  // Start a new latency record for every lane.
+  function automatic void clear_lane_latency();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_latency[lane] = 0.0;
+      above_first[lane] = 0.0;
+      above_last[lane] = 0.0;
     end
   endfunction
 

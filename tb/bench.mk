@@ -15,7 +15,8 @@ BENCH_SOURCES = $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
 
-.PHONY: bench bench-build bench-one bench-depths bench-sim bench-misses bench-long lane-bench lane-bench-build
+.PHONY: bench bench-build bench-one bench-depths bench-sim bench-misses bench-long bench-trace lane-bench \
+  lane-bench-build
 
 # Run every entry in turn and print its time; RUNS=... picks some.
 define run_all
@@ -64,6 +65,21 @@ bench-long: bench-build
 # one run with its log on the terminal: make bench-one RUN=resets
 bench-one: bench-build
 	$(BENCH_DIR)/verilator/$(BENCH_TOP) +test=$(RUN) +period_ns=$(BENCH_PERIOD)
+
+# Credit loop of lane 0, one line a cycle on each clock, outside sign-off. The trace
+# reaches into the RTL's hierarchy, so it is a separate top around the testbench, and
+# it is compiled without optimization, which takes minutes instead of 20.
+# make bench-trace RUN=full_rate FROM=3000 TO=3030
+TRACE_DIR := $(BENCH_DIR)/trace
+TRACE_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+$(TRACE_DIR)/credit_trace: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/credit_trace.sv
+	@mkdir -p $(TRACE_DIR)
+	verilator $(VERILATOR_FLAGS) -MAKEFLAGS "$(TRACE_OPT)" --top-module credit_trace --Mdir $(TRACE_DIR) -o credit_trace \
+	  $(BENCH_SOURCES) tb/credit_trace.sv > $(BENCH_DIR)/trace.log 2>&1 || (grep "%Error" $(BENCH_DIR)/trace.log | head -20; exit 1)
+
+bench-trace: $(TRACE_DIR)/credit_trace
+	$< +test=$(RUN) +period_ns=$(BENCH_PERIOD) +trace_from_ns=$(FROM) +trace_to_ns=$(TO)
 
 # The smallest and largest accepted FIFO depths, outside sign-off. The bench
 # never overrides a parameter, so each depth builds a copy of the lane with

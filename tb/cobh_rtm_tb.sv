@@ -2459,104 +2459,25 @@ module cobh_rtm_tb;
     return span;
   endfunction
 
-  // Bring the link up at every phase and follow the earliest lane over the
-  // first SKP intervals, where the fill is highest. Then bring it up again at
-  // the worst phase and follow it until a whole interval stays within the limit.
-  task automatic bring_up_latency(input string label, input int longest, output real worst, output real span);
-    real offset;
-    real highest;
-    real last;
-    int worst_phase;
-    int above;
-
-    worst = 0.0;
-    worst_phase = 0;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      restart_at_phase(phase, offset);
-      clear_lane_latency();
-      window_open = 1'b1;
-      train(3, 10000.0);
-      highest = 0.0;
-      above = 0;
-      follow_latency($sformatf("%s phase %0d/%0d", label, phase, PHASES), 0, PEAK_INTERVALS, highest, above, last);
-      window_open = 1'b0;
-      $display("%t %s phase %0d/%0d, clocks %0.3f ns after core_clk: lane 0 latency %0.2f ns", $realtime, label,
-               phase, PHASES, offset, highest);
-      if (highest > worst) begin
-        worst = highest;
-        worst_phase = phase;
-      end
-      check_traffic_errors(TRAFFIC_ERRORS);
-    end
-
-    restart_at_phase(worst_phase, offset);
-    clear_lane_latency();
-    window_open = 1'b1;
-    train(3, 10000.0);
-    highest = 0.0;
-    above = 0;
-    last = LATENCY_LIMIT_NS + 1.0;
-    for (int k = 0; k < longest && last > LATENCY_LIMIT_NS; k++) begin
-      follow_latency($sformatf("%s phase %0d/%0d again", label, worst_phase, PHASES), k, 1, highest, above, last);
-    end
-    window_open = 1'b0;
-    span = time_above($sformatf("%s phase %0d/%0d", label, worst_phase, PHASES));
-    $display("%t worst latency %s %0.2f ns at phase %0d/%0d, above %0.0f ns for %0.2f us (%0d SKP intervals)",
-             $realtime, label, worst, worst_phase, PHASES, LATENCY_LIMIT_NS, span / 1000.0, above);
-    if (last > LATENCY_LIMIT_NS) begin
-      report_error($sformatf("%s: lane 0 still above %0.0f ns after %0d SKP intervals", label, LATENCY_LIMIT_NS,
-                             longest));
-    end
-    check_traffic_errors(TRAFFIC_ERRORS);
-  endtask
-
-  // Latency right after a bring-up, with SKP ordered sets at the PCIe
-  // interval, the transmitter 300 ppm slow and the supported lane skew.
-  task automatic run_latency_start();
-    real worst;
-    real span;
-
-    run_limit_ns = 400000.0;
-    set_supported_skew();
-    set_ppm(0.0, -300.0);
-    link_up(3'd4);
-    skp_interval = SKP_BLOCKS;
-    bring_up_latency("after a bring-up", 40, worst, span);
-    $display("FIGURE latency_start_ns %0.2f", worst);
-    $display("FIGURE latency_start_above_us %0.2f", span / 1000.0);
-    if (worst > LATENCY_LIMIT_NS) begin
-      report_error($sformatf("latency %0.2f ns after a bring-up is above %0.0f", worst, LATENCY_LIMIT_NS));
-    end
-    go_idle(1'b1);
-  endtask
-
-  // The same with the receive and transmit clocks at opposite 300 ppm limits,
-  // the receiver fast, so that the fill drifts up by 0.9 words an interval
-  // against the one word that each removal takes.
-  task automatic run_latency_refill();
-    real worst;
-    real span;
-
-    run_limit_ns = 800000.0;
-    set_supported_skew();
-    set_ppm(300.0, -300.0);
-    link_up(3'd4);
-    skp_interval = SKP_BLOCKS;
-    bring_up_latency("after REFILL", 160, worst, span);
-    $display("FIGURE latency_refill_ns %0.2f", worst);
-    $display("FIGURE latency_refill_above_us %0.2f", span / 1000.0);
-    if (worst > LATENCY_LIMIT_NS) begin
-      report_error($sformatf("latency %0.2f ns after REFILL at opposite 300 ppm limits is above %0.0f", worst,
-                             LATENCY_LIMIT_NS));
-    end
-    go_idle(1'b1);
-  endtask
-
-  // Reverse the ppm sign at opposite limits. With the receiver slow the
-  // leader adds once the fill is down, so the next remove is decided only at
-  // the watermark plus the hysteresis. The receiver then turns fast, and the
-  // earliest lane is followed from the reversal, at every phase.
-  task automatic run_latency_reversal();
+  // Latency after a bring-up (latency_start, latency_refill) and after a
+  // reversal of the clock difference (latency_reversal), at 2.5 ns of lane
+  // skew with a SKP ordered set every 370 blocks. One task serves the three
+  // runs, because the simulator compiles every task call inline and a copy of
+  // the bring-up for each run made the bench take half as long again to build.
+  //
+  // latency_start: the transmitter 300 ppm slow. latency_refill: the receiver
+  // 300 ppm fast and the transmitter 300 ppm slow, so that the fill drifts up by
+  // 0.9 words an interval against the one word that each removal takes. Both
+  // follow the first intervals at every phase, then bring the link up again at
+  // the worst phase and follow it until a whole interval is within the limit.
+  // latency_reversal: brought up with the receiver slow, the clocks swap to
+  // the opposite limits after the leader's second add, so that the next remove
+  // is decided only at the watermark plus the hysteresis.
+  task automatic run_latency_transient();
+    string label;
+    string again;
+    logic reversal;
+    logic reversed;
     real offset;
     real highest;
     real last;
@@ -2564,62 +2485,105 @@ module cobh_rtm_tb;
     real span;
     real worst_span;
     int worst_phase;
+    int worst_above;
     int above;
+    int phase;
+    int passes;
+    int longest;
     int adds_from;
-    int waited;
+    int k;
 
-    run_limit_ns = 400000.0;
+    reversal = (test_name == "latency_reversal");
+    longest = (test_name == "latency_refill") ? 160 : 40;
+    passes = reversal ? PHASES : PHASES + 1;
+    run_limit_ns = 800000.0;
     set_supported_skew();
-    set_ppm(-300.0, 300.0);
+    if (test_name == "latency_start") begin
+      set_ppm(0.0, -300.0);
+    end else begin
+      set_ppm(reversal ? -300.0 : 300.0, reversal ? 300.0 : -300.0);
+    end
     link_up(3'd4);
     skp_interval = SKP_BLOCKS;
 
     worst = 0.0;
     worst_span = 0.0;
     worst_phase = 0;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      // bring-up with the receiver slow, up to the second add
-      set_ppm(-300.0, 300.0);
+    worst_above = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      // bring up at this phase, or again at the worst one
+      phase = (pass < PHASES) ? pass : worst_phase;
+      if (reversal) begin
+        set_ppm(-300.0, 300.0);
+      end
       restart_at_phase(phase, offset);
-      clear_edits();
-      train(3, 10000.0);
-      adds_from = -1;
-      waited = 0;
-      while ((adds_from < 0 || edits_added[0] < adds_from + 2) && waited < 3 * PEAK_INTERVALS) begin
-        follow_latency($sformatf("slow phase %0d/%0d", phase, PHASES), waited, 1, highest, above, last);
-        if (adds_from < 0 && edits_removed[0] > 0) begin
-          adds_from = edits_added[0];
-        end
-        waited++;
-      end
-      if (adds_from < 0 || edits_added[0] < adds_from + 2) begin
-        report_error($sformatf("phase %0d: no two SKP adds within %0d intervals with the receiver slow", phase,
-                               waited));
-      end
-
-      // receiver fast from here
-      set_ppm(300.0, -300.0);
       clear_lane_latency();
-      window_open = 1'b1;
+      clear_edits();
+      window_open = !reversal;
+      train(3, 10000.0);
+
+      // follow the earliest lane interval by interval
+      label = (test_name == "latency_start") ? "after a bring-up" : reversal ? "slow" : "after REFILL";
+      again = "";
+      if (pass == PHASES) begin
+        again = " again";
+      end
+      reversed = !reversal;
+      adds_from = -1;
       highest = 0.0;
       above = 0;
-      follow_latency($sformatf("reversal phase %0d/%0d", phase, PHASES), 0, PEAK_INTERVALS, highest, above, last);
+      last = LATENCY_LIMIT_NS + 1.0;
+      k = 0;
+      while ((!reversed && k < 3 * PEAK_INTERVALS)
+             || (reversed && k < PEAK_INTERVALS && (pass < PHASES || reversal))
+             || (reversed && pass == PHASES && k < longest && last > LATENCY_LIMIT_NS)) begin
+        follow_latency($sformatf("%s phase %0d/%0d%s", label, phase, PHASES, again), k, 1, highest, above, last);
+        k++;
+        if (!reversed && adds_from < 0 && edits_removed[0] > 0) begin
+          adds_from = edits_added[0];
+        end
+        if (!reversed && adds_from >= 0 && edits_added[0] >= adds_from + 2) begin
+          set_ppm(300.0, -300.0);
+          clear_lane_latency();
+          window_open = 1'b1;
+          label = "reversal";
+          reversed = 1'b1;
+          highest = 0.0;
+          above = 0;
+          k = 0;
+        end
+      end
       window_open = 1'b0;
-      span = time_above($sformatf("reversal phase %0d/%0d", phase, PHASES));
-      $display("%t reversal phase %0d/%0d, clocks %0.3f ns after core_clk: lane 0 latency %0.2f ns", $realtime, phase,
-               PHASES, offset, highest);
-      if (highest > worst) begin
+      if (!reversed) begin
+        report_error($sformatf("phase %0d: no two SKP adds within %0d intervals with the receiver slow", phase, k));
+      end
+      if (pass == PHASES && last > LATENCY_LIMIT_NS) begin
+        report_error($sformatf("%s: lane 0 still above %0.0f ns after %0d SKP intervals", label, LATENCY_LIMIT_NS,
+                               longest));
+      end
+
+      // keep the worst phase
+      span = time_above($sformatf("%s phase %0d/%0d", label, phase, PHASES));
+      $display("%t %s phase %0d/%0d, clocks %0.3f ns after core_clk: lane 0 latency %0.2f ns, %0d intervals above %0.0f ns",
+               $realtime, label, phase, PHASES, offset, highest, above, LATENCY_LIMIT_NS);
+      if (pass < PHASES && highest > worst) begin
         worst = highest;
         worst_phase = phase;
+      end
+      if (reversal ? phase == worst_phase : pass == PHASES) begin
         worst_span = span;
+        worst_above = above;
       end
       check_traffic_errors(TRAFFIC_ERRORS);
     end
-    $display("%t worst latency after a reversal %0.2f ns at phase %0d/%0d, above %0.0f ns for %0.2f us", $realtime,
-             worst, worst_phase, PHASES, LATENCY_LIMIT_NS, worst_span / 1000.0);
-    $display("FIGURE latency_reversal_ns %0.2f", worst);
+
+    $display("%t worst latency %s %0.2f ns at phase %0d/%0d, above %0.0f ns for %0.2f us (%0d SKP intervals)", $realtime,
+             reversal ? "after a reversal" : label, worst, worst_phase, PHASES, LATENCY_LIMIT_NS, worst_span / 1000.0,
+             worst_above);
+    $display("FIGURE %s_ns %0.2f", test_name, worst);
+    $display("FIGURE %s_above_us %0.2f", test_name, worst_span / 1000.0);
     if (worst > LATENCY_LIMIT_NS) begin
-      report_error($sformatf("latency %0.2f ns after a ppm reversal is above %0.0f", worst, LATENCY_LIMIT_NS));
+      report_error($sformatf("%s: latency %0.2f ns is above %0.0f", test_name, worst, LATENCY_LIMIT_NS));
     end
     go_idle(1'b1);
   endtask
@@ -2720,9 +2684,7 @@ module cobh_rtm_tb;
       "registers": run_registers();
       "rate_8b10b": run_rate_8b10b();
       "lane_skew": run_lane_skew();
-      "latency_start": run_latency_start();
-      "latency_refill": run_latency_refill();
-      "latency_reversal": run_latency_reversal();
+      "latency_start", "latency_refill", "latency_reversal": run_latency_transient();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

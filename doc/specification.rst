@@ -921,7 +921,8 @@ words per core cycle. Synchronizers are taken at 2.5 cycles of their clock.
 
 The credit loop runs from the row read that spends a credit to the cycle in
 which the top can spend it again. The stages below are counted from the RTL,
-at the worst phase of the PHY clocks against ``core_clk``.
+at the worst phase of the PHY clocks against ``core_clk``, and each one is
+seen in the trace of the run record "Credit loop trace".
 
 .. list-table::
    :header-rows: 1
@@ -944,28 +945,38 @@ at the worst phase of the PHY clocks against ``core_clk``.
    * - Top flop, credit counter
      - 2 core
      - 1.8
-   * - Not located in the RTL, seen in the testbench (below)
-     - 2 core
-     - 1.8
    * - Loop at the worst phase
+     - 9 core, 3 tx
+     - 11.0
+   * - Returned credit held in the counter at 32 GT/s
+     - about 2 core
+     - 1.8
+   * - Loop in use at the worst phase
      - 11 core, 3 tx
      - 12.8
    * - Wait for the slowest lane's credit
      - up to 1 word
      - 1.0
 
-The stages alone give 9 core and 3 tx cycles. Two testbench results show a
-loop about 2 core cycles longer. With 14 credits the ``full_rate`` run
-underran on two lanes, which needs a loop of more than 14 words with the
-slowest lane, and the latency measured in the ``workload`` run fits a credit
-that becomes usable 6.5 core cycles after the transmit FIFO read instead of
-4.5. The credits and the watermark are sized on the longer loop.
+From the row read decision to the first cycle that can spend the returned
+credit, the trace counts 11 core cycles (9.8 ns). Two of them pass while the
+word and its pointer are on ``tx_clk``, which the table counts as the tx
+cycles. At 32 GT/s a returned credit also waits in the counter before a read
+spends it, because a credit waits a cycle in the top even when rows are read
+as fast as credits return, and reads wait for rows and for the other lanes'
+credits. In the ``workload`` run lane 0's counter held 1.1 credits on
+average. The latency of that run fits a credit that becomes usable 6.5 core
+cycles after the transmit FIFO read, where the stages give 4.5, and the table
+takes the difference as the wait. The credits and the watermark are sized on
+the loop in use.
 
 The credits must cover the loop at the highest word rate, which is one word
-a core cycle in the ``full_rate`` run. There the loop is 14.0 words and 15.0
-with the slowest lane's credit. The ``full_rate`` run passed at all 32 phases
-with 15 credits, but with no margin, so each lane starts with 16
-(TX_CREDITS), one word more than the loop.
+a core cycle in the ``full_rate`` run. There the stages take 12.0 words at
+the worst phase (``tx_clk`` at 0.8755 ns) and 13.0 with the slowest lane's
+credit, and in the traced run lane 0's counter kept 4 of its 16 credits
+unused. The ``full_rate`` run passed at all 32 phases with 15 credits. Each
+lane starts with 16 (TX_CREDITS), which also covers the loop in use at
+32 GT/s with the spare given below.
 
 Each stage has a function:
 
@@ -988,8 +999,8 @@ transmit FIFO. A word is therefore read 16 words (16.2 ns) before the read
 that its returned credit pays for, and that credit becomes usable 6.5 core
 cycles (5.8 ns) after the transmit path reads the word. The time from row read
 to transmit FIFO read is the difference, 10.4 ns, whatever the length of the
-read path and whatever the FIFO holds. At 0.985 words/ns the loop with the
-slowest lane needs 13.6 words, so each transmit FIFO holds a spare of 2.4
+read path and whatever the FIFO holds. At 0.985 words/ns the loop in use with
+the slowest lane needs 13.6 words, so each transmit FIFO holds a spare of 2.4
 words at the worst phase.
 
 .. list-table::
@@ -1143,10 +1154,10 @@ lowest point is then -1.8 rows.
 
 Below zero the buffer runs empty and reads stop until rows arrive, so the
 transmit FIFOs pay out the missing words from their spare. That spare is the
-16 credits less the loop at the worst phase (12.6 words) less the slowest
-lane's word, 2.4 words. It covers the follower's 0.8 words with 1.6 words
-left, and its 1.8 words after an uneven REFILL with 0.6 left, while the leader
-stays 0.1 row above empty.
+16 credits less the loop in use at the worst phase (12.6 words) less the
+slowest lane's word, 2.4 words. It covers the follower's 0.8 words with 1.6
+words left, and its 1.8 words after an uneven REFILL with 0.6 left, while the
+leader stays 0.1 row above empty.
 
 The highest fill comes after the other reversal. After an add the remove
 level is the target plus the hysteresis, 6 rows, and a crossing at a peak of

@@ -479,8 +479,8 @@ use and the rule holds the fill itself at the watermark. At lower rates the
 credit loop needs fewer words, and the spare credits fill the transmit FIFOs
 instead of the buffer. Deciding on the fill alone would then see an empty
 buffer and add on every set until the transmit FIFOs held 16 words. REFILL
-fills to the same target, so the block starts forwarding in balance at every
-rate.
+fills to the same target. At 32 GT/s the block still starts forwarding well
+above it, as "Latency and credits" describes.
 
 A block alone (``CONTROL.skp_paired`` = 0, the reset value) decides in any
 cycle with no decision outstanding and sends the command with the next row
@@ -1049,12 +1049,45 @@ words at the worst phase.
      -
      - 39.5
 
-The fill leaves the band for a time in two cases at opposite 300 ppm limits
-(see "Watermark"). After a reversal it can reach 3.9 rows above the
-watermark, 40.4 ns for the earliest lane, for up to one SKP interval. After
-REFILL it can reach 4.9 rows above, 41.4 ns, and comes down by about 0.1 row
-an interval. The requirement limits the latency at the watermark, where it is
-36.4 ns.
+The fill leaves the band for a time after a bring-up and after a reversal
+of the clock difference. The runs below follow the earliest lane at 2.5 ns of
+skew, interval by interval, with a SKP ordered set every 370 blocks, and
+report the worst of eight start phases (run record "Pause steps and latency
+transients").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clocks
+     - Highest latency
+     - Time above 40 ns
+   * - ``latency_start``, after a bring-up
+     - ``tx_clk`` 300 ppm slow
+     - 49.95 ns
+     - 28.0 us, 19 SKP intervals
+   * - ``latency_refill``, after a bring-up
+     - ``rx_clk`` 300 ppm fast, ``tx_clk`` 300 ppm slow
+     - 50.88 ns
+     - 166.6 us, 111 SKP intervals
+   * - ``latency_reversal``, after the leader's adds
+     - from ``rx_clk`` slow and ``tx_clk`` fast to the opposite limits
+     - 39.72 ns
+     - none
+
+After a bring-up the fill stands at 15 to 18 rows, 11 to 14 above the
+watermark, and the latency misses the limit by about 10 ns until the
+removals have taken the excess out, one word an interval less the drift.
+REFILL promises the watermark plus one row for each credit as if the
+transmitters drained the 16 credited rows as they are read. The first word
+reaches the transmit path about 8 ns after the first read, and rows keep
+arriving at 0.875 a cycle meanwhile. The first SKP decision after REFILL is
+also an add, because the unused credits start at 16 after the flush, so for
+the first 16 cycles of FORWARD the words held count the fill alone. Both are
+in the RTL and are not fixed. After a reversal the fill peaks 3 rows above
+the watermark and then falls by only 0.1 row an interval at opposite limits,
+because each remove is offset by 0.9 words of drift. The requirement limits
+the latency at the watermark, where it is 36.4 ns.
 
 The total at the watermark holds for the latest lane. An earlier lane waits
 for the latest one before its receive FIFO is popped, which adds the line
@@ -1147,10 +1180,11 @@ less the hysteresis.
      - -0.8
 
 REFILL stops popping once the watermark and a full credit window are
-promised, but the pops in flight still land, so forwarding can start up to 3
-words above the target. A follower never trims its own fill, so after REFILL
-the two blocks of a direction can hold fills a word apart, and the follower's
-lowest point is then -1.8 rows.
+promised, but the pops in flight still land, so REFILL ends up to 3 words
+above the target. At 32 GT/s the words held then rise to about 11 above it
+before the first word leaves (see "Latency and credits"). A follower never
+trims its own fill, so after REFILL the two blocks of a direction can hold
+fills a word apart, and the follower's lowest point is then -1.8 rows.
 
 Below zero the buffer runs empty and reads stop until rows arrive, so the
 transmit FIFOs pay out the missing words from their spare. That spare is the
@@ -1162,8 +1196,9 @@ leader stays 0.1 row above empty.
 The highest fill comes after the other reversal. After an add the remove
 level is the target plus the hysteresis, 6 rows, and a crossing at a peak of
 the row pattern and the edit up to one interval later take the fill to 7.9
-rows, 3.9 above the watermark. After REFILL, 3 words above the target, the
-pattern row and the first edit take it to 8.9 rows.
+rows, 3.9 above the watermark. The ``latency_reversal`` run read 7 rows at
+most, 39.72 ns for the earliest lane. After REFILL the fill was 15 to 18 rows
+in the ``latency_start`` and ``latency_refill`` runs.
 
 ``FIFO_DEPTH`` sets the depth of both crossing FIFOs. The transmit FIFO must
 hold every credited word when ``tx_clk`` stops, plus the second word that a
@@ -1444,10 +1479,26 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Symbol streams, credits at symbol edits
    * - ``lane_skew``
      - 2.5 ns and 7.5 ns of lane skew at 32 GT/s, ``rx_clk_7`` stopped for
-       24 ns and 16 ns, lane 5 missing a SKP ordered set at 2.5 GT/s
+       24 ns and 16 ns behind ``rx_idle_7``, lane 5 missing a SKP ordered set
+       at 2.5 GT/s
      - Forwarding inside the arming window and re-flush beyond it,
        ``latency_skew_ns``, dropped words, ``status[8]`` and
        ERRORS.rx_overflow
+   * - ``latency_start``
+     - 2.5 ns of lane skew, ``tx_clk`` 300 ppm slow, a SKP ordered set every
+       370 blocks, eight start phases. It fails on this design, so it is run
+       by ``make bench-misses`` and not in sign-off
+     - ``latency_start_ns`` of the earliest lane over the first SKP
+       intervals, and its time above 40 ns at the worst phase
+   * - ``latency_refill``
+     - The same with ``rx_clk`` 300 ppm fast and ``tx_clk`` 300 ppm slow. It
+       fails on this design and is run by ``make bench-misses``
+     - ``latency_refill_ns`` and its time above 40 ns
+   * - ``latency_reversal``
+     - The same clocks, swapped until the leader adds and swapped back, at
+       eight start phases. It takes about 200 us of simulated time, so it is
+       run by ``make bench-long`` and not in sign-off
+     - ``latency_reversal_ns`` from the reversal on
 
 .. list-table::
    :header-rows: 1
@@ -1474,8 +1525,15 @@ length. Each run prints its figures as ``FIGURE name value``.
      - ``lane_skew``
      - ``latency_ns`` with 2.5 ns of skew, the supported skew at 32 GT/s
      - 40 or less
+   * - ``latency_start_ns``, ``latency_refill_ns``, ``latency_reversal_ns``
+     - the runs of the same names
+     - Highest latency of the earliest lane, at 2.5 ns of skew and the worst
+       of eight start phases, over whole SKP intervals from the bring-up or
+       the reversal
+     - 40 or less
 
-The testbench also runs at the smallest and largest ``FIFO_DEPTH``. A
+The testbench also runs at the smallest and largest ``FIFO_DEPTH``. Every run
+checks that the PHY stops ``rx_clk_<i>`` only while ``rx_idle_<i>`` is 1. A
 second bench, ``rtm_lane_tb``, drives the ports of one lane partition
 directly, for the partition's own rules that the sequencer never exercises
 (see "Cobh-RTM test notes", section "Lane bench"). The

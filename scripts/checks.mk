@@ -10,6 +10,10 @@ export KIT
 
 CHECK_DIR := $(BUILD)/checks
 
+# Placed top, the released one unless given
+TOP_DIR ?= $(BUILD)/cobh_rtm
+TOP_PLACED_DB ?= $(TOP_DIR)/place.odb
+
 .PHONY: check-floorplan-rtm_lane check-floorplan-cobh_rtm check-floorplan-bad check-floorplan-cobh_rtm-bad def-rtm_lane
 
 # Hold the globally placed partition to the floorplan and scan targets
@@ -18,7 +22,7 @@ check-floorplan-rtm_lane: $(BUILD)/rtm_lane/gpl.odb scripts/check_floorplan.tcl
 	LEVEL=rtm_lane DATABASE=$< $(call layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_rtm_lane.log)
 	grep -E "^(check|floorplan)" $(CHECK_DIR)/floorplan_rtm_lane.log
 
-check-floorplan-cobh_rtm: $(BUILD)/cobh_rtm/place.odb scripts/check_floorplan.tcl
+check-floorplan-cobh_rtm: $(TOP_PLACED_DB) scripts/check_floorplan.tcl
 	mkdir -p $(CHECK_DIR)
 	LEVEL=cobh_rtm DATABASE=$< $(call layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_cobh_rtm.log)
 	grep -E "^(check|floorplan)" $(CHECK_DIR)/floorplan_cobh_rtm.log
@@ -35,7 +39,7 @@ check-floorplan-bad: $(BUILD)/rtm_lane/gpl.odb scripts/check_floorplan.tcl tests
 
 # Show the check failing on the placed top with one lockup latch taken out of the core_clk chain
 # The target passes only when the check fails on the missing latch.
-check-floorplan-cobh_rtm-bad: $(BUILD)/cobh_rtm/place.odb scripts/check_floorplan.tcl tests/cases/scan_no_lockup.tcl
+check-floorplan-cobh_rtm-bad: $(TOP_PLACED_DB) scripts/check_floorplan.tcl tests/cases/scan_no_lockup.tcl
 	mkdir -p $(CHECK_DIR)
 	if LEVEL=cobh_rtm DATABASE=$< EDIT=tests/cases/scan_no_lockup.tcl \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_cobh_rtm_bad.log); then \

@@ -8,15 +8,16 @@ endif
 LAYOUT_CHECK_DIR := $(BUILD)/checks
 BAD_CASE_DIR := $(LAYOUT_CHECK_DIR)/bad_cases
 
-# Routed inputs
+# Routed inputs, of the released top unless TOP_DIR names the ECO's
 # A % in a SPEF name stands for the corner (slow or fast), for the sign-off command's files.
-FLAT_TOP_NETLIST ?= $(BUILD)/cobh_rtm/final.v
+TOP_DIR ?= $(BUILD)/cobh_rtm
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_LANE_NETLIST ?= $(BUILD)/rtm_lane/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/cobh_rtm/final.spef
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
 FLAT_LANE_SPEF ?= $(BUILD)/rtm_lane/final.spef
-FLAT_TOP_DEF ?= $(BUILD)/cobh_rtm/final.def
+FLAT_TOP_DEF ?= $(TOP_DIR)/final.def
 LANE_FINAL_DB ?= $(BUILD)/rtm_lane/final.odb
-TOP_FINAL_DB ?= $(BUILD)/cobh_rtm/final.odb
+TOP_FINAL_DB ?= $(TOP_DIR)/final.odb
 
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast

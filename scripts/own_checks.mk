@@ -26,8 +26,10 @@ $(SCAN_DIR)/cells.v: $(CELL_MODELS)
 	mv $@.new $@
 
 # Netlists: the finished one where it exists, else the globally placed one
+# The top is the released one unless TOP_DIR names the ECO's.
+TOP_DIR ?= $(BUILD)/cobh_rtm
 LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/rtm_lane/final.v) $(BUILD)/rtm_lane/gpl.v)
-TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/cobh_rtm/final.v) $(BUILD)/cobh_rtm/gpl.v)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/gpl.v)
 
 SCAN_SOURCES := models/fakeregfile_64x64.sv scripts/scan_shift/scan_shifter.sv
 
@@ -82,7 +84,8 @@ check-scan-cobh_rtm-bad: $(SCAN_DIR)/cells.v $(SCAN_SOURCES) scripts/scan_shift/
 	@grep -q "^SCAN FAIL" $(SCAN_DIR)/cobh_rtm_cut.log || { echo "the scan check gave no verdict on the cut chain"; exit 1; }
 	@echo "the scan check failed on the cut chain, as it must"
 
-# Four-state reset check of the RTL top
+# Four-state reset check of the RTL top, this checkout's unless RESET_RTL gives the ECO's
+RESET_RTL ?= $(TOP_RTL)
 RESET_MODELS := models/fakeregfile_64x64.sv $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # reset run as one command: $(call reset_run,NAME,RTL_FILES)
@@ -98,19 +101,19 @@ define reset_run
   test $$status -eq 0 && grep -q "^RESET PASS" $(RESET_DIR)/$(1).log )
 endef
 
-check-reset: $(TOP_RTL) $(RESET_MODELS) scripts/reset_check/reset_tb.sv
-	@$(call reset_run,cobh_rtm,$(TOP_RTL))
+check-reset: $(RESET_RTL) $(RESET_MODELS) scripts/reset_check/reset_tb.sv
+	@$(call reset_run,cobh_rtm,$(RESET_RTL))
 
 # Show the reset check failing on a copy of the RTL whose mgmt_ack flop has lost its reset
 # The target passes only when the check fails with its own verdict.
-RESET_BAD_FILE := rtl/top/reg_port.sv
+RESET_BAD_FILE := $(filter %rtl/top/reg_port.sv,$(RESET_RTL))
 RESET_BAD_COPY := $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE))
 
-check-reset-bad: $(TOP_RTL) $(RESET_MODELS) scripts/reset_check/reset_tb.sv tests/cases/reset_bad_ack.sed
+check-reset-bad: $(RESET_RTL) $(RESET_MODELS) scripts/reset_check/reset_tb.sv tests/cases/reset_bad_ack.sed
 	mkdir -p $(RESET_DIR)/bad
 	sed -f tests/cases/reset_bad_ack.sed $(RESET_BAD_FILE) > $(RESET_BAD_COPY)
 	@! cmp -s $(RESET_BAD_FILE) $(RESET_BAD_COPY) || { echo "the bad case changed nothing"; exit 1; }
-	@if $(call reset_run,broken,$(filter-out $(RESET_BAD_FILE),$(TOP_RTL)) $(RESET_BAD_COPY)); then \
+	@if $(call reset_run,broken,$(filter-out $(RESET_BAD_FILE),$(RESET_RTL)) $(RESET_BAD_COPY)); then \
 	  echo "the reset check passed a flop without reset"; exit 1; fi
 	@grep -q "^RESET FAIL" $(RESET_DIR)/broken.log || { echo "the reset check gave no verdict on the bad case"; exit 1; }
 	@echo "the reset check failed on the bad case, as it must"

@@ -9,11 +9,16 @@ KIT ?= $(FLOW_HOME)/platforms/asap7
 POWER_DIR := $(BUILD)/checks/power
 POWER_TIMEOUT ?= 5400
 
-# Routed netlists and parasitics of both levels
-POWER_TOP_NETLIST ?= $(BUILD)/cobh_rtm/final.v
+# Routed netlists and parasitics of both levels, of the released top unless TOP_DIR names the ECO's
+TOP_DIR ?= $(BUILD)/cobh_rtm
+POWER_TOP_NETLIST ?= $(TOP_DIR)/final.v
 POWER_LANE_NETLIST ?= $(BUILD)/rtm_lane/final.v
-POWER_TOP_SPEF ?= $(BUILD)/cobh_rtm/final.spef
+POWER_TOP_SPEF ?= $(TOP_DIR)/final.spef
 POWER_LANE_SPEF ?= $(BUILD)/rtm_lane/final.spef
+
+# Testbench that gives the windows and the activity, and its sources
+POWER_BENCH ?= $(BENCH_DIR)/verilator/$(BENCH_TOP)
+POWER_BENCH_FILES ?= $(BENCH_FILES)
 
 # Runs and windows: each window is printed by the testbench as FIGURE NAME_start_ns and NAME_end_ns
 POWER_WINDOWS := load:workload idle:idle_rate
@@ -34,8 +39,9 @@ $(POWER_DIR)/cells.v: scripts/power/cell_models.py $(KIT)/verilog/stdcell/empty.
 
 # Window times from the RTL runs
 # The testbench runs the same on the netlists, which the gate-level run checks by the
-# start time that it prints.
-$(POWER_DIR)/windows.txt: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+# start time that it prints. The file list names the testbench's sources, so the windows are
+# taken again when the check moves between the released top and the ECO.
+$(POWER_DIR)/windows.txt: $(POWER_BENCH) $(POWER_DIR)/files.f
 	mkdir -p $(@D)
 	rm -f $@.new
 	for entry in $(POWER_WINDOWS); do \
@@ -59,11 +65,11 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) --t
 $(POWER_DIR)/files.f: $(POWER_DIR)/cells.v $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) FORCE
 	mkdir -p $(@D)
 	printf '%s\n' $(POWER_DIR)/cells.v $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) models/fakeregfile_64x64.sv \
-	  $(BENCH_FILES) scripts/power/power_bench.sv > $@.new
+	  $(POWER_BENCH_FILES) scripts/power/power_bench.sv > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(POWER_DIR)/obj/power_bench: $(POWER_DIR)/files.f $(POWER_DIR)/cells.v $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) \
-  models/fakeregfile_64x64.sv $(BENCH_FILES) scripts/power/power_bench.sv
+  models/fakeregfile_64x64.sv $(POWER_BENCH_FILES) scripts/power/power_bench.sv
 	@echo "power: building the gate-level testbench"
 	@start=$$(date +%s); \
 	$(VERILATE) $(POWER_VERILATOR_FLAGS) --top-module power_bench --Mdir $(POWER_DIR)/obj -o power_bench \

@@ -32,7 +32,6 @@ include scripts/power_checks.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/layout_checks.mk
-include scripts/handoff.mk
 include scripts/model.mk
 
 export BUILD THREADS
@@ -251,26 +250,40 @@ clean:
 	rm -rf $(BUILD)/rtm_lane $(BUILD)/cobh_rtm
 
 # Whole sign-off
-# Both levels are built to GDS, the lane's run comes first because the top's check of the
-# levels reads it, and the project's own checks follow. Every step runs even after a failure,
-# and the target fails if any of them did.
+# Both levels and the ECO are built to GDS. The lane's run comes first because the top's check
+# of the levels reads it. The released configurations still judge the released layouts, the
+# ECO's judges release 1.1, and the project's own checks then run on the ECO. Every step runs
+# even after a failure, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
 
-# Give SIGNOFF_ARGS=--record to write the figures of both runs to runs/signoff.csv
+# Give SIGNOFF_ARGS=--record to write the figures of all three runs to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_lane check-scan-cobh_rtm \
   check-reset check-flat-timing check-clocks check-vt-util check-idle-power check-liberty-flat
 
-.PHONY: signoff
+.PHONY: signoff own-checks-eco
 signoff:
-	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
+	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm eco-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
 	  picture-regions-rtm_lane picture-regions-cobh_rtm
 	status=0; \
 	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/cobh_rtm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
+
+# Own checks on the ECO's layout, its patched RTL and its testbench
+# The ECO has no placed stage of its own, so the floorplan check reads its final database.
+# The RTL list is read from the patched copy when this recipe starts, after eco-src.
+ECO_CHECK_INPUTS = TOP_DIR=$(ECO_DIR) TOP_PLACED_DB=$(ECO_DIR)/final.odb RESET_RTL="$(ECO_RTL)" \
+  POWER_BENCH=$(ECO_BENCH) POWER_BENCH_FILES="$(ECO_BENCH_FILES)"
+
+own-checks-eco: eco-src
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_INPUTS)
 
 # Hand-off tables, which read the build through a content stamp of their own
 include scripts/tables.mk
 include eco/eco.mk
+
+# Hand-off of release 1.1, which reads the ECO's folders
+include scripts/handoff.mk

@@ -54,6 +54,17 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(STAMPS)/synth-cobh_rtm_eco.sum
 	  (echo "cobh_rtm must instantiate rtm_lane without a parameter override, as a hardened block"; exit 1)
 	cp $(ECO_DIR)/synth/synth.v $@
 
+# Testbench of the patched sources, for the own checks on the ECO
+ECO_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_BENCH_MODELS := $(patsubst models/%,$(ECO_SRC)/models/%,$(BENCH_MODELS))
+
+$(ECO_BENCH): $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) \
+	  $(ECO_RTL) $(ECO_BENCH_MODELS) $(ECO_BENCH_FILES) > $(@D)/../verilator.log 2>&1 || \
+	  (grep "%Error" $(@D)/../verilator.log | head -20; exit 1)
+
 # Logic that differs from the released netlist
 ECO_DIFF_LIBS := $(CELL_LIBS)
 ECO_DIFF_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/rtm_lane/rtm_lane.lef
@@ -71,6 +82,17 @@ $(ECO_DIR)/diff.tcl: $(ECO_DIR)/synth.v $(BUILD)/cobh_rtm/final.v eco/netlist_di
 eco-except: $(ECO_DIR)/removed_cells.txt
 	$(PYTHON_EXE) eco/frozen_except.py $< signoff/cobh_rtm_eco.toml
 	signoff validate signoff/cobh_rtm_eco.toml
+
+# Folder in which cobh_rtm is the ECO's layout and rtm_lane the released lane
+# Flow scripts find the top under $BUILD by themselves, so a session that must read the
+# ECO's layout runs with BUILD=$(ECO_LEVELS).
+ECO_LEVELS := $(BUILD)/eco/levels
+
+define eco_levels
+mkdir -p $(ECO_LEVELS)
+ln -sfn ../../$(notdir $(ECO_DIR)) $(ECO_LEVELS)/cobh_rtm
+ln -sfn ../../rtm_lane $(ECO_LEVELS)/rtm_lane
+endef
 
 # Layout stages on the released database, each saved for the next
 ECO_LAYOUT_ENV = FUNC_SDC=$(SDC_cobh_rtm) FAST_LIBS="$(FAST_LIBS)"

@@ -7,7 +7,7 @@ endif
 
 HANDOFF := $(BUILD)/handoff
 STAMPS ?= $(BUILD)/stamps
-HANDOFF_RAW := $(BUILD)/cobh_rtm/views
+HANDOFF_RAW := $(ECO_DIR)/views
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 KIT_CORNER_slow := SS
@@ -24,21 +24,27 @@ HANDOFF_FILES := $(TOP_VIEWS) $(LANE_HANDOFF_VIEWS) \
 
 handoff: $(HANDOFF)/MANIFEST
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl
-	tclsh scripts/write_manifest.tcl $(HANDOFF) > $@.new
+# Release 1.1 hands off the ECO's top beside the released lane.
+HANDOFF_SOURCES := "cobh_rtm: ECO layout of the released top ($(ECO_DIR)), patches $(or $(notdir $(ECO_PATCHES)),none)" \
+  "rtm_lane: released partition ($(BUILD)/rtm_lane)"
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO_SRC)/applied
+	tclsh scripts/write_manifest.tcl $(HANDOFF) $(HANDOFF_SOURCES) > $@.new
 	mv $@.new $@
 	cat $@
 
 # Top timing models and abstract, a session per corner
 # The committed inputs count by content, through the stamps that the Makefile defines, so a
 # fresh checkout does not write the views again.
-# Each session loads the lane's view of its own corner, and the SRAM's typical view.
-TOP_VIEW_INPUTS := $(BUILD)/cobh_rtm/final.odb $(BUILD)/cobh_rtm/final.spef $(BUILD)/rtm_lane/rtm_lane.lef \
+# Each session loads the lane's view of its own corner, and the SRAM's typical view. The flow
+# scripts read the top from $BUILD/cobh_rtm, so they get the ECO's through $(ECO_LEVELS).
+TOP_VIEW_INPUTS := $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(BUILD)/rtm_lane/rtm_lane.lef \
   $(STAMPS)/views-cobh_rtm.sum
 
 $(HANDOFF_RAW)/cobh_rtm_%.done: $(TOP_VIEW_INPUTS) $(BUILD)/rtm_lane/rtm_lane_%.lib
 	mkdir -p $(HANDOFF_RAW)
-	LEVEL=cobh_rtm CORNER=$* FUNC_SDC=constraints/cobh_rtm/view.sdc VIEW_DIR=$(HANDOFF_RAW) \
+	$(eco_levels)
+	BUILD=$(ECO_LEVELS) LEVEL=cobh_rtm CORNER=$* FUNC_SDC=constraints/cobh_rtm/view.sdc VIEW_DIR=$(HANDOFF_RAW) \
 	  CELL_LIBS="$(call corner_libs,$(KIT_CORNER_$*))" \
 	  $(call layout,flow/lib/write_block_views.tcl,$(HANDOFF_RAW)/cobh_rtm_$*.log)
 	grep -E "^(view|abstract):" $(HANDOFF_RAW)/cobh_rtm_$*.log
@@ -50,10 +56,11 @@ $(HANDOFF_RAW)/cobh_rtm.lef: $(HANDOFF_RAW)/cobh_rtm_slow.done
 	@test -f $@
 
 # Constraints of each mode, with every port budget resolved on the routed trees
-$(HANDOFF_RAW)/cobh_rtm_%.sdc: $(BUILD)/cobh_rtm/final.odb $(BUILD)/cobh_rtm/final.spef $(BUILD)/rtm_lane/rtm_lane_slow.lib \
+$(HANDOFF_RAW)/cobh_rtm_%.sdc: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(BUILD)/rtm_lane/rtm_lane_slow.lib \
   $(STAMPS)/sdc-%-cobh_rtm.sum
 	mkdir -p $(HANDOFF_RAW)
-	LEVEL=cobh_rtm MODE_SDC=constraints/cobh_rtm/$*.sdc SDC_OUT=$@ \
+	$(eco_levels)
+	BUILD=$(ECO_LEVELS) LEVEL=cobh_rtm MODE_SDC=constraints/cobh_rtm/$*.sdc SDC_OUT=$@ \
 	  $(call layout,flow/lib/write_mode_sdc.tcl,$(HANDOFF_RAW)/cobh_rtm_$*_sdc.log)
 
 # Generated views and constraints
@@ -68,10 +75,10 @@ mkdir -p $(HANDOFF)
 endef
 
 $(HANDOFF)/cobh_rtm.lef: $(HANDOFF_RAW)/cobh_rtm.lef
-	$(call mark_generated,# $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm),$<,$@)
+	$(call mark_generated,# $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm ECO),$<,$@)
 
 $(HANDOFF)/cobh_rtm_%.lib: $(HANDOFF_RAW)/cobh_rtm_%.lib
-	$(call mark_generated,/* $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm) $(TOP_LIB_NOTE) */,$<,$@)
+	$(call mark_generated,/* $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm ECO) $(TOP_LIB_NOTE) */,$<,$@)
 
 $(HANDOFF)/rtm_lane.lef: $(BUILD)/rtm_lane/rtm_lane.lef
 	$(call mark_generated,# $(call generated_by,flow/lib/write_views.tcl,rtm_lane),$<,$@)
@@ -81,24 +88,22 @@ $(HANDOFF)/rtm_lane_%.lib: $(BUILD)/rtm_lane/rtm_lane_%.lib
 
 # Reject a constraint file that leans on another file or on this machine
 $(HANDOFF)/cobh_rtm_%.sdc: $(HANDOFF_RAW)/cobh_rtm_%.sdc
-	$(call mark_generated,# $(call generated_by,flow/lib/write_mode_sdc.tcl,cobh_rtm with constraints/cobh_rtm/$*.sdc),$<,$@.new)
+	$(call mark_generated,# $(call generated_by,flow/lib/write_mode_sdc.tcl,cobh_rtm ECO with constraints/cobh_rtm/$*.sdc),$<,$@.new)
 	@if grep -nE "^\s*source|/opt/|/var/|/home/|/tmp/|$(BUILD)/|$$PWD" $@.new; then \
 	  echo "handoff: $@ is not stand-alone"; exit 1; fi
 	mv $@.new $@
 
-# Layout, netlists and parasitics of both levels
+# Layout, netlists and parasitics of the ECO's top and the released lane
 # The kit has one set of extraction rules, so the one SPEF of each level serves every corner.
-$(HANDOFF)/%.gds: $(BUILD)/%/final.gds
-	mkdir -p $(HANDOFF)
-	cp $< $@
+HANDOFF_FROM_cobh_rtm := $(ECO_DIR)
+HANDOFF_FROM_rtm_lane := $(BUILD)/rtm_lane
 
-$(HANDOFF)/%.v: $(BUILD)/%/final.v
+define handoff_copy
+$(HANDOFF)/$(1).$(2): $(HANDOFF_FROM_$(1))/final.$(2)
 	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/%.spef: $(BUILD)/%/final.spef
-	mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $$< $$@
+endef
+$(foreach level,cobh_rtm rtm_lane,$(foreach kind,gds v spef,$(eval $(call handoff_copy,$(level),$(kind)))))
 
 # Committed views
 # views/ holds the abstracts and timing models of both levels, and the sign-off rebuilt check

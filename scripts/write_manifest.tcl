@@ -13,6 +13,11 @@ set tree [expr {$changes eq "" ? "clean" : "modified ([llength [split $changes \
 puts "# Cobh-RTM hand-off"
 puts "commit $commit"
 puts "tree $tree"
+
+# Name the layout that each level comes from
+foreach source [lrange $argv 1 end] {
+  puts "source $source"
+}
 puts "# One SPEF a level serves the slow, typical and fast corners, because the kit has one set of extraction rules."
 puts "# size (bytes), sha256, file"
 

@@ -256,12 +256,3 @@ sources.VSS = [
   ["M9", 340.96, 130.0],
   ["M9", 340.96, 136.0]
 ]
-
-# Committed views, rebuilt by make handoff
-[[rebuilt]]
-committed = "views/cobh_rtm/cobh_rtm.lef"
-built = "build/handoff/cobh_rtm.lef"
-
-[[rebuilt]]
-committed = "views/cobh_rtm/cobh_rtm_*.lib"
-built = "build/handoff/cobh_rtm_*.lib"

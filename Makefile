@@ -261,16 +261,20 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_lane check-scan-cobh_rtm \
   check-reset check-flat-timing check-clocks check-vt-util check-idle-power check-liberty-flat
 
+# A failure is kept in a file, not a shell variable, so that the line that starts the own
+# checks holds no sign-off run, which make -n would otherwise start with it.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 .PHONY: signoff own-checks-eco
 signoff:
 	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm eco-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
 	  picture-regions-rtm_lane picture-regions-cobh_rtm
-	status=0; \
-	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/cobh_rtm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cobh_rtm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
+	@! test -f $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or an own check failed"; exit 1; }
 
 # Own checks on the ECO's layout, its patched RTL and its testbench
 # The ECO has no placed stage of its own, so the floorplan check reads its final database.

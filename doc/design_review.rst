@@ -10,8 +10,11 @@ A review of the latency change by a reviewer who had no part in it gave rows
 L1 to L8. Two changes of the SKP decision and the peer handshake were tried for
 row L2 and reviewed in the same way. The review of the first gave rows P1 to
 P7 and that of the second rows T1 to T7. Neither change is in the design, so
-the rows that only concern them are closed by its withdrawal, and the rest are
-open. Each row gives the failing case, its severity, the fix that the specification now
+the rows that only concern them are closed by its withdrawal. The third
+change, the release 1.1 ECO (eligible sets, marks and commits, and the set
+count of row P6), was model-checked before its RTL was written and reviewed
+by a reviewer who had the requirements, the specification, the change and the
+model. That review gave rows E1 to E8. Each row gives the failing case, its severity, the fix that the specification now
 carries and the run or check that covers it. Run names are those of the
 top-level testbench, given in the specification under "Verification".
 
@@ -263,14 +266,15 @@ top-level testbench, given in the specification under "Verification".
        blocks. A newer decision replaces one that the follower still holds,
        and the older edit is lost, leaving its fill one row off each time.
      - high, in the design before the latency change
-     - Open. The specification states the behaviour. Deciding on a set's
-       first row (P rows) and then on the first set of a group, with each
-       block naming the set from its own stream (T rows), were tried and
-       withdrawn. The remaining proposal is a peer bit that marks each set
-       that the leader reads, so that the follower counts the leader's sets
-       against its own from a set that both have read.
-     - ``skp_peer_runs`` fails, with a follower 30 core cycles behind that
-       loses five of six decisions on consecutive sets; open
+     - Fixed in release 1.1 by an ECO, after two changes were withdrawn
+       (P and T rows). The blocks edit only eligible sets, which each names
+       from its own stream, the leader decides only on a set that its
+       partner has marked, and both edit the next eligible set (rows E1 to
+       E8). A flush of one block alone can still leave one set edited in one
+       block only, which the specification gives as the outcome.
+     - Release 1.0 fails ``skp_peer_runs`` (a follower 30 core cycles behind
+       lost five of six decisions). The ECO's testbench runs of each L2
+       case and of the model's counterexamples, and ``make model``
    * - L3
      - With 15 credits the loop at one word a core cycle is 15.0 words with
        the slowest lane's credit, which leaves almost no margin. With 14
@@ -332,16 +336,17 @@ top-level testbench, given in the specification under "Verification".
        rows. A decision taken on the first rides on the second set's row,
        so the leader edits the second set and a follower two sets later.
      - high
-     - Open, part of L2. The design decides on any cycle, and the same
-       happens when a decision falls on the row before such a pair.
-     - None, open
+     - Fixed in release 1.1: sets sent back to back are not eligible, and
+       a pair edits only eligible sets.
+     - ECO testbench, back-to-back case
    * - P2
      - A flush of one block alone restarts its count of sets, so the
        leader's count bit can name a different set at the follower until
        the next electrical idle.
      - high, in the design before the change
-     - Open, part of L2.
-     - None, open
+     - Fixed in release 1.1: the first set after a flush is not eligible,
+       and the leader decides only on a set that its partner has marked.
+     - ECO testbench, flush case
    * - P3
      - Sampling the levels only on a set's first row can meet the peak of
        the row pattern every time.
@@ -368,10 +373,9 @@ top-level testbench, given in the specification under "Verification".
        top, so every later command names a set that the lanes pass by and
        the block's edits stop until the next flush.
      - high, in the design before the change
-     - Open. The specification states the behaviour. The fix is to count
-       set starts in the reference lane by the lane editor's rules; the
-       second change did so, and its review found that count correct.
-     - None, open
+     - Fixed in release 1.1: the top counts set starts in the reference
+       lane by the lane editor's rules.
+     - ``skp_8b10b_double`` fails on release 1.0 and passes on the ECO
    * - P7
      - The model test of the change did not model a follower.
      - low
@@ -390,9 +394,9 @@ top-level testbench, given in the specification under "Verification".
        flush reaches the follower before it has read the set, or while it
        is still in REFILL, and the follower edits a later set or none.
      - high
-     - Open, part of L2. The leader needs to know that its partner
-       forwards and that both have read a common set.
-     - None, open
+     - Fixed in release 1.1: the leader decides only on a set that its
+       partner has marked, so both have read it.
+     - ECO testbench, relock case
    * - T3
      - A level crossed before a decision is seen again until the edit
        lands, so one crossing gave two edits and a lowest fill of -1.8
@@ -428,3 +432,80 @@ top-level testbench, given in the specification under "Verification".
      - low
      - Closed with the change.
      - None
+   * - E1
+     - One block relocks alone at 32 GT/s. It starts forwarding 11 to 14
+       rows above the watermark while the other block stays near it. If the
+       leader relocked, the follower copies each remove that brings the
+       leader's fill down and runs out of words after about 7 of them, so its
+       lanes underrun. If the follower relocked, it keeps its excess until
+       the next electrical idle, its lanes run at about 50 ns, and with the
+       skew that can pass the arming check its stream can fall outside the
+       match window, so neither block edits and both fills drift.
+     - high
+     - Open. The specification's offset table holds only while both blocks
+       refill together, and it now says so. The proposed fixes are to relock
+       both blocks when one relocks alone (a code on the peer word, which
+       the model must then cover) or to end REFILL nearer the watermark
+       (see ``latency_after_refill`` in the pending list). Neither is in
+       release 1.1.
+     - None, open; a run of the model's F1 case held for 30 SKP intervals
+       at opposite 300 ppm limits would show it
+   * - E2
+     - The change came without reference-model code for the finder, marks,
+       window and skp_late, and without the bench runs of the model's
+       counterexamples.
+     - medium
+     - The model's counterexamples and the review table's L2 cases are runs
+       of the ECO's testbench. The Python reference model carries the new
+       peer word and error mask only, and the sequencer's new state is
+       checked by the testbench and the Murphi model instead.
+     - ECO testbench runs (see the specification's verification table)
+   * - E3
+     - The set-start compares follow the SRAMs' read data through the
+       40-bit reference-lane multiplexer, a deep path into ``row_parity``
+       and the flags of the row just read.
+     - medium
+     - The compares feed only flops beside the macros, and nothing of the
+       read row reaches the lanes' command or ``peer_out``. The routed ECO
+       meets timing at the slow corner, with little margin (see the run
+       record of the ECO).
+     - ECO sign-off, slack check
+   * - E4
+     - The leader decides 16 cycles after the set is read, but the credits
+       in use are a 16-cycle minimum updated once a window, so the credit of
+       the last edit can reach the decision only about 40 cycles later, and
+       below 32 GT/s a decision can repeat an edit.
+     - low
+     - None in release 1.1. A repeated edit moves the fill by one word
+       inside the hysteresis band. K can grow to about 40 cycles within the
+       offset table's margin at 32 GT/s.
+     - ``skew_tx_fast``, ``skew_tx_slow``, ``workload`` (fill band)
+   * - E5
+     - A match does not use up the partner's mark in the RTL, while the
+       specification and the model said that it does.
+     - low
+     - The model and the specification follow the RTL. With the mark kept,
+       the model passes at the design's scaling.
+     - ``make model``
+   * - E6
+     - Marks that never match (the case of E1, or skew between the blocks
+       that no arming check limits) stop every edit without an error.
+     - low
+     - Open. An ERRORS bit for an eligible set that a paired leader drops
+       unmatched while its partner shows relock_done would show it.
+     - None, open
+   * - E7
+     - CONTROL written between a commit and its threshold row (a paired
+       leader set to alone) sends the held command with the next row, while
+       the follower edits the eligible set.
+     - low
+     - None in the RTL. The interface says that ``skp_paired`` applies from
+       the next decision, and you must change the pairing only while the
+       link is idle.
+     - None
+   * - E8
+     - A start exactly G-1 after the last one is not a threshold row in the
+       RTL and the model, but the specification's definition did not say so.
+     - low
+     - The specification's definition now says so.
+     - The write-side finder in the ECO testbench runs

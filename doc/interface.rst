@@ -744,8 +744,10 @@ together behind a long packet, the first set after a flush) are not edited in
 a pair. The rule holds while the two streams are within the supported offset
 of the specification's table.
 
-A block alone decides in any cycle and edits the next set that its lanes can
-take, whether eligible or not.
+A block alone decides in any cycle and sends the count bit of the next row,
+so its lanes edit the next set of that parity that they can take, whether
+eligible or not. At 8b/10b, after a row that starts a set in symbol 0, that is
+the set after next.
 
 Rate change
 ~~~~~~~~~~~

@@ -508,8 +508,11 @@ sets, which both can name without a common count.
   flush and the gap is at least G, which is 256 symbols at 8b/10b and 64 words
   at 128b/130b. The first set after a flush is never eligible.
 * The threshold row is the row that holds the symbol or word G-1 after the
-  last set start. The next set start after it is eligible, and it lies after
-  that symbol, so a command that comes with the threshold row applies to it.
+  last set start, with no set start at or before that symbol in the row. A
+  start exactly G-1 after the last one is not eligible, and the count starts
+  again from it. The next set start after the threshold row is eligible, and
+  it lies after that symbol, so a command that comes with the threshold row
+  applies to it.
 
 Each block pulses ``peer_out[7]`` (mark) for one cycle when it reads an
 eligible set in FORWARD or DRAIN. The leader, in FORWARD, matches each
@@ -531,7 +534,10 @@ threshold row that follows that set, is sent to its lanes with that threshold
 row. Any other commit is dropped and sets ERRORS.skp_late.
 
 The rule holds while the follower's stream is within M less the peer latency
-of the leader's, ahead or behind. Eligible sets are at least G apart in the
+of the leader's, ahead or behind. The peer latency is 2 core cycles in each
+direction: a mark leaves on ``peer_out`` in the cycle after its row goes to
+the lanes and reaches the partner's match logic one cycle later, and a commit
+reaches the follower's sequencer two cycles after it is made. Eligible sets are at least G apart in the
 stream, and their reads stay more than 2M apart even when the buffer gives up
 a few rows between them, so each eligible set matches at most the partner's
 mark of the same set. The leader commits only after the follower has read
@@ -539,7 +545,11 @@ that set, so the commit arrives before the follower's next threshold row,
 because G-1 symbols or words take longer to read than M plus 16 cycles plus
 the peer latency. The offset that the design supports is the largest lane
 skew that can pass the arming check (see "Lane skew") plus 4 rows of fill
-difference between the blocks.
+difference between the blocks. Note that the 4 rows hold only while both
+blocks have refilled together. A block that relocks alone starts forwarding
+11 to 14 rows above the watermark (see "Latency and credits"), so its stream
+lags the other block's by up to 14 rows more than the table allows, and the
+two fills stay that far apart (design review, row E1).
 
 .. list-table::
    :header-rows: 1
@@ -550,23 +560,23 @@ difference between the blocks.
      - Shortest read time of G
    * - 32 GT/s
      - 6.3 + 4.0 = 10.3 ns
-     - 21 cycles, 18.7 ns
+     - 22 cycles, 19.6 ns
      - 64 cycles, 56.9 ns
    * - 16 GT/s
      - 10.9 + 8.0 = 18.9 ns
-     - 45 cycles, 40.0 ns
+     - 46 cycles, 40.9 ns
      - 126 cycles, 112 ns
    * - 8 GT/s
      - 16.4 + 16.0 = 32.4 ns
-     - 93 cycles, 82.7 ns
+     - 94 cycles, 83.6 ns
      - 252 cycles, 224 ns
    * - 5 GT/s
      - 36.6 + 32.0 = 68.6 ns
-     - 157 cycles, 140 ns
+     - 158 cycles, 140 ns
      - 504 cycles, 448 ns
    * - 2.5 GT/s
      - 43.0 + 64.0 = 107 ns
-     - 157 cycles, 140 ns
+     - 158 cycles, 140 ns
      - 1,008 cycles, 896 ns
 
 The shortest read time takes the reads of G as one row a cycle at 32 GT/s and

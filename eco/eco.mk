@@ -32,6 +32,10 @@ $(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
 	@diff -r -q rtl/lane $(ECO_SRC)/rtl/lane || { echo "eco: a patch changes the lane's RTL"; exit 1; }
 	echo $(ECO_PATCHES) > $@
 
+# Runs of the patched testbench, bench-eco and bench-pair among them, once
+# eco-src has laid it
+-include $(ECO_SRC)/tb/eco_runs.mk
+
 # Resynthesis of the patched top, with the settings of the released netlist
 # The file lists are read when the recipe runs, as a patch can add a file.
 ECO_RTL = $(ECO_SRC)/rtl/common/rtm_pkg.sv \

@@ -211,14 +211,14 @@
       "+test=full_rate",
       "+test=skew_tx_fast",
       "+test=skew_tx_slow",
-      "+test=skp_peer",
       "+test=idle_rate",
       "+test=relock_errors",
       "+test=no_relock",
       "+test=resets",
       "+test=registers",
       "+test=rate_8b10b",
-      "+test=lane_skew"
+      "+test=lane_skew",
+      "+test=skp_cases"
     ]
   },
   "spec": "doc/interface.rst",

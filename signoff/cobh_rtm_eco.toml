@@ -125,6 +125,22 @@ what = "unread_input"
 names = ["peer_in_0[4]", "peer_in_1[4]", "peer_in_2[4]"]
 reason = "relock_done of the other blocks is shown to them for their own use; this block's sequencer waits for no peer's relock"
 
+# The pair bench runs a leader and a follower block of one x16 direction, with
+# the follower's lanes ahead of or behind the leader's, and checks that every SKP
+# ordered set leaves all sixteen lanes with one length.
+[[extra_bench]]
+top = "cobh_rtm_pair_tb"
+files = [
+  "build/eco/src/tb/rtm_tb_pkg.sv",
+  "build/eco/src/tb/bench_clock.sv",
+  "build/eco/src/tb/phy_lane_model.sv",
+  "build/eco/src/tb/register_host.sv",
+  "build/eco/src/tb/peer_block_model.sv",
+  "build/eco/src/tb/cobh_rtm_pair_tb.sv",
+]
+plusargs = ["+test=pair_ahead", "+test=pair_behind", "+test=pair_back_to_back", "+test=pair_spacing",
+  "+test=pair_flush", "+test=pair_relock"]
+
 # Static IR drop
 # Bumps stand on a 40 um checkerboard, VDD and VSS alternating, in columns at 20 + 40i um and
 # rows at 18, 58, 98 and 130 um (the last kept 16 um clear of the die's north edge). Each

@@ -656,6 +656,10 @@ read, and the peer links between them. Every step is one core cycle.
   an 8b/10b word, which only a command held before that word can take.
 * Each peer link is a shift register of 3 cycles, from the cycle in which a
   block reads a row to the cycle in which the partner's sequencer acts on it.
+  The RTL takes 2 cycles in these terms, since its own sequencer also sees
+  the row a cycle after the read, and the model's 3 cycles cover it because
+  every inequality below tightens with the latency and the 128b/130b runs
+  pass at 2 cycles with the same or wider margins.
 * The leader's fill rule is replaced by a free choice of add, remove or
   nothing at every commit point.
 * A flush of one block clears its top and lanes and drops its unread rows
@@ -755,7 +759,7 @@ The model checks the following, and fails on the first violation.
        again (a liveness property).
 
 The runs below used rumur 2025.02.02 with 4 threads. The times are those of
-the verifiers, and ``make model`` took 8 minutes in all with generation and
+the verifiers, and ``make model`` took 6.5 minutes in all with generation and
 compilation. A failing run stops at its first error, so its state count
 varies from run to run.
 
@@ -769,53 +773,53 @@ varies from run to run.
      - Result
    * - ``scheme-8b10b-groups``
      - 8b/10b, gaps up to 25 symbols or from G - 8, no flush
-     - 1,433,142
-     - 159 s
+     - 1,433,478
+     - 143 s
      - Passes
    * - ``scheme-8b10b-flush``
      - 8b/10b, gaps from G - 8, one flush of either block, liveness
-     - 392,755
-     - 165 s
+     - 390,035
+     - 155 s
      - Passes
    * - ``scheme-128b130b``
      - 128b/130b, every gap, up to two flushes, liveness
-     - 289,128
-     - 15 s
+     - 264,918
+     - 12 s
      - Passes
    * - ``scheme-flush-strict``
      - As ``scheme-128b130b``, with the set that a flush costs taken as an error
-     - 96,040
+     - 98,407
      - 1 s
      - Fails as it must (F1)
    * - ``margin-window``
      - As ``scheme-128b130b`` without flushes, M = 7
-     - 1,993
-     - 1 s
+     - 2,344
+     - below 1 s
      - Fails as it must
    * - ``margin-gap``
      - As ``scheme-128b130b``, G = 8 rows
-     - 137,590
-     - 1 s
+     - 126,343
+     - 2 s
      - Fails as it must
    * - ``release-ahead``
      - Release 1.0 rule, follower 2 rows ahead
-     - 197
+     - 159
      - below 1 s
      - Fails as it must (R1)
    * - ``release-behind``
      - Release 1.0 rule, follower 3 rows behind
-     - 165
+     - 659
      - below 1 s
      - Fails as it must (R2)
    * - ``release-flush``
      - Release 1.0 rule at 128b/130b, one flush
-     - 6,692
+     - 6,366
      - below 1 s
      - Fails as it must (R3)
    * - ``release-symbol0``
      - Release 1.0 rule at 8b/10b, follower 3 rows behind, decisions late in the interval
-     - 183,284
-     - 11 s
+     - 212,981
+     - 10 s
      - Fails as it must (R4)
 
 The scheme holds within the supported offset. Both blocks edit exactly the
@@ -845,8 +849,9 @@ details of the scheme, which the RTL must follow:
 * The threshold row counts from the last set start, eligible or not, so a
   close set after an eligible one moves it later.
 * A mark that arrives in the cycle of the leader's eligible set counts as
-  early. The leader keeps one mark, a newer one replaces it, and a match
-  consumes it. The window is M cycles on each side, bounds included.
+  early. The leader keeps one mark until a newer one replaces it or it
+  leaves the window, and a match leaves it in place. The window is M cycles
+  on each side, bounds included.
 * The held command goes to the lanes with the threshold row, never earlier,
   with the row parity as its count bit.
 
@@ -903,14 +908,16 @@ its copy on an earlier word and edits N.
 The margins of the model were found by shrinking M and G. The model passes
 with M down to 8 cycles, the offset plus the latency, and fails at 7
 (``margin-window``), where the mark of a follower that is behind arrives
-after the leader's window has closed. It passes with G down to 9 rows. At 8
-rows (``margin-gap``) the leader is flushed, its first set after the flush
-is not eligible for it, and the follower's mark of that set is still kept
-when the leader reads its next, eligible set, which then matches it. At 6
-rows a commit reaches a follower that is ahead after its threshold row. A
-read time of G above 2M plus the latency is therefore more than the scheme
-needs, because a match consumes its mark, and only the second and third
-inequalities above limit G.
+after the leader's window has closed. It passes with G down to 9 rows, where
+the shortest read time of G (17 cycles) equals M plus the largest offset and
+the latency. At 8 rows (``margin-gap``) the follower is 2 rows behind, and
+its mark of set N reaches the leader 7 cycles after the leader read N, in
+time to match. The match leaves the mark in place, and the leader reads its
+next eligible set 8 cycles later, while the mark is still in the window, so
+that set matches the mark of N. At 7 and 6 rows the same error comes first.
+A mark that has matched is therefore bounded like the mark of a set that
+was not eligible for the leader, and the second inequality above is the
+limit on G.
 
 The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks,
 the fill rule and the credit loop, skew between the lanes of one block, and

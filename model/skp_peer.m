@@ -284,6 +284,12 @@ begin
   undefine stored_age;
 end;
 
+-- Rows that the leader must read before the first one that can hold an eligible start
+function rows_to_eligible() : 0..Gap;
+begin
+  return (Gap - top[Leader].since) / Symbols;
+end;
+
 procedure make_orphan(var command : Command);
 begin
   if command.valid then
@@ -368,7 +374,6 @@ var
   commit_in : Command;
   new_mark : Mark;
   new_commit : Command;
-  consumed : boolean;
   decide : boolean;
   commit_now : boolean;
   set_read : boolean;
@@ -553,7 +558,6 @@ begin
 
   -- leader: match its eligible set with the follower's mark, then commit
   if !Release & top[Leader].mode = Forward then
-    consumed := false;
     if eligible_read[Leader] then
       assert isundefined(look_age) "eligible set while the last one is still open";
       assert !line[eligible_row].expired[eligible_slot] "follower's mark expired before the leader read the set";
@@ -569,12 +573,9 @@ begin
         match_orphan := stored.orphan;
         assert !TrackMarks | (!isundefined(stored.row) & stored.row = eligible_row & stored.slot = eligible_slot)
           "leader matches the mark of another set";
-        clear_mark(stored);
-        undefine stored_age;
       elsif mark_in.valid then
         matched := true;
         match_orphan := mark_in.orphan;
-        consumed := true;
         assert !TrackMarks | (!isundefined(mark_in.row) & mark_in.row = eligible_row & mark_in.slot = eligible_slot)
           "leader matches the mark of another set";
       endif;
@@ -583,7 +584,6 @@ begin
         cover "follower's mark comes after the leader's set" true;
         matched := true;
         match_orphan := mark_in.orphan;
-        consumed := true;
         assert !TrackMarks | (!isundefined(mark_in.row) & !isundefined(look_row)
                 & mark_in.row = look_row & mark_in.slot = look_slot)
           "leader matches the mark of another set";
@@ -628,15 +628,27 @@ begin
       look_age := look_age + 1;
     endif;
 
-    -- keep an early mark for up to MatchWindow cycles
-    if stored.valid & ((mark_in.valid & !consumed) | stored_age >= MatchWindow) then
+    -- keep the newest mark for MatchWindow cycles
+    -- A match leaves the mark in place, because partner_age keeps counting after it.
+    if stored.valid & (mark_in.valid | stored_age >= MatchWindow) then
       expire_mark();
     endif;
-    if mark_in.valid & !consumed then
+    if mark_in.valid then
       stored := mark_in;
       stored_age := 1;
     elsif stored.valid then
       stored_age := stored_age + 1;
+    endif;
+
+    -- drop a mark that leaves the window before the leader can read an eligible set
+    -- The leader reads at most one row a cycle, so such a mark can no longer match.
+    -- Dropping it early keeps the 8b/10b runs within five minutes.
+    if stored.valid then
+      if isundefined(top[Leader].since) then
+        expire_mark();
+      elsif stored_age + rows_to_eligible() > MatchWindow then
+        expire_mark();
+      endif;
     endif;
   endif;
 

@@ -26,6 +26,14 @@ proc find_cell {name} {
   return $inst
 }
 
+# Escape the brackets of a new name, as the netlist reader stores them
+# A bare bracket reads as a bus bit, so the parasitics of a pin on such a cell or net
+# find no object when the sign-off reads them back, and the net counts as unannotated.
+proc layout_name {name} {
+  set name [string map {\\[ [ \\] ]} $name]
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Net of a reference from the difference: a new net, a cell pin, a port or a constant
 set new_nets [dict create]
 set tie_cells [dict create]
@@ -35,7 +43,7 @@ proc net_of {reference} {
   switch $kind {
     new {
       if {![dict exists $new_nets $name]} {
-        dict set new_nets $name [odb::dbNet_create $block $name]
+        dict set new_nets $name [odb::dbNet_create $block [layout_name $name]]
       }
       return [dict get $new_nets $name]
     }
@@ -148,7 +156,7 @@ foreach name [concat $eco_removed_cells $eco_removed_registers] {
 set added {}
 foreach entry $eco_cells {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [layout_name $name]]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
     [$inst findITerm $pin] connect [net_of $reference]
@@ -166,7 +174,7 @@ foreach entry $eco_registers {
     regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt
     set scan_master SDFHx${drive}_ASAP7_75t_$vt
   }
-  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] [layout_name $name]]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
     [$inst findITerm $pin] connect [net_of $reference]

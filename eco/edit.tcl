@@ -312,6 +312,19 @@ foreach inst $added {
 
 # Clock each new flop from the leaf net of its nearest flop on the same branch, in the
 # same module where one exists, and stitch it into the chain right after that flop
+# A leaf that already drives the fanout limit's 32 sinks is passed over for the next
+# nearest flop whose leaf has room. Nearest alone put 43 new flops on one leaf.
+set leaf_limit 32
+proc leaf_sinks {net} {
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
 set flops_by_branch [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![string match eco_* [$inst getName]]} {
@@ -326,21 +339,23 @@ foreach pair $new_flops {
   set name [$flop getName]
   set module [lindex [split $name .] 0]
   lassign [$flop getLocation] x y
-  set best ""
-  set best_key ""
   set root [join $root /]
+  set ranked {}
   foreach candidate [expr {[dict exists $flops_by_branch $root] ? [dict get $flops_by_branch $root] : {}}] {
     lassign [$candidate getLocation] cx cy
     set other_module [expr {[lindex [split [$candidate getName] .] 0] ne $module}]
-    set key [list $other_module [expr {abs($cx - $x) + abs($cy - $y)}]]
-    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+    lappend ranked [list $other_module [expr {abs($cx - $x) + abs($cy - $y)}] $candidate]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    set candidate [lindex $entry 2]
+    if {[leaf_sinks [[$candidate findITerm CLK] getNet]] < $leaf_limit} {
       set best $candidate
-      set best_key $key
+      break
     }
   }
   if {$best eq ""} {
-    error "eco edit: no flop on the clock branch $root for $name"
+    error "eco edit: no leaf with room on the clock branch $root for $name"
   }
   [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$best findITerm SE] getNet]

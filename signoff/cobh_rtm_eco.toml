@@ -117,8 +117,8 @@ reason = "registers are 32-bit words at multiples of 4, so the byte offset of th
 
 [[allow]]
 what = "unread_input"
-names = ["mgmt_wdata[25]", "mgmt_wdata[26]", "mgmt_wdata[27]", "mgmt_wdata[28]", "mgmt_wdata[29]", "mgmt_wdata[30]", "mgmt_wdata[31]"]
-reason = "no register has a writable bit above bit 24"
+names = ["mgmt_wdata[26]", "mgmt_wdata[27]", "mgmt_wdata[28]", "mgmt_wdata[29]", "mgmt_wdata[30]", "mgmt_wdata[31]"]
+reason = "no register has a writable bit above bit 25"
 
 [[allow]]
 what = "unread_input"

@@ -34,9 +34,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   global_route -end_incremental
 }
 
-# Repair setup and hold once more on the extracted wires
-# Estimates before routing put the new cones' long wires short by up to 60 ps. Cells that
-# this round adds or resizes get their nets routed again.
+# Repair setup and hold once more on the extracted wires, and slew where it is over
+# Estimates before routing put the new cones' long wires short by up to 60 ps, and left a
+# few weak new drivers (OAI33xp33) 12 % over the slew limit. Cells that this round adds or
+# resizes get their nets routed again. Slew is repaired only on the nets that are over,
+# because a repair of every net here added 300 cells and cost 12 ps of setup.
 source flow/cobh_rtm/eco.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -45,8 +47,11 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $eco_dir/route_first.spef
 read_spef $eco_dir/route_first.spef
-puts "eco route: extracted setup wns [format %.1f [worst_slack -max]] hold wns [format %.1f [worst_slack -min]]"
-if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0} {
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco route: extracted setup wns [format %.1f [worst_slack -max]] hold wns [format %.1f [worst_slack -min]],\
+  $slew_violations slew and $cap_violations capacitance violations"
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0 || $slew_violations || $cap_violations} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -60,6 +65,23 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0} {
     }
   }
   global_route -start_incremental
+  if {$slew_violations || $cap_violations} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set over_nets [dict create]
+    foreach line [split $report \n] {
+      if {[regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> name]} {
+        set net [get_nets -of_objects [get_pins $name]]
+        dict set over_nets [get_full_name $net] $net
+      }
+    }
+    set_dont_touch [get_nets *]
+    unset_dont_touch [dict values $over_nets]
+    repair_design
+    unset_dont_touch [get_nets *]
+    puts "eco route: slew and capacitance repaired on [dict size $over_nets] nets: [join [dict keys $over_nets] {, }]"
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

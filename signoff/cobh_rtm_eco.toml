@@ -280,11 +280,148 @@ sources.VSS = [
 start = "build/cobh_rtm/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
+  "_07178_",
+  "_07179_",
+  "_07181_",
+  "_07182_",
+  "_07183_",
+  "_07184_",
+  "_07186_",
   "_07187_",
   "_07210_",
+  "_07258_",
+  "_07259_",
+  "_07260_",
+  "_07261_",
+  "_07262_",
+  "_07263_",
+  "_07264_",
+  "_07267_",
+  "_07268_",
+  "_07289_",
+  "_07291_",
+  "_07292_",
+  "_07293_",
+  "_07294_",
+  "_07728_",
+  "_07729_",
   "_07730_",
   "_07731_",
   "_07732_",
+  "_08557_",
+  "_08558_",
+  "_08559_",
+  "_08560_",
+  "_08561_",
+  "_08562_",
+  "_08563_",
+  "_08564_",
+  "_08565_",
+  "_08696_",
+  "_08697_",
+  "_08698_",
+  "_08699_",
+  "_08702_",
+  "_08703_",
+  "_08704_",
+  "_08705_",
+  "_08706_",
+  "_08708_",
+  "_08709_",
+  "_08838_",
+  "_08839_",
+  "_08866_",
+  "_08867_",
+  "_08868_",
+  "_08869_",
+  "_08870_",
+  "_08871_",
+  "_08872_",
+  "_08873_",
+  "_08874_",
+  "_08875_",
+  "_08876_",
+  "_08877_",
+  "_08878_",
+  "_08879_",
+  "_08880_",
+  "_08881_",
+  "_08882_",
+  "_08883_",
+  "_08884_",
+  "_08885_",
+  "_08886_",
+  "_08887_",
+  "_08888_",
+  "_08889_",
+  "_08890_",
+  "_08891_",
+  "_08892_",
+  "_08893_",
+  "_08894_",
+  "_08895_",
+  "_08896_",
+  "_08897_",
+  "_08898_",
+  "_08899_",
+  "_08900_",
+  "_08901_",
+  "_08902_",
+  "_08903_",
+  "_08904_",
+  "_08905_",
+  "_08906_",
+  "_08907_",
+  "_08908_",
+  "_08909_",
+  "_08910_",
+  "_08911_",
+  "_08912_",
+  "_08913_",
+  "_08914_",
+  "_08915_",
+  "_08916_",
+  "_08917_",
+  "_08918_",
+  "_08919_",
+  "_08920_",
+  "_08921_",
+  "_08922_",
+  "_08923_",
+  "_08924_",
+  "_08925_",
+  "_08926_",
+  "_08927_",
+  "_08928_",
+  "_08929_",
+  "_08930_",
+  "_08931_",
+  "_08932_",
+  "_08933_",
+  "_08934_",
+  "_08935_",
+  "_08936_",
+  "_08937_",
+  "_08938_",
+  "_08939_",
+  "_08940_",
+  "_08941_",
+  "_08942_",
+  "_08943_",
+  "_08944_",
+  "_08945_",
+  "_08946_",
+  "_08947_",
+  "_08948_",
+  "_08949_",
+  "_08950_",
+  "_08951_",
+  "_08952_",
+  "_08953_",
+  "_08954_",
+  "_09920_",
+  "_09921_",
+  "_10164_",
   "_10167_",
   "_10169_",
   "_10171_",
@@ -311,6 +448,10 @@ except = [
   "_10201_",
   "_10202_",
   "_10203_",
+  "_10204_",
+  "_10205_",
+  "_10206_",
+  "_10207_",
   "_10288_",
   "_10289_",
   "_10290_",
@@ -321,23 +462,39 @@ except = [
   "_10394_",
   "hold5714",
   "hold6759",
+  "hold6777",
   "hold6788",
   "hold6798",
   "hold6845",
   "hold6849",
+  "hold6858",
   "hold6864",
   "load_slew5933",
   "load_slew5978",
+  "load_slew6147",
+  "load_slew6156",
   "load_slew6346",
+  "load_slew6349",
   "load_slew6362",
   "load_slew6363",
+  "load_slew6368",
+  "load_slew6372",
   "load_slew6376",
   "load_slew6377",
   "load_slew6380",
   "load_slew6414",
   "load_slew6415",
+  "load_slew6431",
+  "load_slew6568",
+  "load_slew6590",
+  "load_slew6591",
+  "load_slew6617",
+  "load_slew6618",
+  "load_slew6620",
   "load_slew6621",
   "load_slew6622",
+  "load_slew6633",
+  "load_slew6634",
   "load_slew6635",
   "load_slew6702",
   "max_length5871",
@@ -354,10 +511,15 @@ except = [
   "max_length6364",
   "max_length6592",
   "max_length6644",
+  "max_length6645",
   "rebuffer1306",
   "rebuffer1318",
+  "rebuffer1901",
+  "rebuffer1902",
+  "rebuffer1988",
   "rebuffer2202",
   "rebuffer2203",
+  "rebuffer2224",
   "rebuffer2328",
   "rebuffer2329",
   "rebuffer2330",
@@ -388,19 +550,45 @@ except = [
   "rebuffer2359",
   "rebuffer2360",
   "rebuffer2361",
+  "rebuffer2415",
+  "rebuffer2487",
+  "rebuffer2499",
+  "rebuffer2586",
   "rebuffer2587",
+  "rebuffer2596",
+  "rebuffer2597",
+  "rebuffer2598",
+  "rebuffer2599",
+  "rebuffer2600",
+  "rebuffer2602",
+  "rebuffer2604",
+  "rebuffer2605",
+  "rebuffer2606",
+  "rebuffer2607",
+  "rebuffer2608",
+  "rebuffer2610",
   "rebuffer2613",
   "rebuffer2614",
   "rebuffer2615",
   "rebuffer2616",
   "rebuffer2619",
   "rebuffer2620",
+  "rebuffer2629",
+  "rebuffer2641",
+  "rebuffer2690",
+  "rebuffer2720",
+  "rebuffer3090",
+  "rebuffer3091",
   "rebuffer3126",
+  "rebuffer3205",
+  "rebuffer3206",
   "rebuffer4855",
   "rebuffer4858",
   "rebuffer4860",
   "rebuffer4862",
   "rebuffer4929",
+  "rebuffer5099",
+  "rebuffer5229",
   "rebuffer5558",
   "remap5349",
   "remap5350",
@@ -410,23 +598,26 @@ except = [
   "remap5362",
   "remap5363",
   "remap5364",
+  "remap5368",
+  "remap5382",
+  "remap5383",
   "remap5620",
   "remap5621",
   "remap6729",
   "remap6730",
   "u_buffer.row_parity$_SDFFE_PP0P_",
-  "u_sequencer.sent_count$_SDFFE_PP0P_",
+  "u_sequencer.waiting_count$_SDFFE_PP0P_",
 ]
 reason = "cells of the logic cones that the ECO's RTL patches change, removed from the released layout and built anew beside it"
 
 # Size of the change, derived in the run record ECO layout of the top
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 2650
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 360
 
 [[goal]]
 figure = "cells_resized"
@@ -438,7 +629,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1900
+max = 5250
 
 # Committed views, rebuilt by make handoff
 # The committed views are those of release 1.1, which make handoff writes from the ECO's

@@ -27,3 +27,4 @@ top-16,cobh_rtm,final,24,,,,114.2,102.3,94.4,0.0,9.6,,,2.1,closure-latency-and-o
 top-17,cobh_rtm,final,24,10943,1255.3,,80.4,94.0,62.4,0.0,10.7,,0,3.0,closure-latency-and-overflow
 lane-10,rtm_lane,final,24,17129,2498.3,62.3,150.3,116.6,145.0,0.0,9.9,,0,2.6,skp-peer-and-lane-area
 top-18,cobh_rtm,final,24,10641,1245.0,,111.4,80.2,99.7,0.0,10.5,,0,2.3,release-1.0
+eco-2,cobh_rtm,eco final,24,,,,2.3,78.6,97.2,0.0,10.8,,0,1.9,eco-layout

@@ -1467,10 +1467,37 @@ length. Each run prints its figures as ``FIGURE name value``.
    * - ``skp_peer_runs``
      - This block as follower, six decisions on consecutive sets from a
        leader model 30 core cycles ahead of this block and six from one 30
-       cycles behind. It fails on this design (review row L2), so it is run
-       by ``make bench-misses`` and not in sign-off
+       cycles behind. It fails on release 1.0 (review row L2), which runs it
+       by ``make bench-misses``; release 1.1 runs it in sign-off as a case
+       of ``skp_cases``
      - Each decision edits exactly the set that it names, on every lane,
        and none is lost
+   * - ``skp_cases`` (release 1.1)
+     - The sixteen SKP cases in turn, with a reset of the block between
+       them, against a partner block model a set time ahead or behind:
+       ``skp_peer``, ``skp_peer_runs``, ``skp_8b10b_double`` (review row
+       P6), follower and leader with the partner ahead and behind, sets back
+       to back at 5 GT/s, sets 17 to 70 words apart, a flush of this block,
+       of the partner and of the leader alone, a relock a marker later, and
+       the model's counterexamples F1, F2, R3 and R4. Each case alone is
+       ``+test=NAME`` (run record "SKP cases of the ECO in the sign-off
+       bench")
+     - The block's lanes edit exactly the sets that the partner edits, with
+       the same sign, and only eligible sets, but for the one set that a
+       flush with a decision outstanding may leave edited in one block;
+       ERRORS.skp_late as the case needs; a leader commits only to a set
+       that both blocks marked, 16 cycles or more after its own mark, its
+       fill stays between 1 and 9 rows and no lane underruns
+   * - ``pair_ahead``, ``pair_behind``, ``pair_back_to_back``,
+       ``pair_spacing``, ``pair_flush``, ``pair_relock`` (release 1.1)
+     - Two blocks, leader and follower, on the same PHY clocks in the pair
+       bench ``cobh_rtm_pair_tb``: the follower 6.3 ns ahead, or 10 ns
+       behind with a drift that removes on every set, sets back to back at
+       5 GT/s, sets 20 to 68 words apart, one lane of one block reset in
+       mid-traffic, and a relock of the follower a marker later
+     - Both blocks edit the same sets with the same sign on every lane, only
+       eligible sets, with SKP_COUNT agreeing with the transmitters, a least
+       number of edits, and edits on consecutive sets where the run asks
    * - ``idle_rate``
      - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
        every rate

@@ -108,6 +108,25 @@ The release block marks no set, so every follower case fails on the missing mark
 before any edit is compared. The pair bench (``make bench-pair``) shows the release's
 faults end to end, with two blocks that edit different sets.
 
+One process a run
+-----------------
+
+The first sign-off build of this bench did not finish: Verilator copies a task's code into
+every place that calls it and makes each process one C++ function, and with every run
+called from the main process that function had 352,931 lines. At ``-O1``, as sign-off
+builds it, one file was still compiling after 35 minutes, where the release bench's
+largest function (167,645 lines) took 3.5 minutes. Coverage, power and the gate-level
+runs build the same bench, so the ECO's sign-off would have taken hours. The bench patch
+now gives each run a process of its own, which waits for the run's number that
+``run_named`` sets. The largest function is then a lane's, as in the release bench, and
+the whole build takes 244 s (Verilator 41 s, C++ at 4 jobs the rest) on a loaded machine.
+
+The runs were repeated with the sign-off build and flags, one build on the ECO's RTL and
+one on the release RTL (rtl/ of d1f9931), every run with ``+verilator+seed+1``. On the
+ECO's RTL all twelve sign-off runs pass, ``skp_cases`` with 0 of 16 cases failed in
+120.4 us (16.4 s of CPU). On the release RTL ``registers``, ``skp_cases`` and each of the
+16 SKP cases alone fail with the first errors of the table above.
+
 Open points
 -----------
 

@@ -20,6 +20,28 @@ cobh_rtm,setup_slack_ns,0.081268
 cobh_rtm,synth_cells,5603
 cobh_rtm,timed_endpoints,8834
 cobh_rtm,wire_length_um,96905.5
+cobh_rtm_eco,bench_core_words_per_cycle,1
+cobh_rtm_eco,bench_idle_end_ns,23335
+cobh_rtm_eco,bench_idle_start_ns,21335
+cobh_rtm_eco,bench_lane_gbps,31.98
+cobh_rtm_eco,bench_latency_ns,36.46
+cobh_rtm_eco,bench_latency_skew_ns,38.31
+cobh_rtm_eco,bench_load_end_ns,7515
+cobh_rtm_eco,bench_load_start_ns,3515
+cobh_rtm_eco,bench_partner_offset_cycles,-6.3
+cobh_rtm_eco,cell_area_um2,1469.53
+cobh_rtm_eco,core_area_um2,53218.9
+cobh_rtm_eco,die_area_um2,55483.5
+cobh_rtm_eco,excepted_endpoints,1088
+cobh_rtm_eco,exceptions,17
+cobh_rtm_eco,hold_slack_ns,0.01029
+cobh_rtm_eco,max_delays_ns,11.8889
+cobh_rtm_eco,period_ns,0.888889
+cobh_rtm_eco,power_mw,114.902
+cobh_rtm_eco,setup_slack_ns,0.020666
+cobh_rtm_eco,synth_cells,6450
+cobh_rtm_eco,timed_endpoints,9198
+cobh_rtm_eco,wire_length_um,167111
 rtm_lane,bench_core_words_per_cycle,1
 rtm_lane,bench_idle_end_ns,23335
 rtm_lane,bench_idle_start_ns,21335

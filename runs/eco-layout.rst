@@ -231,19 +231,21 @@ had shifted 31 start inverters under the SRAMs by one site. The start cells now 
 locked through the whole repair, and each stage fails if any start cell moved. The route
 stage repairs once more on the extracted wires and routes the nets that it changed again.
 
-Unchecked and open
-------------------
+Later runs on this layout
+-------------------------
 
-- The three bench goals of the top's limits (bench_lane_gbps, bench_core_words_per_cycle
-  and bench_latency_ns) have no figure in a run without the bench, and fail there as
-  errors.
-- Run ``build/so_eco_b`` (``--only grid,power,ir,antenna,drc,lvs,macros,levels``) gave:
-  grid, macros, power, lvs and ir passed (worst static IR drop 11.0 mV), and antenna
-  has no rules in the kit. The drc and levels groups had not finished when this record
-  was written.
-- Groups lock, design, bench, coverage, mutants, gatesim, rebuilt, faults and record were
-  not run on this layout.
-- The scan shift check passes on the ECO netlist (``make check-scan-cobh_rtm
-  NETLIST=build/cobh_rtm_eco/final.v``, 26 chains, 1,482 flops on the core_clk chain).
-- The committed hand-off views were written from the first layout of both patches and
-  were not generated again from this one.
+The layout was built again, unchanged, on a new machine at commit 8802642 and later, with
+the same figures as above (2,400 cells added; slow corner setup +2.3 ps in the flow). The
+committed views of the top were generated from it by ``make handoff`` (commit 8802642).
+
+A whole run of the ECO's checks at commit ff29916 with ``--record`` (all but levels, power
+and ir, which need the lane's run and passed in a second run after it) passed every check
+that had not run before: bench (12 runs, 71 s), coverage (lines 97.7 %, branches 97.5 %),
+mutants (27 of 30, 17 of 20 in control), gatesim (the 12 runs on the synthesized and the
+final netlist from three random starts and all ones), drc (258 rules, no marker), power
+(114.9 mW at the typical corner) and ir (1.58 % on VDD, 1.56 % on VSS). The bench goals
+read ``lane_gbps`` 31.98, ``latency_ns`` 36.46 and ``core_words_per_cycle`` 1. The
+release run that signs the ECO off is recorded in "Release 1.1: run clean-3".
+
+The scan shift check passes on the ECO netlist (``make check-scan-cobh_rtm
+NETLIST=build/cobh_rtm_eco/final.v``, 26 chains, 1,482 flops on the core_clk chain).

@@ -155,3 +155,14 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(BUILD)/rtm_lane/final.gds
 	  -rd in_files="$(GDS_cobh_rtm)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
 	grep -E "ERROR|\[ERROR\]" $(ECO_DIR)/gds.log && exit 1 || true
+
+# Picture of the cells that the ECO added, over the routed top
+# Highlights need the GUI, so the script runs under -gui on an offscreen display, bounded by a
+# timeout, as the pictures of the levels do.
+.PHONY: eco-picture
+eco-picture: doc/images/cobh_rtm_eco.png
+
+doc/images/cobh_rtm_eco.png: $(ECO_DIR)/final.def $(BUILD)/cobh_rtm/final.def eco/picture.tcl
+	mkdir -p doc/images
+	IMAGE=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail $(ECO_DIR)/picture.log; exit 1)
+	grep "^picture:" $(ECO_DIR)/picture.log

@@ -90,6 +90,14 @@ Leaf net                          Released sinks  ECO sinks
 After repair and routing, the sign-off counts 2,400 cells added, 327 removed, none resized
 or moved, and 4,770 nets rerouted.
 
+.. image:: ../doc/images/cobh_rtm_eco.png
+   :width: 600
+   :alt: Routed top of the ECO. The cells that the ECO added are magenta, its new registers green; most sit at the centre of the SRAM row, by the buffer's control logic, and along the lanes' north edge, by the lane command registers
+
+The picture (``make eco-picture``) highlights every cell of the ECO's final DEF that the
+released top's does not hold, fill and tap cells aside: 93 registers and 2,307 other
+cells, the 2,400 that sign-off counts as added.
+
 Results
 -------
 

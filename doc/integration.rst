@@ -182,6 +182,16 @@ until the next flush, so write CONTROL before the lane resets end.
    * - ``lane_half``
      - 0
      - 1
+   * - ``skp_paired`` (release 1.1)
+     - 1
+     - 0 (a follower ignores it)
+
+In release 1.1 the leader decides only on SKP sets that both blocks have
+marked, and sends each decision to the follower, so both edit the same set
+(see "Cobh-RTM interfaces", section "SKP leader and follower"). With
+``skp_paired`` at 0 the leader decides alone, as release 1.0 does, which
+suits a block that has no partner. Change ``skp_leader``, ``skp_paired`` or
+``partner`` only while the link is idle.
 
 WATERMARK and RELOCK_TIMEOUT can stay at their reset values. A rate change
 needs every peer to show drain_done with the same target rate, so configure

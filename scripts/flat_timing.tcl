@@ -2,6 +2,23 @@
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+
+# Take the parasitics of both levels from the sign-off's extraction
+# The layout tool's own extraction, which the flow writes as final.spef, holds about 9 % more
+# net capacitance than the sign-off's from the same rules file, and put this check 18 ps below
+# sign-off on release 1.1's worst path. A sign-off file older than its netlist may describe
+# another layout, so the check fails on it.
+set signoff_corner [dict get {slow SS fast FF} $corner]
+foreach {netlist spef} {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
+  set level_dir [file dirname $::env($netlist)]
+  set extracted [file join [file dirname $level_dir] signoff [file tail $level_dir] parasitics $signoff_corner.spef]
+  if {![file isfile $extracted] ||
+      ([file isfile $::env($netlist)] && [file mtime $extracted] < [file mtime $::env($netlist)])} {
+    puts "flat design: FAIL, no sign-off parasitics newer than $::env($netlist) in $extracted"
+    exit 1
+  }
+  set ::env($spef) $extracted
+}
 source scripts/read_flat.tcl
 
 # Measure setup and hold

@@ -694,17 +694,38 @@ sets in cycle *t* is seen by the sequencer of another block in cycle *t*\ +1.
        or DRAIN (specification, section "SKP").
    * - 6:5
      - skp_commit
-     - ``{add, remove}``. Nonzero for one cycle for each decision of a
-       paired leader. A follower and a block alone drive 00.
+     - A commit of a paired leader, ``{add, remove}``, for one cycle for
+       each decision, or the relock code 11 of a paired block (below).
+       Otherwise 00, and a block alone always drives 00.
    * - 4
      - relock_done
-     - 1 while the sequencer is in REFILL or FORWARD.
+     - 1 while the sequencer is in REFILL or FORWARD. A paired leader reads
+       its partner's for ERRORS.skp_unmatched.
    * - 3
      - drain_done
      - 1 while the sequencer is in IDLE or RATE_CHANGE.
    * - 2:0
      - target_rate
      - The target rate in IDLE and RATE_CHANGE, the current rate otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[6:5]``
+     - Meaning
+     - Driven by
+   * - 00
+     - nothing
+     - any block at any other time
+   * - 01
+     - commit, remove
+     - a paired leader, for one cycle
+   * - 10
+     - commit, add
+     - a paired leader, for one cycle
+   * - 11
+     - relock code
+     - a paired block, while it relocks with its partner
 
 SKP leader and follower
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,12 +763,49 @@ follower cannot place before its next threshold row is dropped and sets
 ERRORS.skp_late. Sets that are not eligible (back-to-back sets, sets held
 together behind a long packet, the first set after a flush) are not edited in
 a pair. The rule holds while the two streams are within the supported offset
-of the specification's table.
+of the specification's table. A leader that gives up an eligible set because
+its partner sent no mark for it, while the partner shows relock_done and has
+marked a set since the leader's last flush, sets ERRORS.skp_unmatched (see
+"Register map").
 
 A block alone decides in any cycle and sends the count bit of the next row,
 so its lanes edit the next set of that parity that they can take, whether
 eligible or not. At 8b/10b, after a row that starts a set in symbol 0, that is
 the set after next.
+
+Relock code
+~~~~~~~~~~~
+
+The value 11 on ``peer_out[6:5]`` is the relock code. With it, a block of an
+x16 link that relocks through a lane-domain reset in REFILL or FORWARD makes
+its partner relock too, so that both refill together (specification,
+section "Relock of one block"). Only a paired block sends or obeys the code:
+a follower (``skp_leader`` = 0) or a leader with ``skp_paired`` = 1.
+
+* A paired block sends the code for as long as it stays in RELOCK, when it
+  entered RELOCK from REFILL or FORWARD through a lane-domain reset, or
+  through its partner's code. The sequencer drives the code, and it leaves
+  through the ``peer_out`` flop with the other bits, so it rises in the
+  cycle in which relock_done falls and falls in the cycle in which
+  relock_done rises again. A further lane-domain reset in RELOCK leaves the
+  code as it was. A relock from IDLE, a relock after a lane-domain reset in
+  DRAIN or RATE_CHANGE, the relock after a core reset, and every relock of a
+  block alone send no code.
+* A paired block obeys the code when the ``peer_in`` port that
+  ``CONTROL.partner`` names shows 11 in a cycle after any other value in the
+  cycle before, and the block is in REFILL or FORWARD. When the code first
+  appears on that port in cycle *t*, the block's own ``peer_out`` shows
+  relock_done = 1 in cycle *t*\ +2 (it was in REFILL or FORWARD when it saw
+  the change), and relock_done = 0 with the code from cycle *t*\ +3. The
+  block enters RELOCK exactly as for a lane-domain reset (see "Resets").
+  The partner's answer therefore reaches the sequencer of the block that
+  relocked first in its sixth cycle of RELOCK at the earliest. RELOCK lasts
+  17 core cycles at least, so that block never relocks on the answer.
+* A block in RELOCK, IDLE, RATE_CHANGE or DRAIN ignores the code, and so
+  does a block alone. A code that is still on when the block leaves RELOCK
+  is no change, so the block does not relock again.
+* The code is not a commit. A follower takes no edit from it and does not
+  set ERRORS.skp_late, and a leader never commits in RELOCK.
 
 Rate change
 ~~~~~~~~~~~
@@ -858,7 +916,8 @@ registers follow the hardware from then on.
      - 0
      - skp_leader
      - 1
-     - This block decides SKP edits.
+     - This block decides SKP edits. At 0 it is a follower, which takes the
+       edits of its partner and sends and obeys the relock code.
    * - CONTROL
      - 2:1
      - partner
@@ -886,19 +945,22 @@ registers follow the hardware from then on.
      - skp_paired
      - 0
      - A leader decides only on eligible SKP sets that its partner has
-       marked, and sends each decision on ``peer_out[6:5]``. Ignored by a
+       marked, sends each decision on ``peer_out[6:5]``, sends and obeys
+       the relock code and sets ERRORS.skp_unmatched. Ignored by a
        follower.
    * - WATERMARK
      - 5:0
      - watermark
      - 4
-     - Rows held beyond the 16 credits. REFILL fills to the watermark plus 16
-       rows, and SKP decisions hold the rows plus the credits in use at the
-       same level, which keeps the fill at the watermark when every credit
-       is in use. The reset value is the smallest fill that covers the row
-       pattern, one SKP edit, the drift between decisions and the wait for
-       the slowest lane's credit at 32 GT/s. A larger value adds about 1 ns
-       of latency for each row.
+     - Rows held beyond the 16 credits. SKP decisions hold the rows plus the
+       credits in use at the watermark plus 16, which keeps the fill at the
+       watermark when every credit is in use. REFILL fills to that level
+       less the rows that arrive during the credit loop (specification,
+       section "Link sequencer"), so that forwarding settles near it. The
+       reset value is the smallest fill that covers the row pattern, one
+       SKP edit, the drift between decisions and the wait for the slowest
+       lane's credit at 32 GT/s. A larger value adds about 1 ns of latency
+       for each row.
    * - WATERMARK
      - 11:8
      - hysteresis
@@ -983,6 +1045,13 @@ registers follow the hardware from then on.
      - A follower dropped a commit of its partner, because it came after the
        follower's threshold row or before it had read an eligible set since
        its last flush.
+   * - ERRORS
+     - 26
+     - skp_unmatched
+     - 0
+     - A paired leader gave up an eligible set that no mark of its partner
+       matched, while the partner showed relock_done and had marked a set
+       since the leader's last flush. The cycles are given below.
    * - LANE_STATUS_i
      - 15:0
      - status
@@ -993,6 +1062,34 @@ registers follow the hardware from then on.
 An ERRORS bit is set on the rise of the lane's sticky bit. That bit clears
 only at a flush, so a second error on the same lane before the next flush
 does not set ERRORS again. LANE_STATUS_i shows the lane's own bits.
+
+ERRORS.skp_unmatched is set only by a paired leader (``skp_leader`` = 1,
+``skp_paired`` = 1). When it reads an eligible set in cycle *t* - 2, its
+mark leaves on ``peer_out[7]`` in cycle *t*. A mark on the ``peer_in`` port
+that ``CONTROL.partner`` names in any cycle from *t* - M - 2 to *t* + M - 2
+matches the set, where M is the match window of the rate (specification,
+section "Two blocks of an x16 link"). If none comes, the leader gives up
+the set in cycle *t* + M - 1. The bit is set at the end of that cycle when
+both of these hold:
+
+* bit 4 (relock_done) of the same ``peer_in`` port was 1 in cycle
+  *t* + M - 2.
+* that port showed a mark (bit 7) in some cycle from *u* - 1 to
+  *t* - M - 3, where *u* is the cycle in which the leader's own
+  ``peer_out[4]`` last rose, at the end of its last RELOCK.
+
+It reads 1 from the next core cycle until you write 1 to bit 26. A flush
+before cycle *t* + M - 1 ends the window without setting the bit, and so
+does a read of the set's threshold row or of the next eligible set within M
+cycles of the set's own read. Nothing else sets it.
+
+The bit shows a partner that forwards a stream outside the match window, in
+which case it is set again at the next eligible set after you clear it. The
+earlier mark keeps it clear after a bring-up or a relock. The partner shows
+relock_done already in REFILL, and when it armed on a later marker than the
+leader, with a SKP set between the two markers, the leader's first eligible
+set is the partner's first set after its flush, which the partner does not
+mark.
 
 SKP_COUNT counts each decision once when the block sends it to its lanes,
 whether the leader made it or the follower took it from its partner. A
@@ -1050,6 +1147,14 @@ ordered set at 8b/10b, so
 the link must retrain (the ports send these in Recovery) before traffic flows
 again. Data and SKP ordered sets alone never restart it.
 
+In a paired block a lane-domain reset in REFILL or FORWARD also sends the
+relock code, which restarts the partner in the same way (see "Relock
+code"). A reset in DRAIN sends no code, because a partner still in FORWARD
+would drop the end of its stream, its EIOS, and both blocks restart from
+IDLE after a drain anyway. A core reset sends no code, because ``peer_out``
+is 0 while it is asserted, so you must assert ``core_rst_n`` of the two
+blocks of an x16 link together.
+
 A lane outside the active mask carries no traffic, so its resets do not
 restart the block, and it rejoins at the next RELOCK. In IDLE the lane gates
 are closed and the lanes' status is not updated, so a lane-domain reset there
@@ -1074,8 +1179,10 @@ Where requests meet
        uses the field
      - The new value is used from the next core cycle, except that
        ``lane_half`` is applied at the next flush, the target rate is latched
-       at IDLE entry, and ``skp_leader``, ``skp_paired`` and ``partner``
-       apply from the next decision.
+       at IDLE entry, REFILL's promise takes a new watermark a cycle later,
+       and ``skp_leader``, ``skp_paired`` and ``partner`` apply from the next
+       decision. You should change these three only while the link is
+       idle.
    * - A register request while ``core_rst_n`` is asserted, or one already
        waiting when it is asserted
      - The request waits, ``mgmt_ack`` stays 0, and it is carried out once on
@@ -1096,6 +1203,16 @@ Where requests meet
    * - SKP decisions of two peers
      - Only the leader's decision is applied. Two blocks that are both set as
        leaders each apply their own, and their sets may then differ.
+   * - A lane-domain reset and the partner's relock code in one cycle
+     - The block enters RELOCK once. A paired block in REFILL or FORWARD
+       sends the code.
+   * - The partner's relock code while the block is in RELOCK, IDLE,
+       RATE_CHANGE or DRAIN
+     - Ignored. When the block leaves that state the code is no change, so
+       the block does not relock.
+   * - Lane-domain resets of both blocks of a pair in the same cycle
+     - Each block relocks and sends the code, and each ignores the other's,
+       because it is in RELOCK.
    * - A flush and a pop in flight
      - Pops sampled while the flush is held are ignored. A pop issued up to
        two cycles before the flush can still return a word on ``rx_word``.
@@ -1106,8 +1223,12 @@ Where requests meet
      - The word is dropped and the top reloads its credits to 16.
    * - A lane-domain reset during DRAIN or RATE_CHANGE
      - The drain is abandoned without an IDLE marker, drain_done falls, and
-       the block restarts as under "Resets". A reset in RATE_CHANGE leaves
-       the new rate in place.
+       the block restarts as under "Resets" without the relock code. A reset
+       in RATE_CHANGE leaves the new rate in place.
+   * - A lane-domain reset during RELOCK, after its flush
+     - RELOCK starts again from its first wait. A paired block that was
+       sending the relock code goes on sending it, and one that was not
+       sends none.
    * - A lane-domain reset during IDLE
      - The lane's status is frozen behind its closed gate, so the sequencer
        sees nothing until it leaves IDLE. The flush in RELOCK then clears the

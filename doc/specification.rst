@@ -152,10 +152,12 @@ A row is written in the cycle in which the popped words of all active lanes
 arrive. Pops are issued to all active lanes in the same cycle, when every
 active lane's ``rx_level`` less its pops in flight is above 0 and the buffer
 has room. A row is read when every active lane holds a credit, the sequencer
-allows reads and the fill is above 0. An inactive lane's slot is written with
-valid = 0, and its credits are ignored until the next flush. The macro's
-Liberty is typical only, so timing through it is derated by 10%, and power
-figures that rest on it are estimates.
+allows reads and the buffer holds a row whose SKP flags have been queued (see
+"Set starts"). A row can therefore be read from the second cycle after the
+one in which it is written, where release 1.1 read it from the first. An
+inactive lane's slot is written with valid = 0, and its credits are ignored
+until the next flush. The macro's Liberty is typical only, so timing through
+it is derated by 10%, and power figures that rest on it are estimates.
 
 Clocks and modes
 ----------------
@@ -288,19 +290,23 @@ Link sequencer
      - Code
      - Rows written
      - Rows read
+     - SKP decisions
      - Gates
    * - FORWARD
      - 0
      - yes
      - yes
+     - after the third credit window of FORWARD
      - open
    * - DRAIN
      - 1
      - no
      - yes
+     - no
      - open
    * - IDLE
      - 2
+     - no
      - no
      - no
      - closed, a lane's reopens when its ``rx_idle`` falls
@@ -308,15 +314,18 @@ Link sequencer
      - 3
      - no
      - no
+     - no
      - open
    * - RELOCK
      - 4
+     - no
      - no
      - no
      - open
    * - REFILL
      - 5
      - yes
+     - no
      - no
      - open
 
@@ -335,9 +344,9 @@ Link sequencer
        skew.
    * - REFILL
      - FORWARD
-     - The rows written or popped reach the watermark plus 16, one row for
-       each credit (WATERMARK, reset value 4 rows), or every active lane
-       reports EIOS.
+     - The rows written or popped reach the watermark plus 16 less the loop
+       rows of the rate (WATERMARK, reset value 4 rows, and LOOP_ROWS in the
+       table below), or every active lane reports EIOS.
    * - FORWARD
      - DRAIN
      - Every active lane reports EIOS (``status[1]``) or has its synchronized
@@ -361,6 +370,11 @@ Link sequencer
      - RELOCK
      - ``status[2]`` or ``status[3]`` of an active lane falls outside a flush
        (a lane-domain reset). Everything is flushed first.
+   * - REFILL, FORWARD
+     - RELOCK
+     - In a paired block, the partner's peer word shows the relock code,
+       which it did not show in the cycle before (see "Relock of one
+       block"). Everything is flushed first, as for a lane-domain reset.
 
 RELOCK has three waits, each bounded by RELOCK_TIMEOUT (reset value 0x10000
 core cycles, about 58 us) from its start:
@@ -415,6 +429,68 @@ gain at most three words while pops pause. An EIOS on every active lane ends
 REFILL early, because the fill would otherwise stay short and the link would
 never drain.
 
+The target of REFILL, its promise, is the watermark plus 16 less LOOP_ROWS.
+FORWARD reads one row for each credit, so 16 rows leave in its first 16
+cycles, and no credit comes back until the first word has gone round the
+credit loop. The rows that arrive in that time refill the buffer, so the
+promise leaves them out. The promise is formed from WATERMARK and the rate
+into a register, so REFILL follows a change of either a cycle late.
+
+At 32 GT/s LOOP_ROWS comes from the credit loop trace (see "Latency and
+credits"). The first credit that returns does not wait in the counter,
+because the reads are not yet held back by credits, so it can be spent 11
+core cycles after the first read, sooner than the loop in use. In that time
+9.6 rows arrive at 0.875 rows a cycle, and one more row covers the wait for
+the slowest lane's credit, which gives 11. With 12 the words held settled at
+the target or a row below it, the first decision was an add at some phases,
+and ``latency_refill`` reached 40.56 ns at one phase.
+Below 32 GT/s LOOP_ROWS is the number of rows that arrive in the 12.8 ns of
+the loop in use at 32 GT/s, at the word rate of the lanes, rounded down. The
+``tx_clk`` cycles of the loop are longer there, so more rows arrive than the
+table counts and forwarding starts a few rows higher. The first decisions
+remove them, and the latency is limited only at 32 GT/s. The reserved rate
+codes 5 to 7 take 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Words per ns
+     - Rows that arrive in the loop
+     - LOOP_ROWS
+     - Promise at the reset watermark
+   * - 32 GT/s
+     - 0.985
+     - 9.6 in 11 core cycles, plus 1
+     - 11
+     - 9 rows
+   * - 16 GT/s
+     - 0.492
+     - 6.3 in 12.8 ns
+     - 6
+     - 14 rows
+   * - 8 GT/s
+     - 0.246
+     - 3.2 in 12.8 ns
+     - 3
+     - 17 rows
+   * - 5 GT/s
+     - 0.125
+     - 1.6 in 12.8 ns
+     - 1
+     - 19 rows
+   * - 2.5 GT/s
+     - 0.0625
+     - 0.8 in 12.8 ns
+     - 0
+     - 20 rows
+
+At 32 GT/s the fill settles about a row above the watermark, at 5 rows with
+21 to 22 words held in the trace in "Decisions", inside the band that the
+SKP decisions hold (see "Watermark"). Release 1.1 filled to the watermark
+plus 16 at every rate, so at 32 GT/s it started forwarding 11 to 14 rows
+above the watermark.
+
 At IDLE entry the target rate is latched: ``CONTROL.rate_override`` when
 ``rate_override_en`` is set, otherwise the lowest requested rate
 (``status[7:5]``) of the active lanes. The nine gates close. The sequencer
@@ -451,6 +527,42 @@ a row is the parity that every lane holds when that row reaches it.
   a word applies to starts in symbols 1 to 3 of that word, but not to a start
   in symbol 0, which only a command sent before the word can take.
 
+The top finds set starts in two places. On the read side it counts the
+starts of the rows that leave the macros. On the write side it finds
+eligible sets and threshold rows (see "Two blocks of an x16 link") as rows
+are written, and queues the address of each such row until it is read. Both
+finders work from registered compares of the reference lane's symbols,
+because a compare on the macro output, or on a word selected from across the
+top, leaves too little of the cycle for the logic after it.
+
+* On the read side the reference lane's symbols, or their compares, are
+  registered as the row leaves the macros. The starts, the parity and the
+  flags that tell the sequencer what the row held are formed from those flops
+  a cycle later, so the sequencer learns what a row held two cycles after the
+  row went to the lanes.
+* The count bit that goes to the lanes with a row is the parity of the starts
+  in the rows before it. It is formed from flops, as the registered parity
+  XOR the flip of the row in the stage, so no compare on a row just read lies
+  on the way to the lanes.
+* On the write side the flags of a row are queued in the cycle after its
+  write, and the row is not read before then, so a read is compared with
+  queued addresses only. A row written into an empty buffer is therefore
+  read a cycle later than in release 1.1. At the watermark the buffer holds
+  older rows, so the latency does not change. While the buffer is empty,
+  every row waits the extra cycle, which costs a cycle of latency and about
+  0.9 words of the transmit FIFO spare (see "Watermark").
+
+The extra cycle on the read side moves no decision to another set. A paired
+leader decides 16 cycles or more after it reads an eligible set, and the
+flags that end its last decision arrive within three cycles of that read. A
+block alone decides only when no decision is outstanding, so its next
+decision can come a cycle later, and it still sends the parity of the rows
+before the row that carries it. A follower places commits by its eligible
+and threshold rows, which the write side gives at the read as before.
+Release 1.1 formed the starts and the parity in the cycle in which the row
+left the macros, a path that met the slow corner by 20.7 ps in sign-off and
+2.3 ps in flat timing (design review, row E3).
+
 Release 1.0 counted one start for each row whose tag named a SKP set, so a
 word with two starts left its count one set out of step with the lanes and
 the block's edits stopped until the next flush (design review, row P6).
@@ -462,8 +574,9 @@ The leader (``CONTROL.skp_leader`` = 1) decides only in FORWARD. It decides
 on the words held: the rows in the buffer plus the credits in use, which are
 the words on their way to the transmitters or already in their FIFOs. A credit
 waits a cycle in the top even when rows are read as fast as credits return,
-so the credits in use are 16 less the fewest credits that any active lane held
-over the last 16 core cycles. The target is the watermark plus 16.
+so the credits in use are 16 less the fewest credits that any active lane
+held over the last whole window of 16 core cycles. The target is the
+watermark plus 16.
 
 * *Remove* when the words held exceed the target, or the target plus the
   hysteresis (WATERMARK[11:8], reset value 2 rows) when the last decision
@@ -478,18 +591,87 @@ the edge of the band. At 32 GT/s every credit is in
 use and the rule holds the fill itself at the watermark. At lower rates the
 credit loop needs fewer words, and the spare credits fill the transmit FIFOs
 instead of the buffer. Deciding on the fill alone would then see an empty
-buffer and add on every set until the transmit FIFOs held 16 words. REFILL
-fills to the same target. At 32 GT/s the block still starts forwarding well
-above it, as "Latency and credits" describes.
+buffer and add on every set until the transmit FIFOs held 16 words.
+
+The credits in use are taken over windows of 16 core cycles, which restart
+when FORWARD begins. Until the first window has ended the unused credits
+read 16, so the words held count the fill alone. The leader makes no
+decision until the third window has ended, 48 cycles into FORWARD, because
+the first two windows still find spare credits that the stream will use.
+The low of the first window is taken while the 16 credits are being spent.
+After it, the reads outpace the returning credits for about 40 cycles, until
+the pops have taken the words that the receive FIFOs gained during REFILL.
+In every 32 GT/s bring-up of ``latency_start`` the words held read 16 and 19
+after the first two windows and 20 to 22 after the third, against a target
+of 20, so a decision after the first or second window would add while the
+fill is at or above the watermark. The first decision after REFILL was a
+remove at every phase of ``latency_start`` and ``latency_refill``.
+
+The trace below is lane 0 in one bring-up of ``latency_start`` at the reset
+watermark, with a promise of 9 rows. The unused credits change in the cycle
+after a window ends, and the wish to remove is registered a cycle after the
+words held that raise it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of FORWARD
+     - Rows read
+     - Lane 0 credits
+     - Fill, rows
+     - Unused credits
+     - Words held
+     - Wish
+   * - 0
+     - 0
+     - 16
+     - 7
+     - 16
+     - 7
+     - none
+   * - 16
+     - 15
+     - 3
+     - 5
+     - 5
+     - 16
+     - none
+   * - 32
+     - 31
+     - 1
+     - 5
+     - 2
+     - 19
+     - none
+   * - 48
+     - 45
+     - 2
+     - 6
+     - 0
+     - 22
+     - none
+   * - 49
+     - 46
+     - 1
+     - 5
+     - 0
+     - 21
+     - remove
+
+A paired leader decides 16 cycles or more after it reads an eligible set,
+which lies at least G after the first set read after the flush, so for a
+pair the three windows have always ended. Release 1.1 decided from the first
+cycle of FORWARD, when the words held counted the fill alone, so its first
+decision after REFILL was an add, although the fill stood far above the
+watermark.
 
 A block alone (``CONTROL.skp_paired`` = 0, the reset value) decides in any
 cycle with no decision outstanding and sends the command with the next row
 that it reads. The count bit is the parity of the sets read before that row,
-which the top holds in a register, so that no compare on the row just read
-from the SRAMs lies on the way to the lanes. The lanes apply the command to
-the first start of that parity that they can take. At 8b/10b a row that starts
-a set in symbol 0 therefore moves the edit to the set after next. The decision
-is done when the top reads the set that the lanes take.
+which the top forms from flops (see "Set starts"). The lanes apply the
+command to the first start of that parity that they can take. At 8b/10b a
+row that starts a set in symbol 0 therefore moves the edit to the set after
+next. The decision is done when the top reads the set that the lanes take.
 
 Two blocks of an x16 link
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +708,16 @@ command to their lanes with their own threshold rows, so that both edit the
 next eligible set. A set that is not matched is not decided on, because the
 partner has not read it (it is flushing, refilling or has restarted its
 stream). The leader also makes no decision when its threshold row has passed
-before the match.
+before the match. When the window of a set closes without a mark while the
+partner's peer word shows relock_done, and the partner has marked a set since
+the leader's own last flush, the partner is forwarding but its stream lies
+outside the window. The leader then sets ERRORS.skp_unmatched (the exact
+rule is in "Cobh-RTM interfaces", section "Register map"). The earlier mark
+keeps the bit clear through a bring-up or a relock. The partner shows
+relock_done already in REFILL, and when it armed on a later marker than the
+leader, with a SKP set between the two markers, the leader's first eligible
+set is the partner's first set after its flush, which the partner does not
+mark.
 
 The follower never decides from its own fill. A commit that arrives after the
 follower has read an eligible set since its last flush, and before the
@@ -535,52 +726,96 @@ row. Any other commit is dropped and sets ERRORS.skp_late.
 
 The rule holds while the follower's stream is within M less the peer latency
 of the leader's, ahead or behind. The peer latency is 2 core cycles in each
-direction: a mark leaves on ``peer_out`` in the cycle after its row goes to
-the lanes and reaches the partner's match logic one cycle later, and a commit
-reaches the follower's sequencer two cycles after it is made. Eligible sets are at least G apart in the
-stream, and their reads stay more than 2M apart even when the buffer gives up
-a few rows between them, so each eligible set matches at most the partner's
-mark of the same set. The leader commits only after the follower has read
-that set, so the commit arrives before the follower's next threshold row,
-because G-1 symbols or words take longer to read than M plus 16 cycles plus
-the peer latency. The offset that the design supports is the largest lane
-skew that can pass the arming check (see "Lane skew") plus 4 rows of fill
-difference between the blocks. Note that the 4 rows hold only while both
-blocks have refilled together. A block that relocks alone starts forwarding
-11 to 14 rows above the watermark (see "Latency and credits"), so its stream
-lags the other block's by up to 14 rows more than the table allows, and the
-two fills stay that far apart (design review, row E1).
+direction. A mark leaves on ``peer_out`` in the cycle after its row goes to
+the lanes and reaches the partner's match logic one cycle later, and a
+commit reaches the follower's sequencer two cycles after it is made. The
+finder stage of release 1.2 does not delay the mark, because eligible rows
+are queued on the write side before they are read (see "Set starts"). The
+offset table and the inequalities below take 3 cycles, as the Murphi model
+does (see "Peer SKP model"). A mark that left a cycle later would make the
+peer latency 3 cycles, which they already cover.
+
+Eligible sets are at least G apart in the stream, and their reads stay more
+than 2M apart even when the buffer gives up a few rows between them, so each
+eligible set matches at most the partner's mark of the same set. The leader
+commits only after the follower has read that set, so the commit arrives
+before the follower's next threshold row, because G-1 symbols or words take
+longer to read than M plus 16 cycles plus the peer latency. The offset that
+the design supports is the largest lane skew that can pass the arming check
+(see "Lane skew") plus 4 rows of fill difference between the blocks. The 4
+rows hold because the two blocks always refill together. At a bring-up both
+leave IDLE on the same exit from electrical idle, and a block that relocks
+through a lane-domain reset takes its partner along (see "Relock of one
+block"). Both then refill to the same promise. Their fills started up to 3
+rows apart after a joint bring-up in ``pair_ahead``, inside the 4 rows (see
+"Watermark").
 
 .. list-table::
    :header-rows: 1
 
    * - Rate
      - Supported offset
-     - M less the peer latency
+     - M less 3 cycles of peer latency
      - Shortest read time of G
    * - 32 GT/s
      - 6.3 + 4.0 = 10.3 ns
-     - 22 cycles, 19.6 ns
+     - 21 cycles, 18.7 ns
      - 64 cycles, 56.9 ns
    * - 16 GT/s
      - 10.9 + 8.0 = 18.9 ns
-     - 46 cycles, 40.9 ns
+     - 45 cycles, 40.0 ns
      - 126 cycles, 112 ns
    * - 8 GT/s
      - 16.4 + 16.0 = 32.4 ns
-     - 94 cycles, 83.6 ns
+     - 93 cycles, 82.7 ns
      - 252 cycles, 224 ns
    * - 5 GT/s
      - 36.6 + 32.0 = 68.6 ns
-     - 158 cycles, 140 ns
+     - 157 cycles, 140 ns
      - 504 cycles, 448 ns
    * - 2.5 GT/s
      - 43.0 + 64.0 = 107 ns
-     - 158 cycles, 140 ns
+     - 157 cycles, 140 ns
      - 1,008 cycles, 896 ns
 
 The shortest read time takes the reads of G as one row a cycle at 32 GT/s and
-as 8 rows short of the arrival time at the other rates.
+as 8 rows short of the arrival time at the other rates. The inequalities
+of the scheme hold at a peer latency of 3 cycles, with the offset taken in
+whole core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Offset plus latency is at most M
+     - M plus offset plus latency is less than the shortest read time of G
+     - Offset plus 16 plus latency is less than the shortest read time of
+       G-1 symbols or words
+   * - 32 GT/s
+     - 12 + 3 = 15 <= 24
+     - 39 < 64
+     - 31 < 63
+   * - 16 GT/s
+     - 22 + 3 = 25 <= 48
+     - 73 < 126
+     - 41 < 124
+   * - 8 GT/s
+     - 37 + 3 = 40 <= 96
+     - 136 < 252
+     - 56 < 248
+   * - 5 GT/s
+     - 78 + 3 = 81 <= 160
+     - 241 < 504
+     - 97 < 502
+   * - 2.5 GT/s
+     - 121 + 3 = 124 <= 160
+     - 284 < 1,008
+     - 140 < 1,004
+
+The first keeps the partner's mark of the same set inside the window, the
+second lets a kept mark leave the window before the next eligible set, and
+the third brings a commit to a follower that is ahead before its threshold
+row.
 
 Sets that are not eligible are never edited in a pair. These are SKP sets sent
 back to back, sets held together behind a long packet, and the first set after
@@ -627,14 +862,79 @@ is one high after an add and one low after a remove. The transmit FIFO never
 holds more than the credits plus one word. The reference model checks the sum
 cycle by cycle across random edits, with this window.
 
+Relock of one block
+~~~~~~~~~~~~~~~~~~~
+
+When one block of a pair relocks through a lane-domain reset, the relock
+code on the peer word (``peer_out[6:5]`` = 11) makes its partner relock too,
+so that both refill together.
+
+* A paired block (a leader with ``CONTROL.skp_paired`` = 1, or a follower)
+  sends the code for as long as it stays in RELOCK, when it entered RELOCK
+  through a lane-domain reset in REFILL or FORWARD, or through its partner's
+  code. A further lane-domain reset inside RELOCK leaves the code as it was.
+* A paired block in REFILL or FORWARD obeys the code when its partner's word
+  (``CONTROL.partner``) shows it after any other value in the cycle before.
+  It enters RELOCK exactly as for a lane-domain reset, so it flushes every
+  lane and empties the buffer, and it sends the code in turn.
+* A block in RELOCK, IDLE, RATE_CHANGE or DRAIN ignores the code. Only a
+  change to 11 counts, so a block that leaves RELOCK while its partner still
+  sends the code does not relock again.
+* A relock from IDLE, which both blocks make together at the exit from
+  electrical idle, a relock after a lane-domain reset in DRAIN or
+  RATE_CHANGE, and the relock after a core reset send no code. A block
+  alone (``CONTROL.skp_leader`` = 1, ``CONTROL.skp_paired`` = 0) neither
+  sends nor obeys it.
+* The code is not a commit. A follower that sees it makes no edit and does
+  not set ERRORS.skp_late.
+
+A lane-domain reset in DRAIN sends no code, because a partner that is still
+in FORWARD would drop the end of its stream, its EIOS. Both blocks restart
+from IDLE after a drain anyway.
+
+The sequencer drives the code as an output of its own, in every cycle of a
+RELOCK that sends it, and the peer handshake registers it into
+``peer_out[6:5]`` in place of the commit field. It therefore leaves from the
+same flop as the other peer bits, and never meets a commit, which needs
+FORWARD. The rise of the partner's code is taken against a register that
+samples the partner's ``peer_in[6:5]`` in every cycle and every state and is
+reset by the core reset alone. The partner's answer reaches the block's
+sequencer in the sixth cycle of its RELOCK at the earliest, and RELOCK takes
+17 cycles at least, so a block never takes that answer for a new code (see
+"Peer SKP model").
+
+Both blocks then refill to the same promise, as after a joint bring-up, so
+their fills start as close together as they do then (see "Watermark"). The
+cycles at the ports are given in "Cobh-RTM interfaces", section "Relock
+code". A core reset sends no code, so you must reset the two blocks of a
+direction together.
+
+Without the code, a block that relocks alone restarts near the watermark,
+at 4 to 6 rows in ``latency_start``, while its partner stays wherever it was
+in its band (see "Watermark"). The follower copies every edit of the leader
+and never trims its own fill, so the difference between the two fills stays
+until the next electrical idle. For example, a follower that relocks while
+the leader stands near the top of its band, at 8 rows, restarts at 4 rows,
+4 rows below the leader. It copies each remove that brings the leader's fill
+down, and when the leader reaches the bottom of its band, -0.8 rows, the
+follower is at -4.8 rows, far beyond the spare of the transmit FIFOs, so its
+lanes underrun. With the opposite sign the follower keeps the extra rows,
+each of which adds about 1 ns of latency, and its stream lies further from
+the leader's than the 4 rows of fill difference that the offset table
+allows. Release 1.1 had no code, and a block that relocked alone restarted
+far above the watermark (design review, row E1).
+
 Peer SKP model
 ~~~~~~~~~~~~~~
 
-The exchange of marks and commits between the SKP leader and its follower is
-checked by a Murphi model, ``model/skp_peer.m``, before its RTL is written.
-You run it with ``make model``, which is kept out of CI. It needs the
-``rumur`` package, compiles each verifier with ``cc -O2 -mcx16`` and fails on
-an error, on a cover statement that is never reached and on a run of more
+The exchange of marks, commits and the relock code between the SKP leader and
+its follower is checked by a Murphi model, ``model/skp_peer.m``, before its
+RTL is written. Release 1.2 changes the model through its own patch, so
+``make model`` runs the patched copy, and
+``make model MODEL_SOURCE=model/skp_peer.m`` runs release 1.1's model with
+its own configurations only. The target is kept out of CI. It needs the
+``rumur`` package, compiles each verifier with ``cc -O2 -mcx16`` and fails
+on an error, on a cover statement that is never reached and on a run of more
 than five minutes.
 
 The model holds the two blocks of one direction, the stream that both of them
@@ -654,22 +954,81 @@ read, and the peer links between them. Every step is one core cycle.
   the same rows and commands, so one lane editor stands for them. It follows
   the rule of ``lane_skp_editor`` exactly, including the start at symbol 0 of
   an 8b/10b word, which only a command held before that word can take.
-* Each peer link is a shift register of 3 cycles, from the cycle in which a
-  block reads a row to the cycle in which the partner's sequencer acts on it.
-  The RTL takes 2 cycles in these terms, since its own sequencer also sees
-  the row a cycle after the read, and the model's 3 cycles cover it because
-  every inequality below tightens with the latency and the 128b/130b runs
-  pass at 2 cycles with the same or wider margins.
+* A block acts on a row in the cycle in which it reads it. Each peer link is
+  a shift register of 3 cycles from that cycle to the one in which the
+  partner's sequencer acts on the mark or commit. Counted the same way, from
+  one sequencer to the other, the RTL takes 2 cycles (see "Two blocks of an
+  x16 link"). The model's 3 cycles cover the RTL, because every inequality
+  below tightens with the latency, and the 128b/130b runs pass at 2 cycles
+  with the same or wider margins.
 * The leader's fill rule is replaced by a free choice of add, remove or
   nothing at every commit point.
-* A flush of one block clears its top and lanes and drops its unread rows
-  and the rows that reach it until it arms again, at least one cycle later.
-  It then refills and forwards. Its partner is left as it is.
+* A relock of one block alone (a lane-domain reset) clears its top and
+  lanes, and drops its unread rows and the rows that reach it until it arms
+  again. It then refills and forwards. The model calls this a flush. Without
+  the relock code the partner is left as it is.
+
+The relock runs add the relock code and the fill difference between the
+blocks.
+
+* The code travels to the partner on a link of 3 cycles in each direction,
+  like a mark. A block sends it from the first cycle of its relock until it
+  arms, when the relock came from a lane-domain reset or from the partner's
+  code. A block in REFILL or FORWARD that sees the code rise relocks at the
+  end of that cycle, exactly as for a lane-domain reset, and sends the code
+  in turn. A block that is relocking ignores it.
+* A block stays in RELOCK for at least 8 cycles and in REFILL for at least
+  one. The RTL's RELOCK takes 17 cycles at least.
+* The fill difference is the follower's fill less the leader's, in rows at
+  32 GT/s (ghost state). Two blocks that both refill end at most 1 row apart,
+  which is the difference that the band in "Watermark" allows. A block that
+  relocks while its partner forwards restarts at 4 to 7 rows in the model,
+  which covers the 4 to 6 rows that ``latency_start`` measured, while the
+  partner can be anywhere in its band (0 to 8 rows). The model takes the
+  extremes that the table below gives.
+* The block with the higher fill reads later. For each 4 rows of difference
+  beyond the first row, it holds one more row of the model's stream, up to
+  2 rows, because one row of the model's fill stands for the 4 rows of fill
+  in the offset table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block that relocks alone
+     - Its fill
+     - Partner's fill
+     - Fill difference, rows
+     - Hold, model rows
+   * - Follower
+     - 7
+     - 0
+     - +7
+     - 2, follower
+   * - Follower
+     - 4
+     - 8
+     - -4
+     - 1, leader
+   * - Leader
+     - 4
+     - 8 plus 1
+     - +5
+     - 1, follower
+   * - Leader
+     - 7
+     - 0 less 1
+     - -8
+     - 2, leader
 
 The sizes are scaled down so that every inequality that the scheme relies on
 holds with a small margin, as in the design. The row period of 2 cycles lets
 a block catch up twice as fast as at 32 GT/s, which shortens the read time of
-an interval and makes the model stricter than the design.
+an interval and makes the model stricter than the design. The relock runs
+hold up to 2 rows more offset, so they take M = 12 cycles. That fills the
+window with the offset of a pair after a joint refill in about the same
+ratio as at 32 GT/s (8 of 12 cycles, against 15 of 24), and with the offset
+of a block that relocked alone to the last cycle. G grows to 13 rows to keep
+the second inequality.
 
 .. list-table::
    :header-rows: 1
@@ -678,30 +1037,41 @@ an interval and makes the model stricter than the design.
      - 32 GT/s
      - 5 GT/s
      - Model
+     - Model, relock runs
    * - Row period, core cycles
      - 1.125
      - 9
+     - 2
      - 2
    * - Eligible gap G
      - 64 words
      - 256 symbols (64 rows)
      - 12 rows (48 symbols, 12 words)
+     - 13 rows (13 words)
    * - Match window M, cycles
      - 24
      - 160
      - 9
+     - 12
    * - Commit delay K, cycles
      - 16
      - 16
      - 3
+     - 3
    * - Peer latency, cycles
-     - 3 to 4
-     - 3 to 4
+     - 2, taken as 3
+     - 2, taken as 3
+     - 3
      - 3
    * - Largest offset between the two blocks' reads, cycles
-     - 12 (6.3 ns of skew and 4 rows of fill)
-     - 77 (36.6 ns and 4 rows)
+     - 12 (6.3 ns of skew and 4 rows of fill), 16 after a relock alone
+       (7 rows of fill)
+     - 78 (36.6 ns and 4 rows)
      - 5 (2 rows of skew and 1 row of fill)
+     - 9 (2 rows of skew, 2 rows of hold and 1 row of fill)
+
+The design columns use the offsets, latency and read times of the tables in
+"Two blocks of an x16 link".
 
 .. list-table::
    :header-rows: 1
@@ -709,25 +1079,33 @@ an interval and makes the model stricter than the design.
    * - Inequality
      - Why
      - 32 GT/s
+     - 32 GT/s, relock alone
      - 5 GT/s
      - Model
+     - Model, relock runs
    * - Offset plus latency is at most M
      - The mark of the same set lands in the window
-     - 16 <= 24
+     - 15 <= 24
+     - 19 <= 24
      - 81 <= 160
      - 8 <= 9
+     - 12 <= 12
    * - Shortest read time of G is more than M plus offset plus latency
      - A mark that the leader keeps from a set that was not eligible for it
        is gone before its next eligible set
-     - 64 > 40
-     - 540 > 241
+     - 64 > 39
+     - 64 > 43
+     - 504 > 241
      - 23 > 17
+     - 25 > 24
    * - Offset plus K plus latency is less than the shortest read time of G - 1
        symbols
      - A commit reaches a follower that is ahead before its threshold row
-     - 32 < 63
-     - 97 < 540
+     - 31 < 63
+     - 35 < 63
+     - 97 < 502
      - 11 < 21
+     - 15 < 23
 
 The model checks the following, and fails on the first violation.
 
@@ -748,20 +1126,32 @@ The model checks the following, and fails on the first violation.
        one outstanding.
    * - No unexpected message
      - A commit that the follower cannot place (the skp_late path) fails
-       unless a flush explains it.
+       unless a flush explains it. A commit and the relock code on the
+       leader's word in one cycle fail, so the follower never has to tell
+       them apart.
    * - Marks match their own set
      - Each mark carries its row (ghost state). A match with the mark of
        another set fails, and so does a set that both blocks marked but the
        leader left unmatched.
+   * - The follower's fill stays in its band
+     - While both blocks forward, a fill difference of more than 1 row
+       either way fails (relock runs with the band check).
+   * - No relock loop
+     - Each code carries whether its sender relocked on its partner's code
+       (ghost state). A block in REFILL or FORWARD that sees such a code rise
+       fails, because it would relock on the answer to its own code.
    * - No deadlock
      - The model checker's deadlock check, a held command that can always
        still reach its threshold row, and a leader that can always commit
-       again (a liveness property).
+       again (a liveness property). With the code, both blocks can always
+       reach FORWARD together again (a second liveness property).
 
-The runs below used rumur 2025.02.02 with 4 threads. The times are those of
-the verifiers, and ``make model`` took 6.5 minutes in all with generation and
-compilation. A failing run stops at its first error, so its state count
-varies from run to run.
+The table gives one run of ``make model`` with rumur 2025.02.02-1. A
+configuration that passes runs on 4 threads, and one that must fail runs on
+one thread, so that it stops at the same first error every time. With 4
+threads, twelve runs of ``release-behind`` in release 1.1 stopped at three
+different errors. The times are those of the verifiers. The whole target
+took 13.5 minutes, with the patches, generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -774,53 +1164,94 @@ varies from run to run.
    * - ``scheme-8b10b-groups``
      - 8b/10b, gaps up to 25 symbols or from G - 8, no flush
      - 1,433,478
-     - 143 s
+     - 162 s
      - Passes
    * - ``scheme-8b10b-flush``
      - 8b/10b, gaps from G - 8, one flush of either block, liveness
      - 390,035
-     - 155 s
+     - 180 s
      - Passes
    * - ``scheme-128b130b``
      - 128b/130b, every gap, up to two flushes, liveness
      - 264,918
-     - 12 s
+     - 16 s
      - Passes
    * - ``scheme-flush-strict``
      - As ``scheme-128b130b``, with the set that a flush costs taken as an error
-     - 98,407
-     - 1 s
+     - 109,401
+     - 4 s
      - Fails as it must (F1)
    * - ``margin-window``
      - As ``scheme-128b130b`` without flushes, M = 7
-     - 2,344
+     - 2,547
      - below 1 s
      - Fails as it must
    * - ``margin-gap``
      - As ``scheme-128b130b``, G = 8 rows
-     - 126,343
-     - 2 s
+     - 130,751
+     - 5 s
      - Fails as it must
    * - ``release-ahead``
      - Release 1.0 rule, follower 2 rows ahead
-     - 159
+     - 622
      - below 1 s
      - Fails as it must (R1)
    * - ``release-behind``
      - Release 1.0 rule, follower 3 rows behind
-     - 659
+     - 520
      - below 1 s
      - Fails as it must (R2)
    * - ``release-flush``
      - Release 1.0 rule at 128b/130b, one flush
-     - 6,366
-     - below 1 s
+     - 17,499
+     - 1 s
      - Fails as it must (R3)
    * - ``release-symbol0``
      - Release 1.0 rule at 8b/10b, follower 3 rows behind, decisions late in the interval
-     - 212,981
-     - 10 s
+     - 183,014
+     - 48 s
      - Fails as it must (R4)
+   * - ``relock-alone``
+     - Relock runs, one block relocks alone, no code, band check
+     - 1,638
+     - below 1 s
+     - Fails as it must (F3)
+   * - ``relock-offset``
+     - As ``relock-alone`` without the band check, liveness
+     - 707,729
+     - 43 s
+     - Passes
+   * - ``relock-window``
+     - As ``relock-offset``, M = 11
+     - 176,117
+     - 6 s
+     - Fails as it must
+   * - ``relock-code``
+     - Relock runs, relock code, up to two lane-domain resets of either
+       block, band check, both liveness properties
+     - 1,070,680
+     - 80 s
+     - Passes
+   * - ``relock-short``
+     - As ``relock-code`` with one reset, RELOCK one cycle shorter than the
+       code's round trip
+     - 3,667
+     - below 1 s
+     - Fails as it must (F4)
+   * - ``relock-level``
+     - As ``relock-code`` with one reset, relocking on the code's level
+     - 4,828
+     - below 1 s
+     - Fails as it must (F4)
+   * - ``relock-stretch``
+     - As ``relock-code``, the code held one cycle into REFILL
+     - 547,430
+     - 22 s
+     - Fails as it must (F5)
+
+The relock runs are at 128b/130b with every gap between sets.
+``relock-code`` and ``relock-stretch`` allow two lane-domain resets, and the
+others one.
 
 The scheme holds within the supported offset. Both blocks edit exactly the
 same sets with the same sign, every match is with the follower's mark of the
@@ -834,6 +1265,33 @@ peer bit can withdraw the command that the partner's lanes hold. The two
 blocks agree again from the next eligible set that both have read, so the
 model checks this as the defined outcome and fails on any other difference.
 The first counterexample below (F1) shows it.
+
+Without the relock code, a block that relocks alone leaves the fills of the
+two blocks further apart than the band allows (F3). The follower copies
+every edit of the leader, so the difference stays until the next electrical
+idle. The offset that it adds to the reads stays inside the match window in
+``relock-offset``, with no cycle to spare (``relock-window``), where the
+design keeps 5 cycles at 32 GT/s. The window leaves room for a fill
+difference of 12 rows at 32 GT/s, 14 at 16 GT/s, 16 at 8 GT/s and 12 at
+5 GT/s, but only 6 at 2.5 GT/s, where a row takes 18 cycles. This is M less
+the largest skew that passes the arming check and 3 cycles of latency. At
+32 GT/s the band is what fails, and the window holds.
+
+With the code, every relock of one block ends with both blocks relocked and
+refilled, so their fills are again within a row. Both blocks can always
+reach FORWARD together again, they edit the same sets after they both
+forward, and the only set edited in one block alone is that of F1. The first
+relock flushes its block, and the partner's lanes can edit the outstanding
+set in the few cycles before the code reaches it. The code is never taken as
+a commit.
+
+The leader can drop an eligible set unmatched while the follower shows
+relock_done, after a relock with or without the code, which a cover
+statement reaches. Either the follower is still in REFILL, or the set is its
+first after its flush and not eligible for it. ERRORS.skp_unmatched
+therefore also waits for a mark of the partner since the leader's own last
+flush (see "Two blocks of an x16 link"). The model has no ERRORS register
+and does not hold that condition.
 
 The model found no case in which a commit reaches a follower in the cycle of
 its threshold row within the supported offset, but it had to fix these
@@ -854,6 +1312,20 @@ details of the scheme, which the RTL must follow:
   on each side, bounds included.
 * The held command goes to the lanes with the threshold row, never earlier,
   with the row parity as its count bit.
+* A block relocks on a rise of the code only: 11 in this cycle and any other
+  value in the cycle before. The value of the cycle before comes from a
+  register that samples the partner's ``peer_out[6:5]`` in every cycle and
+  every state and is cleared by the core reset alone. A register that is
+  cleared during RELOCK makes the block see the partner's answer as a new
+  rise (F4).
+* A block stays in RELOCK for at least the code's round trip, 6 cycles in
+  the RTL from the cycle in which it enters RELOCK to the cycle in which it
+  sees its partner's answer, both included.
+* A block sends the code in the cycles in which it is in RELOCK and no
+  others, so the code falls in the first cycle of REFILL (F5).
+* A rise of the code acts on the same flops as a lane-domain reset, in the
+  same cycle, so that the block reads no row after the cycle in which it saw
+  the rise.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
@@ -872,12 +1344,60 @@ model finds the same with the roles swapped, where a follower 2 rows ahead
 adds to set N+1 and the leader is flushed before it reads that set. You
 check that exactly one set differs, that skp_late stays 0, and that the next
 decision after both blocks have read an eligible set edits the same set in
-both.
+both. In release 1.2 the flushed block's code takes its partner into RELOCK
+a few cycles later, and the set can still differ if the partner reads it in
+those cycles.
 
 F2, a commit that reaches a flushed follower. As F1, but the follower is
 flushed between its mark of set N and the arrival of the commit. You check
 that skp_late is set, that the follower edits nothing, and that the leader
 edits set N+1 alone.
+
+F3, a relock of one block alone without the code (release 1.1). At 32 GT/s,
+sets at the regular interval, ``rx_clk`` 300 ppm slow and ``tx_clk`` 300 ppm
+fast. The fill of both blocks falls by 0.9 words an interval, and the leader
+adds whenever its words held cross the add level, so both fills stay near
+that level, 1 to 2 rows. Just before an add, a reset of one of the leader's
+lanes' ``rx_rst_n`` relocks the leader alone. It refills to its promise and
+forwards 2 to 5 rows above the follower. Its first decisions remove, and the
+follower copies each remove, so when the leader is back at the bottom of its
+band the follower is 2 to 5 rows below it and its transmit FIFOs underrun.
+The model's trace relocks the follower at the watermark while the leader
+forwards at 8 rows, a difference of -4 rows. The other extremes are +7 rows
+with the follower relocked and +5 and -8 rows with the leader relocked. With
+the opposite sign the follower keeps the extra rows and about 1 ns of
+latency for each. On release 1.2 you check that the leader sends the code
+while it is in RELOCK, that the follower enters RELOCK in the cycles that
+the interface gives, that both blocks refill, that no lane underruns and
+that both edit the same sets afterwards.
+
+F4, the answer to the code reaches the block that relocked first. At
+128b/130b, a reset of one of the leader's lanes' ``rx_rst_n`` relocks the
+leader. The follower sees the code rise and relocks, and it sends the code
+while it is in RELOCK. The leader's lanes arm first, so the leader leaves
+RELOCK while the follower's code is still 11. A block that relocks on the
+level of the code, or on a rise against a register that was cleared during
+RELOCK, takes that code for a new one and relocks again, and each relock of
+one block then starts the other (``relock-level``). ``relock-short`` shows
+the same when the leader leaves RELOCK before the answer reaches it, which
+the RTL's 17 cycles of RELOCK rule out. On the bench you reset a lane of the
+leader, and you hold one of the follower's lanes in reset (``rx_rst_n``) for
+a few microseconds after the follower enters RELOCK, so that the leader
+forwards before the follower arms. You check that each block enters RELOCK
+exactly once and that both forward with the same edits afterwards. The same
+run with the roles swapped resets a lane of the follower.
+
+F5, a second lane-domain reset in the first cycle of REFILL. As F4, but when
+the follower leaves RELOCK, a reset of another of its lanes comes in its
+first cycle of REFILL, while the leader already forwards. The follower's
+code falls for that one cycle and rises again, so the leader relocks a
+second time. A code held one cycle longer hides the second relock, and the
+follower restarts alone, as in F3 (``relock-stretch``). On the bench you
+reset another follower lane as soon as the follower's ``peer_out[4]`` rises,
+so that the reset reaches its sequencer in the first cycles of REFILL. You
+check that the follower's ``peer_out[6:5]`` leaves 11 in the cycle in which
+``peer_out[4]`` rises, that the leader enters RELOCK again and that both
+blocks refill.
 
 R1, release 1.0, follower ahead. Sets at the regular interval at 32 GT/s,
 the follower level with the leader or ahead of it by up to the supported
@@ -900,10 +1420,10 @@ set in the follower.
 R4, release 1.0, a set that starts at symbol 0. At 8b/10b, a set whose COM
 is in symbol 3 of a word, for example the second of two sets sent back to
 back across a word boundary, and the follower behind by more than the peer
-latency (model, 6 cycles). The leader's decision goes out with the word that holds the start at
-symbol 0, which a command arriving with that word cannot take, so the
-leader's lanes edit the next set of that parity, N+2. The follower places
-its copy on an earlier word and edits N.
+latency (model, 6 cycles). The leader's decision goes out with the word that
+holds the start at symbol 0, which a command arriving with that word cannot
+take, so the leader's lanes edit the next set of that parity, N+2. The
+follower places its copy on an earlier word and edits N.
 
 The margins of the model were found by shrinking M and G. The model passes
 with M down to 8 cycles, the offset plus the latency, and fails at 7
@@ -917,17 +1437,31 @@ next eligible set 8 cycles later, while the mark is still in the window, so
 that set matches the mark of N. At 7 and 6 rows the same error comes first.
 A mark that has matched is therefore bounded like the mark of a set that
 was not eligible for the leader, and the second inequality above is the
-limit on G.
+limit on G. In the relock runs a follower that relocked alone 7 rows above
+the leader, and is 2 rows behind by skew, sends its mark after a window of
+11 cycles has closed (``relock-window``). A RELOCK of 7 cycles in the
+model's terms, one less than the round trip of the code, lets the answer
+reach a block in REFILL (``relock-short``).
 
-The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks,
-the fill rule and the credit loop, skew between the lanes of one block, and
-the depth of the lane command pipeline, because rows and commands pass it
-together. At 128b/130b it generates every gap between sets, with up to two
-flushes. At 8b/10b the run without flushes leaves out gaps of 26 to G - 9
-symbols (6.5 to 10 rows), and the run with one flush keeps sets at least
-G - 8 symbols apart, because either run would otherwise take five minutes or
-more. Those gaps behave like close sets, and the 128b/130b run covers them
-against the same timing.
+The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks
+from IDLE, the fill rule and the credit loop, skew between the lanes of one
+block, and the depth of the lane command pipeline, because rows and
+commands pass it together. Without DRAIN it also leaves out the rule that a
+lane-domain reset in DRAIN sends no code. At 128b/130b it generates every
+gap between sets, with up to two flushes. At 8b/10b the run without flushes
+leaves out gaps of 26 to G - 9 symbols (6.5 to 10 rows), and the run with
+one flush keeps sets at least G - 8 symbols apart, because either run would
+otherwise take five minutes or more. Those gaps behave like close sets, and
+the 128b/130b run covers them against the same timing. The relock runs are
+at 128b/130b only, and the code does not depend on the encoding. They model
+the fill difference, not the fills. The row of difference after a joint
+refill and the restart at 4 to 7 rows are inputs, and whether that row fits
+the spare of the transmit FIFOs is left to "Watermark". The bench found 2 to
+3 rows after a joint bring-up, which the model does not hold (see
+"Watermark"). Nor do the relock runs hold the drift of a block that forwards
+while its partner waits in RELOCK, when no set can be matched. The relock's
+waits and timeouts are reduced to its shortest time, and a lane-domain reset
+inside RELOCK, which only lengthens it, is left out.
 
 Latency and credits
 -------------------
@@ -1066,45 +1600,57 @@ words at the worst phase.
      -
      - 39.5
 
-The fill leaves the band for a time after a bring-up and after a reversal
-of the clock difference. The runs below follow the earliest lane at 2.5 ns of
-skew, interval by interval, with a SKP ordered set every 370 blocks, and
-report the worst of eight start phases (run record "Pause steps and latency
-transients").
+After a bring-up the fill settles inside the band, and it leaves the band for
+a time only after a reversal of the clock difference. The runs below follow
+the earliest lane at 2.5 ns of skew, interval by interval, with a SKP ordered
+set every 370 blocks, and report the worst of eight start phases. Each prints
+the highest latency as ``FIGURE <run>_ns`` and the time above 40 ns as
+``FIGURE <run>_above_us``. The figures of release 1.2 in this section come
+from release 1.1's testbench on the RTL with the sequencer changes of
+release 1.2, without the finder stage. The testbench of release 1.2 has not
+been run.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Clocks
-     - Highest latency
-     - Time above 40 ns
+     - Release 1.1
+     - Release 1.2
    * - ``latency_start``, after a bring-up
      - ``tx_clk`` 300 ppm slow
-     - 49.95 ns
-     - 28.0 us, 19 SKP intervals
+     - 49.95 ns, 27.98 us above 40 ns
+     - 38.48 ns, never above 40 ns
    * - ``latency_refill``, after a bring-up
      - ``rx_clk`` 300 ppm fast, ``tx_clk`` 300 ppm slow
-     - 50.88 ns
-     - 166.6 us, 111 SKP intervals
+     - 50.88 ns, 166.63 us above 40 ns
+     - 38.95 ns, never above 40 ns
    * - ``latency_reversal``, after the leader's adds
      - from ``rx_clk`` slow and ``tx_clk`` fast to the opposite limits
-     - 39.72 ns
-     - none
+     - 39.72 ns, never above 40 ns
+     - not run
 
-After a bring-up the fill stands at 15 to 18 rows, 11 to 14 above the
-watermark, and the latency misses the limit by about 10 ns until the
-removals have taken the excess out, one word an interval less the drift.
-REFILL promises the watermark plus one row for each credit as if the
-transmitters drained the 16 credited rows as they are read. The first word
-reaches the transmit path about 8 ns after the first read, and rows keep
-arriving at 0.875 a cycle meanwhile. The first SKP decision after REFILL is
-also an add, because the unused credits start at 16 after the flush, so for
-the first 16 cycles of FORWARD the words held count the fill alone. Both are
-in the RTL and are not fixed. After a reversal the fill peaks 3 rows above
-the watermark and then falls by only 0.1 row an interval at opposite limits,
-because each remove is offset by 0.9 words of drift. The requirement limits
-the latency at the watermark, where it is 36.4 ns.
+REFILL stops short of the target by the rows that arrive during the credit
+loop (see "Link sequencer"). Over the first SKP interval of
+``latency_start`` the fill stood at 4 to 6 rows, where release 1.1 stood at
+14 to 15. The first decision comes after the third credit window of FORWARD
+and was a remove at every phase. With ``rx_clk`` 300 ppm fast
+(``latency_refill``) the drift adds 0.9 words an interval and each remove
+takes one, so the fill stays in the band.
+
+Release 1.1 promised the watermark plus one row for each credit, as if the
+transmitters drained the 16 credited rows as they were read. The first word
+reached the transmit path about 8 ns after the first read, and rows kept
+arriving at 0.875 a cycle meanwhile, so the fill stood at 15 to 18 rows, 11
+to 14 above the watermark. Its first decision was an add, because the words
+held counted the fill alone in the first cycles of FORWARD. The latency
+stayed above 40 ns until the removals had taken the excess out, one word an
+interval less the drift (run record "Pause steps and latency transients").
+
+After a reversal the fill peaks 3 rows above the watermark and then falls by
+only 0.1 row an interval at opposite limits, because each remove is offset
+by 0.9 words of drift. The requirement limits the latency at the watermark,
+where it is 36.4 ns.
 
 The total at the watermark holds for the latest lane. An earlier lane waits
 for the latest one before its receive FIFO is popped, which adds the line
@@ -1122,9 +1668,11 @@ The testbench measures the latency against the phase of the PHY clocks. The
 figures below are the highest of 32 runs in which the PHY clocks start k/32
 of a core period later (k = 0 to 31), measured with 15 credits in a copy of
 the testbench. With 16 credits the testbench's own sweep, eight start phases
-and the long load windows, gave the last column in runs ``clean-1`` and
-``clean-2``, which have the same RTL. The run
-with no lane skew was not repeated with 16 credits.
+and the long load windows, gave the figures with 16 credits in runs
+``clean-1`` and ``clean-2``, which have the same RTL. The run with no lane
+skew was not repeated with 16 credits. The last column is release 1.2,
+measured as above. In the same testbench release 1.1's RTL gave 36.46 ns in
+``workload``, and ``lane_gbps`` rose from 31.980 to 31.997.
 
 .. list-table::
    :header-rows: 1
@@ -1133,18 +1681,22 @@ with no lane skew was not repeated with 16 credits.
      - Lane skew
      - 15 credits, 32 phases
      - 16 credits, 8 phases
+     - Release 1.2, 8 phases
    * - ``workload`` with the skew set to 0
      - 0 ns
      - 35.6 ns
+     - not run
      - not run
    * - ``workload``
      - 0.875 ns
      - 36.4 ns
      - 36.53 ns
+     - 36.20 ns
    * - ``lane_skew``
      - 2.5 ns
      - 37.6 ns
      - 38.31 ns
+     - 38.24 ns
 
 Watermark
 ~~~~~~~~~
@@ -1180,42 +1732,71 @@ words held, so that noise cannot reverse a decision.
 The lowest fill comes after a reversal, because a decision names a set that
 is read up to one SKP interval later. Take ``rx_clk`` 300 ppm slow and
 ``tx_clk`` 300 ppm fast. After REFILL the first decision has no hysteresis,
-and taken at a peak of the row pattern it is a remove. The fill then falls,
+and with the fill above the watermark it is a remove. The fill then falls,
 and the next add is decided only when the words held fall below the target
-less the hysteresis.
+less the hysteresis. A block alone decides in the cycle in which the words
+held cross that level. A paired leader decides only once after each eligible
+set that it reads, so its decision can come an interval after the crossing
+and its named set an interval after that.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Fill, rows
-   * - Add decided, the watermark less the hysteresis less the pattern row
+   * - Words held cross the add level, the watermark less the hysteresis
+       less the pattern row
      - 1
-   * - Leader reads the named set, up to one interval later
+   * - A block alone reads the named set, up to one interval later
      - 0.1
-   * - A follower whose stream is ahead edits two sets later
+   * - Both blocks of a pair read the named set, up to two intervals later
      - -0.8
 
-REFILL stops popping once the watermark and a full credit window are
-promised, but the pops in flight still land, so REFILL ends up to 3 words
-above the target. At 32 GT/s the words held then rise to about 11 above it
-before the first word leaves (see "Latency and credits"). A follower never
-trims its own fill, so after REFILL the two blocks of a direction can hold
-fills a word apart, and the follower's lowest point is then -1.8 rows.
+REFILL stops popping once the watermark plus 16 less LOOP_ROWS is promised,
+and the words that arrive in the three cycles until FORWARD wait in the
+receive FIFOs. The two blocks of a direction refill to the same promise,
+after a bring-up and, through the relock code, after a relock of either one
+(see "Relock of one block"). A follower never trims its own fill, so the
+difference with which the two fills start stays until the next electrical
+idle. The band takes that difference as one row, so the follower's lowest
+point can be a row below the leader's, -1.8 rows.
 
 Below zero the buffer runs empty and reads stop until rows arrive, so the
 transmit FIFOs pay out the missing words from their spare. That spare is the
 16 credits less the loop in use at the worst phase (12.6 words) less the
-slowest lane's word, 2.4 words. It covers the follower's 0.8 words with 1.6
-words left, and its 1.8 words after an uneven REFILL with 0.6 left, while the
-leader stays 0.1 row above empty.
+slowest lane's word, 2.4 words. While the buffer is empty, every row also
+waits the cycle of the write-side finder stage before it can be read (see
+"Set starts"), which takes 0.9 words of the spare and leaves 1.5. That covers
+the 0.8 words of a pair with 0.7 left, while a block alone stays 0.1 row
+above empty. A follower a word below its leader needs 1.8 words, 0.3 more
+than are left, so at the end of a reversal at opposite 300 ppm limits, at
+the worst phase and with the slowest lane's credit last, its lanes can run
+short by part of a word. Release 1.1 read a row in the cycle after its write
+and kept 0.6 words in that case. No run holds it.
+
+The difference of one row is an open point. After a joint bring-up at
+32 GT/s the fills of the two blocks started 2 to 3 rows apart in
+``pair_ahead``, where 128 cycles into FORWARD the leader held 3 to 4 rows
+and the follower 5 to 6. The protocol model takes one row as well (see "Peer SKP
+model"). In that run the follower stood above the leader, which keeps it
+clear of the spare but adds about 1 ns of latency for each row. A follower 2
+to 3 rows below its leader would reach -2.8 to -3.8 rows at the end of a
+reversal, beyond the spare. The cause of the difference, and whether the
+follower can start below the leader, have not been established. The runs
+``pair_lead_relock`` and ``pair_follow_relock`` report the lowest fill of
+each block.
 
 The highest fill comes after the other reversal. After an add the remove
 level is the target plus the hysteresis, 6 rows, and a crossing at a peak of
-the row pattern and the edit up to one interval later take the fill to 7.9
-rows, 3.9 above the watermark. The ``latency_reversal`` run read 7 rows at
-most, 39.72 ns for the earliest lane. After REFILL the fill was 15 to 18 rows
-in the ``latency_start`` and ``latency_refill`` runs.
+the row pattern and the edit up to one interval later take the fill of a
+block alone to 7.9 rows, 3.9 above the watermark. The ``latency_reversal``
+run, a block alone, read 7 rows at most, 39.72 ns for the earliest lane. A
+pair can decide an interval later, which takes its fill to 8.8 rows, 4.8
+above the watermark and 41.3 ns for the earliest lane at the worst phase. No
+run holds a pair through a reversal, and a follower that starts above its
+leader, as in ``pair_ahead``, adds its extra rows to that figure. After
+REFILL the fill settles about a row above the watermark, below the top of
+the band.
 
 ``FIFO_DEPTH`` sets the depth of both crossing FIFOs. The transmit FIFO must
 hold every credited word when ``tx_clk`` stops, plus the second word that a
@@ -1435,7 +2016,53 @@ Verification
 The Python reference model in ``model/`` implements the 8b/10b code, the
 LFSR, block and ordered-set framing, the lane's transfer function with its SKP
 edits, the credit loop, the sequencer and the register map. Its own tests run
-with ``python3 -m pytest -q tests/test_model.py``.
+with ``python3 -m pytest -q tests/test_model.py``. The tests of release 1.2
+run with ``python3 -m pytest -q tests/test_sequencer.py``. They apply the
+model's patches to a copy of the model and step its sequencer cycle by
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - What the tests check
+   * - Set starts and count bit
+     - Starts at both encodings, two starts in one word, a start in symbol
+       0, and the last symbol cleared by a marker or a flush. The count bit
+       names the set that the lanes edit, and a decision is done when its
+       set is read.
+   * - Eligible sets and threshold rows
+     - The rows that the finder flags follow the definition at every rate.
+   * - Marks, window and commits
+     - The bounds of the match window, a commit 16 cycles after the read and
+       only on a wish of the fill rule, a match that keeps the mark, and no
+       commit after the threshold row. The follower places a commit between
+       its eligible set and threshold row, drops a late one with
+       ERRORS.skp_late, and takes no commit from the relock code. A pair
+       edits the same sets.
+   * - End of REFILL
+     - LOOP_ROWS of every rate code, pops that stop when the rows popped or
+       written reach the promise, a WATERMARK write that reaches the
+       promise a cycle late, and an EIOS on every lane that ends REFILL
+       early.
+   * - First decision
+     - No decision before the third credit window of FORWARD has ended,
+       whatever the length of REFILL, no add at or above the watermark,
+       a remove as the first decision with the fill above the watermark,
+       and a fill between the watermark and 3 rows above it at the first
+       decision at every rate.
+   * - Relock code
+     - A paired block sends it for the whole of RELOCK after a lane-domain
+       reset in REFILL or FORWARD, keeps it as it was through a second reset
+       in RELOCK, and sends none after a reset in DRAIN, a relock from IDLE
+       or when alone. It obeys a rise to 11 in REFILL and FORWARD only,
+       ignores a code held from before, and the two blocks relock once each.
+   * - ERRORS.skp_unmatched
+     - Set only by a paired leader whose window closes without a mark while
+       the partner shows relock_done and has marked since the leader's last
+       flush, at the port cycles that the interface gives. Never set by a
+       follower or after a flush that ends the window, and cleared by a
+       write of 1.
 
 The top-level testbench checks the block against the model. Transmit streams
 are compared with SKP sets set aside, and SKP edits are checked on their own:
@@ -1488,6 +2115,16 @@ length. Each run prints its figures as ``FIGURE name value``.
        ERRORS.skp_late as the case needs; a leader commits only to a set
        that both blocks marked, 16 cycles or more after its own mark, its
        fill stays between 1 and 9 rows and no lane underruns
+   * - ``skp_unmatched``
+     - This block alone, as a follower and as a paired leader, against a
+       partner block model that marks every set 40 cycles after this block
+       (outside the window of 24) or stops marking, and shows relock_done
+       or not. A block alone also gets the relock code.
+     - ERRORS.skp_unmatched is set only in a paired leader whose partner
+       shows relock_done and has marked since the leader's flush, no
+       decision is made on an unmatched set, a write of 0 leaves the bit
+       and a write of 1 clears it, and a block alone does not relock on the
+       code
    * - ``pair_ahead``, ``pair_behind``, ``pair_back_to_back``,
        ``pair_spacing``, ``pair_flush``, ``pair_relock`` (release 1.1)
      - Two blocks, leader and follower, on the same PHY clocks in the pair
@@ -1498,6 +2135,17 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Both blocks edit the same sets with the same sign on every lane, only
        eligible sets, with SKP_COUNT agreeing with the transmitters, a least
        number of edits, and edits on consecutive sets where the run asks
+   * - ``pair_lead_relock``, ``pair_follow_relock``
+     - Two blocks in the pair bench at 32 GT/s, a lane-domain reset of one
+       lane of the leader, or of the follower, in mid-traffic, then 30 SKP
+       intervals at opposite 300 ppm limits (the receivers slow after a
+       relock of the leader, fast after one of the follower)
+     - Each block sends the relock code exactly once, the partner relocks
+       on the same training, no lane of either block underruns, the latency
+       from the first word after the reset stays at 40 ns or less, both edit
+       the same sets with the same sign after the relock, and
+       ERRORS.skp_late and ERRORS.skp_unmatched stay 0. The run reports the
+       lowest fill of each block and their mean difference
    * - ``idle_rate``
      - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
        every rate
@@ -1530,19 +2178,30 @@ length. Each run prints its figures as ``FIGURE name value``.
        ERRORS.rx_overflow
    * - ``latency_start``
      - 2.5 ns of lane skew, ``tx_clk`` 300 ppm slow, a SKP ordered set every
-       370 blocks, eight start phases. It fails on this design, so it is run
-       by ``make bench-misses`` and not in sign-off
+       370 blocks, a bring-up at each of eight start phases. Release 1.1
+       failed it and ran it by ``make bench-misses``. It is a sign-off run
+       from release 1.2
      - ``latency_start_ns`` of the earliest lane over the first SKP
-       intervals, and its time above 40 ns at the worst phase
+       intervals, and ``latency_start_above_us``, its time above 40 ns at
+       the worst phase
    * - ``latency_refill``
-     - The same with ``rx_clk`` 300 ppm fast and ``tx_clk`` 300 ppm slow. It
-       fails on this design and is run by ``make bench-misses``
-     - ``latency_refill_ns`` and its time above 40 ns
+     - The same with ``rx_clk`` 300 ppm fast and ``tx_clk`` 300 ppm slow, a
+       sign-off run from release 1.2
+     - ``latency_refill_ns`` and ``latency_refill_above_us``
    * - ``latency_reversal``
      - The same clocks, swapped until the leader adds and swapped back, at
        eight start phases. It takes about 200 us of simulated time, so it is
        run by ``make bench-long`` and not in sign-off
      - ``latency_reversal_ns`` from the reversal on
+
+On release 1.2 the SKP runs of release 1.1 (``skp_cases`` and the pair runs)
+also check that the finder stage leaves every decision on the set that it
+names. In ``pair_flush`` the lane-domain reset of one block now takes the
+other into RELOCK through the relock code, so both blocks refill. In
+``pair_relock`` and in the ``skp_relock`` case the follower arms a marker
+after the leader, and ERRORS.skp_unmatched must stay 0, because the
+follower has made no mark since the leader's relock. Every run but
+``skp_unmatched`` ends with that bit at 0.
 
 .. list-table::
    :header-rows: 1
@@ -1575,6 +2234,11 @@ length. Each run prints its figures as ``FIGURE name value``.
        of eight start phases, over whole SKP intervals from the bring-up or
        the reversal
      - 40 or less
+   * - ``latency_start_above_us``, ``latency_refill_above_us``,
+       ``latency_reversal_above_us``
+     - the runs of the same names
+     - Time in us in which that latency is above 40 ns
+     - 0
 
 The testbench also runs at the smallest and largest ``FIFO_DEPTH``. Every run
 checks that the PHY stops ``rx_clk_<i>`` only while ``rx_idle_<i>`` is 1. A

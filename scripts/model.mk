@@ -1,17 +1,27 @@
 # Protocol model of the peer SKP exchange
 
 BUILD ?= build
-MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
+# Model file, by default release 1.2's patched copy
+# MODEL_SOURCE=model/skp_peer.m runs release 1.1's model, which has only the first set of
+# configurations, into a folder of its own.
+MODEL_SOURCE ?= $(BUILD)/eco2/src/model/skp_peer.m
+MODEL_RELEASED := $(filter model/skp_peer.m,$(MODEL_SOURCE))
+MODEL_DIR := $(BUILD)/model$(if $(MODEL_RELEASED),/release-1.1)
+MODEL_INPUT := $(if $(filter $(BUILD)/eco2/src/%,$(MODEL_SOURCE)),$(BUILD)/eco2/src/applied,$(MODEL_SOURCE))
+
 .PHONY: model
 
-# Configurations of model/skp_peer.m, each a list of constants set from their default
+# Configurations, each a list of constants set from their default
 # A configuration with an expected error must fail with exactly that message, so that the
-# model is seen to catch the release 1.0 rule.
+# model is seen to catch the rule that it was made for.
 MODEL_CONFIGS := scheme-8b10b-groups scheme-8b10b-flush scheme-128b130b scheme-flush-strict \
   margin-window margin-gap release-ahead release-behind release-flush release-symbol0
+MODEL_RELOCK_CONFIGS := relock-alone relock-offset relock-window relock-code relock-short relock-level \
+  relock-stretch
+MODEL_RUNS := $(MODEL_CONFIGS) $(if $(MODEL_RELEASED),,$(MODEL_RELOCK_CONFIGS))
 
 # Sets up to 25 symbols apart or at least G - 8, no flush, no liveness check
 # Every gap, or the liveness check, brings the run close to five minutes.
@@ -52,20 +62,54 @@ MODEL_EXPECT_release-flush := blocks edit a set differently after a flush
 MODEL_SET_release-symbol0 := Release=true FollowerSide=2 SkewMax=3 ReleaseSpacing=16 Flushes=0 CommitLiveness=false
 MODEL_EXPECT_release-symbol0 := blocks edit a set differently
 
+# One block relocks alone at the largest fill difference, at 128b/130b
+# The hold of 2 rows puts that difference into the reads, and M and G grow to 12 cycles
+# and 13 rows so that the normal offset fills the window in the same ratio as in the design.
+MODEL_RELOCK := Symbols=1 Patterns=1 Gap=13 CloseSpan=13 Slack=0 HoldMax=2
+
+# Without the code the fill difference leaves the band, while the reads keep within a
+# window of 12 cycles but not of 11
+MODEL_SET_relock-alone := $(MODEL_RELOCK) MatchWindow=12 CheckBand=true CommitLiveness=false
+MODEL_EXPECT_relock-alone := follower's fill leaves its band
+
+MODEL_SET_relock-offset := $(MODEL_RELOCK) MatchWindow=12
+MODEL_EXPECT_relock-offset :=
+
+MODEL_SET_relock-window := $(MODEL_RELOCK) MatchWindow=11 CommitLiveness=false
+MODEL_EXPECT_relock-window := follower's mark arrives after the leader's window closed
+
+# The relock code, with the shortest RELOCK that the code's round trip allows, and one cycle less
+MODEL_SET_relock-code := $(MODEL_RELOCK) MatchWindow=12 CheckBand=true RelockCode=true RelockCycles=7 Flushes=2
+MODEL_EXPECT_relock-code :=
+
+MODEL_SET_relock-short := $(MODEL_RELOCK) MatchWindow=12 CheckBand=true RelockCode=true RelockCycles=6 CommitLiveness=false
+MODEL_EXPECT_relock-short := a block relocks again on the answer to its own code
+
+# The code taken on its level, and the code held a cycle into REFILL
+MODEL_SET_relock-level := $(MODEL_RELOCK) MatchWindow=12 CheckBand=true RelockCode=true RelockCycles=7 CodeRise=false \
+  CommitLiveness=false
+MODEL_EXPECT_relock-level := a block relocks again on the answer to its own code
+
+MODEL_SET_relock-stretch := $(MODEL_RELOCK) MatchWindow=12 CheckBand=true RelockCode=true RelockCycles=7 CodeGap=false \
+  Flushes=2 CommitLiveness=false
+MODEL_EXPECT_relock-stretch := follower's fill leaves its band
+
 model_sed = $(foreach setting,$(MODEL_SET_$(1)),-e 's/^  $(word 1,$(subst =, ,$(setting))) : .*;/  $(word 1,$(subst =, ,$(setting))) : $(word 2,$(subst =, ,$(setting)));/')
 
-model: $(foreach config,$(MODEL_CONFIGS),$(MODEL_DIR)/$(config).done)
+model: $(foreach config,$(MODEL_RUNS),$(MODEL_DIR)/$(config).done)
 
 # Set the constants of one configuration, and check that each one was found
-$(MODEL_DIR)/%.m: model/skp_peer.m scripts/model.mk
-	mkdir -p $(@D)
-	sed $(call model_sed,$*) $< > $@
-	for setting in $(MODEL_SET_$*); do \
+$(MODEL_DIR)/%.m: $(MODEL_INPUT) scripts/model.mk
+	@mkdir -p $(@D)
+	sed $(call model_sed,$*) $(MODEL_SOURCE) > $@
+	@for setting in $(MODEL_SET_$*); do \
 	  grep -q "^  $${setting%%=*} : $${setting#*=};" $@ || { echo "model: no constant $${setting%%=*}"; exit 1; }; \
 	done
 
+# A run that must fail takes one thread, so that the search order, and with it the first
+# error found, is the same in every run.
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
-	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+	rumur --threads $(if $(MODEL_EXPECT_$*),1,$(MODEL_THREADS)) --pack-state off --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

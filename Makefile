@@ -152,11 +152,14 @@ $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $(STAMPS)/route-%.sum
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/route.tcl,$(BUILD)/$*/route.log)
 	cat $(BUILD)/$*/reports/grt_summary.rpt
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/lib/eco.tcl flow/%/eco.tcl
+# The stages after routing wait for their scripts but are not redone when one changes, as the
+# others are not redone when a file changes only its date. The flow is frozen with release 1.0,
+# and a checkout would otherwise redo both levels and every ECO on them.
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb | flow/lib/eco.tcl flow/%/eco.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/eco.log)
 	grep -E "^(worst slack|Number of violations)|DRT-0199" $(BUILD)/$*/eco.log | tail -4
 
-$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/lib/finish.tcl flow/lib/report_latency.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb | flow/lib/finish.tcl flow/lib/report_latency.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/finish.tcl,$(BUILD)/$*/final.log)
 	cat $(BUILD)/$*/reports/final_summary.rpt
 
@@ -250,13 +253,13 @@ clean:
 	rm -rf $(BUILD)/rtm_lane $(BUILD)/cobh_rtm
 
 # Whole sign-off
-# Both levels and the ECO are built to GDS. The lane's run comes first because the top's check
+# Both levels and both ECOs are built to GDS. The lane's run comes first because the top's check
 # of the levels reads it. The released configurations still judge the released layouts, the
-# ECO's judges release 1.1, and the project's own checks then run on the ECO. Every step runs
-# even after a failure, and the target fails if any of them did.
+# first ECO's judges release 1.1 and the second's release 1.2, and the project's own checks then
+# run on release 1.2. Every step runs even after a failure, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
 
-# Give SIGNOFF_ARGS=--record to write the figures of all three runs to runs/signoff.csv
+# Give SIGNOFF_ARGS=--record to write the figures of all four runs to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_lane check-scan-cobh_rtm \
   check-reset check-flat-timing check-clocks check-vt-util check-idle-power check-liberty-flat
@@ -265,29 +268,34 @@ OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_l
 # checks holds no sign-off run, which make -n would otherwise start with it.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
-.PHONY: signoff own-checks-eco
+.PHONY: signoff own-checks-eco own-checks-eco2
 signoff:
-	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm eco-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
+	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm eco-cobh_rtm eco2-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
 	  picture-regions-rtm_lane picture-regions-cobh_rtm
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/cobh_rtm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cobh_rtm_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-eco2 || touch $(SIGNOFF_FAILED)
 	@! test -f $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or an own check failed"; exit 1; }
 
-# Own checks on the ECO's layout, its patched RTL and its testbench
-# The ECO has no placed stage of its own, so the floorplan check reads its final database.
-# The RTL list is read from the patched copy when this recipe starts, after eco-src.
-ECO_CHECK_INPUTS = TOP_DIR=$(ECO_DIR) TOP_PLACED_DB=$(ECO_DIR)/final.odb RESET_RTL="$(ECO_RTL)" \
-  POWER_BENCH=$(ECO_BENCH) POWER_BENCH_FILES="$(ECO_BENCH_FILES)"
+# Own checks on an ECO's layout, its patched RTL and its testbench: $(call eco_check_inputs,VAR)
+# An ECO has no placed stage of its own, so the floorplan check reads its final database.
+# The RTL list is read from the patched copy when the recipe starts, after the copy is laid.
+eco_check_inputs = TOP_DIR=$($(1)_DIR) TOP_PLACED_DB=$($(1)_DIR)/final.odb RESET_RTL="$($(1)_RTL)" \
+  POWER_BENCH=$($(1)_CHECK_BENCH) POWER_BENCH_FILES="$($(1)_CHECK_BENCH_FILES)"
 
+# The hand-off holds release 1.2's top, so release 1.1's timing models are read beside its layout.
 own-checks-eco: eco-src
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_INPUTS)
+	$(MAKE) -k $(OWN_CHECKS) $(call eco_check_inputs,ECO) LIBERTY_VIEWS=$(ECO_DIR)/views
+
+own-checks-eco2: eco2-src
+	$(MAKE) -k $(OWN_CHECKS) $(call eco_check_inputs,ECO2)
 
 # Hand-off tables, which read the build through a content stamp of their own
 include scripts/tables.mk
 include eco/eco.mk
 
-# Hand-off of release 1.1, which reads the ECO's folders
+# Hand-off of release 1.2, which reads its ECO's folders
 include scripts/handoff.mk

@@ -1,168 +1,229 @@
-# Functional ECO of the released top
+# Functional ECOs of the released top
 
-ECO_SRC := $(BUILD)/eco/src
-ECO_DIR := $(BUILD)/cobh_rtm_eco
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_TREES := rtl tb model models
 ECO_TREE_FILES := $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
 
-.PHONY: eco-src eco-synth-cobh_rtm eco-diff-cobh_rtm eco-edit-cobh_rtm eco-place-cobh_rtm
-.PHONY: eco-repair-cobh_rtm eco-route-cobh_rtm eco-final-cobh_rtm eco-cobh_rtm eco-except eco-slack-released
+# Releases
+# Release 1.1 applies eco/patches to release 1.0's sources and is laid on release 1.0's
+# routed top. Release 1.2 applies eco/release-1.2 after them and is laid on release 1.1's.
+# New cells and nets of each release take a prefix of their own, so that no name of an
+# earlier ECO is taken again. Release 1.2 puts a buffer before the new loads of each start
+# cell, spreads its new cells and pads them by a site, because release 1.1 filled the rows
+# around the buffer's control logic (run record ECO layout of release 1.2).
+ECO_SRC := $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/cobh_rtm_eco
+ECO_START := $(BUILD)/cobh_rtm
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_PREFIX := eco_
+ECO_ISOLATE := 0
+ECO_PAD_SITES := 0
+ECO_SPREAD_DENSITY :=
 
-# Patched sources
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_DIR := $(BUILD)/cobh_rtm_eco2
+ECO2_START := $(ECO_DIR)
+ECO2_PATCHES := $(strip $(ECO_PATCHES) $(sort $(wildcard eco/release-1.2/*.patch)))
+ECO2_PREFIX := eco2_
+ECO2_ISOLATE := 1
+ECO2_PAD_SITES := 1
+ECO2_SPREAD_DENSITY := 0.7
+
+# Patched sources of one release: $(call patched_sources,NAME,VAR)
 # The stamp holds the patch names as well as the content, so that a renamed or
 # reordered patch is applied again.
-eco-src: $(ECO_SRC)/applied
+define patched_sources
+.PHONY: $(1)-src
+$(1)-src: $$($(2)_SRC)/applied
 
-$(STAMPS)/eco-src.sum: FORCE
-	@mkdir -p $(STAMPS)
-	@{ echo $(ECO_PATCHES) $(ECO_TREE_FILES); cat $(ECO_PATCHES) $(ECO_TREE_FILES); } | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of eco-src changed"; fi
+$$(STAMPS)/$(1)-src.sum: FORCE
+	@mkdir -p $$(STAMPS)
+	@{ echo $$($(2)_PATCHES) $$(ECO_TREE_FILES); cat $$($(2)_PATCHES) $$(ECO_TREE_FILES); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1)-src changed"; fi
 
-$(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+# The lanes are hardened blocks, so no patch may change their RTL.
+$$($(2)_SRC)/applied: $$(STAMPS)/$(1)-src.sum
+	rm -rf $$($(2)_SRC)
+	mkdir -p $$($(2)_SRC)
+	cp -r $$(ECO_TREES) $$($(2)_SRC)/
+	find $$($(2)_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $$($(2)_PATCHES); do \
+	  echo "$(1): applying $$$$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $$($(2)_SRC) < $$$$patch || exit 1; \
 	done
-	@# The lanes are hardened blocks, so no patch may change their RTL.
-	@diff -r -q rtl/lane $(ECO_SRC)/rtl/lane || { echo "eco: a patch changes the lane's RTL"; exit 1; }
-	echo $(ECO_PATCHES) > $@
+	@diff -r -q rtl/lane $$($(2)_SRC)/rtl/lane || { echo "$(1): a patch changes the lane's RTL"; exit 1; }
+	echo $$($(2)_PATCHES) > $$@
+endef
 
-# Runs of the patched testbench, bench-eco and bench-pair among them, once
-# eco-src has laid it
+$(eval $(call patched_sources,eco,ECO))
+$(eval $(call patched_sources,eco2,ECO2))
+
+# Runs of the patched testbenches, bench-eco, bench-pair, bench-eco2 and bench-pair2 among
+# them, once the patched copy is laid
 -include $(ECO_SRC)/tb/eco_runs.mk
+-include $(ECO2_SRC)/tb/eco2_runs.mk
 
-# Resynthesis of the patched top, with the settings of the released netlist
-# The file lists are read when the recipe runs, as a patch can add a file.
-ECO_RTL = $(ECO_SRC)/rtl/common/rtm_pkg.sv \
-  $(filter-out %/rtm_pkg.sv,$(sort $(shell ls $(ECO_SRC)/rtl/common/*.sv))) \
-  $(sort $(shell ls $(ECO_SRC)/rtl/lane/*.sv)) $(sort $(shell ls $(ECO_SRC)/rtl/top/*.sv))
+# RTL of a patched copy, read when a recipe runs, as a patch can add a file
+eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
+  $(filter-out %/rtm_pkg.sv,$(sort $(shell ls $(1)/rtl/common/*.sv))) \
+  $(sort $(shell ls $(1)/rtl/lane/*.sv)) $(sort $(shell ls $(1)/rtl/top/*.sv))
+ECO_RTL = $(call eco_rtl,$(ECO_SRC))
+ECO2_RTL = $(call eco_rtl,$(ECO2_SRC))
 
-$(eval $(call content_stamp,synth-cobh_rtm_eco,$(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl))
+# Netlists wait on the patched copy, and release 1.2's on the content of its RTL alone
+# Its model and testbench patches change more often than its RTL, and each change of the
+# copy would otherwise lay the top out again.
+ECO_SYNTH_INPUTS := $(ECO_SRC)/applied
+ECO2_SYNTH_INPUTS := $(STAMPS)/eco2-rtl.sum
 
-eco-synth-cobh_rtm: $(ECO_DIR)/synth.v
+$(STAMPS)/eco2-rtl.sum: $(ECO2_SRC)/applied FORCE
+	@cat $(ECO2_RTL) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "RTL of eco2-src changed"; fi
 
-$(ECO_DIR)/synth.v: export SYNTH_TOP = cobh_rtm
-$(ECO_DIR)/synth.v: export SYNTH_FILES = $(ECO_RTL)
-$(ECO_DIR)/synth.v: export SYNTH_SDC = $(SDC_cobh_rtm)
-$(ECO_DIR)/synth.v: export SYNTH_BLACKBOXES = rtm_lane
-$(ECO_DIR)/synth.v: export SYNTH_LIBS = $(CELL_LIBS) $(SRAM_LIB)
-$(ECO_DIR)/synth.v: export SYNTH_PARAMETERS =
-$(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(STAMPS)/synth-cobh_rtm_eco.sum
-	$(call synthesize,$(ECO_DIR)/synth)
-	@! grep -q "rtm_lane #(" $(ECO_DIR)/synth/synth.v || \
-	  (echo "cobh_rtm must instantiate rtm_lane without a parameter override, as a hardened block"; exit 1)
-	cp $(ECO_DIR)/synth/synth.v $@
+# Testbench of a patched copy, for the own checks of its release
+ECO_CHECK_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
+ECO_CHECK_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO2_CHECK_BENCH := $(BUILD)/eco2/tb/verilator/$(BENCH_TOP)
+ECO2_CHECK_BENCH_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
 
-# Testbench of the patched sources, for the own checks on the ECO
-ECO_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-ECO_BENCH_MODELS := $(patsubst models/%,$(ECO_SRC)/models/%,$(BENCH_MODELS))
+# Folder in which cobh_rtm is an ECO's layout and rtm_lane the released lane
+# Flow scripts find the top under $BUILD by themselves, so a session that must read an
+# ECO's layout runs with BUILD set to this folder.
+ECO_LEVELS := $(BUILD)/eco/levels
+ECO2_LEVELS := $(BUILD)/eco2/levels
 
-$(ECO_BENCH): $(ECO_SRC)/applied
-	@mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) \
-	  $(ECO_RTL) $(ECO_BENCH_MODELS) $(ECO_BENCH_FILES) > $(@D)/../verilator.log 2>&1 || \
-	  (grep "%Error" $(@D)/../verilator.log | head -20; exit 1)
+# $(call eco_levels,VAR)
+define eco_levels
+mkdir -p $($(1)_LEVELS)
+ln -sfn ../../$(notdir $($(1)_DIR)) $($(1)_LEVELS)/cobh_rtm
+ln -sfn ../../rtm_lane $($(1)_LEVELS)/rtm_lane
+endef
 
-# Logic that differs from the released netlist
+# Logic that differs from the start netlist
 ECO_DIFF_LIBS := $(CELL_LIBS)
 ECO_DIFF_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(BUILD)/rtm_lane/rtm_lane.lef
 
-eco-diff-cobh_rtm: $(ECO_DIR)/diff.tcl
+# ECO of one release, from its patched copy to GDS: $(call eco_chain,NAME,VAR[,|])
+# Every stage saves its database for the next. The layout scripts take the start folder,
+# the ECO's folder and the prefix of new names from the environment. With | the stages of a
+# signed-off release wait for the ECO scripts but are not redone when one changes.
+define eco_chain
+.PHONY: $(1)-synth-cobh_rtm $(1)-diff-cobh_rtm $(1)-edit-cobh_rtm $(1)-place-cobh_rtm $(1)-repair-cobh_rtm
+.PHONY: $(1)-route-cobh_rtm $(1)-final-cobh_rtm $(1)-cobh_rtm $(1)-except $(1)-slack-released $(1)-picture
 
-$(ECO_DIR)/diff.tcl: $(ECO_DIR)/synth.v $(BUILD)/cobh_rtm/final.v eco/netlist_diff.py
-	@echo "eco diff: $(BUILD)/cobh_rtm/final.v against $(ECO_DIR)/synth.v"
-	@$(PYTHON_EXE) eco/netlist_diff.py --released $(BUILD)/cobh_rtm/final.v --resynthesized $(ECO_DIR)/synth.v \
-	  --liberty $(ECO_DIFF_LIBS) --lef $(ECO_DIFF_LEFS) --tcl $@.new --report $(ECO_DIR)/diff.rpt \
+$(2)_LAYOUT_ENV = FUNC_SDC=$$(SDC_cobh_rtm) FAST_LIBS="$$(FAST_LIBS)" ECO_START=$$($(2)_START) ECO_DIR=$$($(2)_DIR) \
+  ECO_PREFIX=$$($(2)_PREFIX) ECO_ISOLATE=$$($(2)_ISOLATE) ECO_PAD_SITES=$$($(2)_PAD_SITES) \
+  ECO_SPREAD_DENSITY=$$($(2)_SPREAD_DENSITY)
+
+# Resynthesis of the patched top, with the settings of the released netlist
+$$(eval $$(call content_stamp,synth-$$(notdir $$($(2)_DIR)),$$(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl))
+
+$(1)-synth-cobh_rtm: $$($(2)_DIR)/synth.v
+
+$$($(2)_DIR)/synth.v: export SYNTH_TOP = cobh_rtm
+$$($(2)_DIR)/synth.v: export SYNTH_FILES = $$($(2)_RTL)
+$$($(2)_DIR)/synth.v: export SYNTH_SDC = $$(SDC_cobh_rtm)
+$$($(2)_DIR)/synth.v: export SYNTH_BLACKBOXES = rtm_lane
+$$($(2)_DIR)/synth.v: export SYNTH_LIBS = $$(CELL_LIBS) $$(SRAM_LIB)
+$$($(2)_DIR)/synth.v: export SYNTH_PARAMETERS =
+$$($(2)_DIR)/synth.v: $$($(2)_SYNTH_INPUTS) $$(STAMPS)/synth-$$(notdir $$($(2)_DIR)).sum
+	$$(call synthesize,$$($(2)_DIR)/synth)
+	@! grep -q "rtm_lane #(" $$($(2)_DIR)/synth/synth.v || \
+	  (echo "cobh_rtm must instantiate rtm_lane without a parameter override, as a hardened block"; exit 1)
+	cp $$($(2)_DIR)/synth/synth.v $$@
+
+# Difference from the start netlist
+$(1)-diff-cobh_rtm: $$($(2)_DIR)/diff.tcl
+
+$$($(2)_DIR)/diff.tcl: $$($(2)_DIR)/synth.v $$($(2)_START)/final.v $(3) eco/netlist_diff.py
+	@echo "eco diff: $$($(2)_START)/final.v against $$($(2)_DIR)/synth.v"
+	@$$(PYTHON_EXE) eco/netlist_diff.py --released $$($(2)_START)/final.v --resynthesized $$($(2)_DIR)/synth.v \
+	  --liberty $$(ECO_DIFF_LIBS) --lef $$(ECO_DIFF_LEFS) --prefix $$($(2)_PREFIX) --tcl $$@.new --report $$($(2)_DIR)/diff.rpt \
 	  | grep -E "^eco diff|^register"
-	mv $@.new $@
+	mv $$@.new $$@
 
-# Names of the replaced cells, for the sign-off's frozen table
-eco-except: $(ECO_DIR)/removed_cells.txt
-	$(PYTHON_EXE) eco/frozen_except.py $< signoff/cobh_rtm_eco.toml
-	signoff validate signoff/cobh_rtm_eco.toml
+# Netlist edit, placement, repair, routing and extraction
+$(1)-edit-cobh_rtm: $$($(2)_DIR)/edit.odb
 
-# Folder in which cobh_rtm is the ECO's layout and rtm_lane the released lane
-# Flow scripts find the top under $BUILD by themselves, so a session that must read the
-# ECO's layout runs with BUILD=$(ECO_LEVELS).
-ECO_LEVELS := $(BUILD)/eco/levels
+$$($(2)_DIR)/edit.odb: $$($(2)_DIR)/diff.tcl $$($(2)_START)/final.odb $(3) eco/edit.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/edit.tcl,$$($(2)_DIR)/edit.log)
+	grep "^eco edit" $$($(2)_DIR)/edit.log
 
-define eco_levels
-mkdir -p $(ECO_LEVELS)
-ln -sfn ../../$(notdir $(ECO_DIR)) $(ECO_LEVELS)/cobh_rtm
-ln -sfn ../../rtm_lane $(ECO_LEVELS)/rtm_lane
-endef
+$$($(2)_DIR)/removed_cells.txt: $$($(2)_DIR)/edit.odb
+	@test -f $$@
 
-# Layout stages on the released database, each saved for the next
-ECO_LAYOUT_ENV = FUNC_SDC=$(SDC_cobh_rtm) FAST_LIBS="$(FAST_LIBS)"
+$(1)-place-cobh_rtm: $$($(2)_DIR)/place.odb
 
-eco-edit-cobh_rtm: $(ECO_DIR)/edit.odb
+$$($(2)_DIR)/place.odb: $$($(2)_DIR)/edit.odb $(3) eco/place.tcl eco/start_cells.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/place.tcl,$$($(2)_DIR)/place.log)
+	grep "^eco place" $$($(2)_DIR)/place.log
 
-$(ECO_DIR)/edit.odb: $(ECO_DIR)/diff.tcl $(BUILD)/cobh_rtm/final.odb eco/edit.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/edit.tcl,$(ECO_DIR)/edit.log)
-	grep "^eco edit" $(ECO_DIR)/edit.log
+$(1)-repair-cobh_rtm: $$($(2)_DIR)/repair.odb
 
-$(ECO_DIR)/removed_cells.txt: $(ECO_DIR)/edit.odb
-	@test -f $@
+$$($(2)_DIR)/repair.odb: $$($(2)_DIR)/place.odb $(3) eco/repair.tcl eco/start_cells.tcl flow/cobh_rtm/eco.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/repair.tcl,$$($(2)_DIR)/repair.log)
+	grep "^eco repair" $$($(2)_DIR)/repair.log
 
-eco-place-cobh_rtm: $(ECO_DIR)/place.odb
+$(1)-route-cobh_rtm: $$($(2)_DIR)/route.odb
 
-$(ECO_DIR)/place.odb: $(ECO_DIR)/edit.odb eco/place.tcl eco/start_cells.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/place.tcl,$(ECO_DIR)/place.log)
-	grep "^eco place" $(ECO_DIR)/place.log
+$$($(2)_DIR)/route.odb: $$($(2)_DIR)/repair.odb $(3) eco/route.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/route.tcl,$$($(2)_DIR)/route.log)
+	grep -E "^eco route|DRT-0199" $$($(2)_DIR)/route.log
 
-eco-repair-cobh_rtm: $(ECO_DIR)/repair.odb
+$(1)-final-cobh_rtm: $$($(2)_DIR)/final.odb
 
-$(ECO_DIR)/repair.odb: $(ECO_DIR)/place.odb eco/repair.tcl eco/start_cells.tcl flow/cobh_rtm/eco.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/repair.tcl,$(ECO_DIR)/repair.log)
-	grep "^eco repair" $(ECO_DIR)/repair.log
+$$($(2)_DIR)/final.odb: $$($(2)_DIR)/route.odb $(3) eco/final.tcl eco/slack.tcl flow/lib/report_timing.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/final.tcl,$$($(2)_DIR)/final.log)
+	grep -E "^(eco final|slack)" $$($(2)_DIR)/final.log
 
-eco-route-cobh_rtm: $(ECO_DIR)/route.odb
-
-$(ECO_DIR)/route.odb: $(ECO_DIR)/repair.odb eco/route.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/route.tcl,$(ECO_DIR)/route.log)
-	grep -E "^eco route|DRT-0199" $(ECO_DIR)/route.log
-
-eco-final-cobh_rtm: $(ECO_DIR)/final.odb
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/route.odb eco/final.tcl eco/slack.tcl flow/lib/report_timing.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/final.tcl,$(ECO_DIR)/final.log)
-	grep -E "^(eco final|slack)" $(ECO_DIR)/final.log
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
-	@test -f $@
-
-# Slack of the released layout, measured as the ECO's
-eco-slack-released: $(ECO_DIR)/reports/released_slack.rpt
-
-$(ECO_DIR)/reports/released_slack.rpt: $(BUILD)/cobh_rtm/final.odb $(BUILD)/cobh_rtm/final.spef eco/released_slack.tcl eco/slack.tcl
-	$(ECO_LAYOUT_ENV) $(call layout,eco/released_slack.tcl,$(ECO_DIR)/released_slack.log)
-	cat $@
+$$($(2)_DIR)/final.def $$($(2)_DIR)/final.v $$($(2)_DIR)/final.spef: $$($(2)_DIR)/final.odb
+	@test -f $$@
 
 # GDS, merged as the top's
-# The pattern rule of the levels would name the design after the folder, so the ECO has its own.
-eco-cobh_rtm: $(ECO_DIR)/final.gds
+# The pattern rule of the levels would name the design after the folder, so an ECO has its own.
+$(1)-cobh_rtm: $$($(2)_DIR)/final.gds
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(BUILD)/rtm_lane/final.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(ECO_DIR)/klayout.lyt --lef-files $(LEFS_cobh_rtm) --reference-dir $(ECO_DIR)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=cobh_rtm -rd in_def=$(ECO_DIR)/final.def \
-	  -rd in_files="$(GDS_cobh_rtm)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
-	grep -E "ERROR|\[ERROR\]" $(ECO_DIR)/gds.log && exit 1 || true
+$$($(2)_DIR)/final.gds: $$($(2)_DIR)/final.def $$(BUILD)/rtm_lane/final.gds
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
+	  --output $$($(2)_DIR)/klayout.lyt --lef-files $$(LEFS_cobh_rtm) --reference-dir $$($(2)_DIR)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=cobh_rtm -rd in_def=$$($(2)_DIR)/final.def \
+	  -rd in_files="$$(GDS_cobh_rtm)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$$($(2)_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > $$($(2)_DIR)/gds.log 2>&1 || (tail -20 $$($(2)_DIR)/gds.log; exit 1)
+	grep -E "ERROR|\[ERROR\]" $$($(2)_DIR)/gds.log && exit 1 || true
+
+# Names of the replaced cells, for the sign-off's frozen table
+$(1)-except: $$($(2)_DIR)/removed_cells.txt
+	$$(PYTHON_EXE) eco/frozen_except.py $$< signoff/cobh_rtm_$(1).toml
+	signoff validate signoff/cobh_rtm_$(1).toml
+
+# Slack of the start layout, measured as the ECO's
+$(1)-slack-released: $$($(2)_DIR)/reports/released_slack.rpt
+
+$$($(2)_DIR)/reports/released_slack.rpt: $$($(2)_START)/final.odb $$($(2)_START)/final.spef $(3) eco/released_slack.tcl \
+  eco/slack.tcl
+	$$($(2)_LAYOUT_ENV) $$(call layout,eco/released_slack.tcl,$$($(2)_DIR)/released_slack.log)
+	cat $$@
 
 # Picture of the cells that the ECO added, over the routed top
 # Highlights need the GUI, so the script runs under -gui on an offscreen display, bounded by a
 # timeout, as the pictures of the levels do.
-.PHONY: eco-picture
-eco-picture: doc/images/cobh_rtm_eco.png
+$(1)-picture: doc/images/cobh_rtm_$(1).png
 
-doc/images/cobh_rtm_eco.png: $(ECO_DIR)/final.def $(BUILD)/cobh_rtm/final.def eco/picture.tcl
+doc/images/cobh_rtm_$(1).png: $$($(2)_DIR)/final.def $$($(2)_START)/final.def $(3) eco/picture.tcl
 	mkdir -p doc/images
-	IMAGE=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -gui eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail $(ECO_DIR)/picture.log; exit 1)
-	grep "^picture:" $(ECO_DIR)/picture.log
+	IMAGE=$$@ ECO_START=$$($(2)_START) ECO_DIR=$$($(2)_DIR) QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -no_splash -gui eco/picture.tcl > $$($(2)_DIR)/picture.log 2>&1 || (tail $$($(2)_DIR)/picture.log; exit 1)
+	grep "^picture:" $$($(2)_DIR)/picture.log
+
+# Testbench of the patched copy, for the own checks
+$$($(2)_CHECK_BENCH): $$($(2)_SRC)/applied
+	@mkdir -p $$(@D)
+	verilator $$(VERILATOR_FLAGS) --top-module $$(BENCH_TOP) --Mdir $$(@D) -o $$(BENCH_TOP) \
+	  $$($(2)_RTL) $$(patsubst models/%,$$($(2)_SRC)/models/%,$$(BENCH_MODELS)) $$($(2)_CHECK_BENCH_FILES) \
+	  > $$(@D)/../verilator.log 2>&1 || (grep "%Error" $$(@D)/../verilator.log | head -20; exit 1)
+endef
+
+# Release 1.1 is signed off, and every change of the ECO scripts must leave its layout as it
+# is. A new release shows that on a copy of the build, so the stages of release 1.1 are not
+# redone when a script changes.
+$(eval $(call eco_chain,eco,ECO,|))
+$(eval $(call eco_chain,eco2,ECO2))

@@ -1,8 +1,9 @@
 # ECO netlist edit on the released top
 
 source flow/cobh_rtm/setup.tcl
-set eco_dir $::env(BUILD)/cobh_rtm_eco
-set start_db $build_dir/final.odb
+set eco_dir $::env(ECO_DIR)
+set start_db $::env(ECO_START)/final.odb
+set prefix $::env(ECO_PREFIX)
 source flow/lib/read_design.tcl
 source $eco_dir/diff.tcl
 
@@ -35,10 +36,14 @@ proc layout_name {name} {
 }
 
 # Net of a reference from the difference: a new net, a cell pin, a port or a constant
+# With isolate set, the new loads of a start cell's output hang behind a buffer of their own.
+# The start cell then keeps its loads, and repair has no cause to buffer its net, which put
+# two buffers before the earlier ECO's paths from u_sequencer.rate[2] and cost them 70 ps.
 set new_nets [dict create]
 set tie_cells [dict create]
-proc net_of {reference} {
-  global new_nets tie_cells block db
+set isolated [dict create]
+proc net_of {reference {isolate 0}} {
+  global new_nets tie_cells isolated block db prefix
   lassign $reference kind name pin
   switch $kind {
     new {
@@ -50,7 +55,18 @@ proc net_of {reference} {
     inst {
       set term [[find_cell $name] findITerm $pin]
       if {[$term getNet] eq "NULL"} {
-        $term connect [odb::dbNet_create $block "eco_net_[regsub -all {[^A-Za-z0-9]} $name _]_$pin"]
+        $term connect [odb::dbNet_create $block "${prefix}net_[regsub -all {[^A-Za-z0-9]} $name _]_$pin"]
+      } elseif {$isolate} {
+        set net [$term getNet]
+        if {![dict exists $isolated [$net getName]]} {
+          set count [dict size $isolated]
+          set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}isolate_$count]
+          set output [odb::dbNet_create $block ${prefix}net_isolate_$count]
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $output
+          dict set isolated [$net getName] [list $buffer $output]
+        }
+        return [lindex [dict get $isolated [$net getName]] 1]
       }
       return [$term getNet]
     }
@@ -60,8 +76,8 @@ proc net_of {reference} {
     const {
       if {![dict exists $tie_cells $name]} {
         set master [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-        set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$name]
-        set net [odb::dbNet_create $block eco_net_tie_$name]
+        set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}tie_$name]
+        set net [odb::dbNet_create $block ${prefix}net_tie_$name]
         [$tie findITerm [expr {$name ? "H" : "L"}]] connect $net
         dict set tie_cells $name $net
       }
@@ -136,6 +152,10 @@ foreach name $eco_removed_registers {
   lappend touched_nets [[$next getNet] getName] [$scan_in getName]
   $next disconnect
   $next connect $scan_in
+
+  # Take the register off its scan input, so that a removed neighbour in the chain is
+  # joined to the next register that stays and not to this one
+  [$flop findITerm SI] disconnect
   puts "eco edit: chain joined around $name"
 }
 
@@ -153,13 +173,14 @@ foreach name [concat $eco_removed_cells $eco_removed_registers] {
 }
 
 # Add the new cells and connect them
+set isolate $::env(ECO_ISOLATE)
 set added {}
 foreach entry $eco_cells {
   lassign $entry name master pins
   set inst [odb::dbInst_create $block [$db findMaster $master] [layout_name $name]]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
-    [$inst findITerm $pin] connect [net_of $reference]
+    [$inst findITerm $pin] connect [net_of $reference $isolate]
   }
   lappend added $inst
 }
@@ -177,7 +198,7 @@ foreach entry $eco_registers {
   set inst [odb::dbInst_create $block [$db findMaster $scan_master] [layout_name $name]]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
-    [$inst findITerm $pin] connect [net_of $reference]
+    [$inst findITerm $pin] connect [net_of $reference $isolate]
   }
   lappend added $inst
   lappend new_flops [list $inst $root]
@@ -201,7 +222,10 @@ foreach entry $eco_reconnects {
   }
 }
 foreach name [dict keys $tie_cells] {
-  lappend added [$block findInst eco_tie_$name]
+  lappend added [$block findInst ${prefix}tie_$name]
+}
+foreach entry [dict values $isolated] {
+  lappend added [lindex $entry 0]
 }
 
 # Sweep the cells left without a load
@@ -228,7 +252,7 @@ while {[llength $sweep]} {
       continue
     }
     foreach cell $drivers {
-      if {[$cell isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [[$cell getMaster] getName]] || [string match eco_* [$cell getName]]} {
+      if {[$cell isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [[$cell getMaster] getName]] || [string match ${prefix}* [$cell getName]]} {
         continue
       }
       set other_outputs 0
@@ -275,7 +299,7 @@ foreach round {1 2 3 4 5 6} {
         }
         if {[dict exists $places [$cell getName]]} {
           lassign [dict get $places [$cell getName]] x y
-        } elseif {![string match eco_* [$cell getName]] && [$cell isPlaced]} {
+        } elseif {![string match ${prefix}* [$cell getName]] && [$cell isPlaced]} {
           lassign [$cell getLocation] x y
         } else {
           continue
@@ -327,7 +351,7 @@ proc leaf_sinks {net} {
 
 set flops_by_branch [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match eco_* [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${prefix}* [$inst getName]]} {
     set branch [clock_branch $inst]
     if {$branch ne ""} {
       dict lappend flops_by_branch [join $branch /] $inst
@@ -368,7 +392,7 @@ foreach pair $new_flops {
   $next disconnect
   set scan_net [[$flop findITerm QN] getNet]
   if {$scan_net eq "NULL"} {
-    set scan_net [odb::dbNet_create $block eco_net_[regsub -all {[^A-Za-z0-9]} $name _]_qn]
+    set scan_net [odb::dbNet_create $block ${prefix}net_[regsub -all {[^A-Za-z0-9]} $name _]_qn]
     [$flop findITerm QN] connect $scan_net
   }
   $next connect $scan_net

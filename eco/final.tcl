@@ -1,7 +1,7 @@
 # ECO extraction, reports and hand-off files
 
 source flow/cobh_rtm/setup.tcl
-set eco_dir $::env(BUILD)/cobh_rtm_eco
+set eco_dir $::env(ECO_DIR)
 set start_db $eco_dir/route.odb
 source flow/lib/read_design.tcl
 source eco/start_cells.tcl

@@ -14,7 +14,8 @@ frozen = text.index("[frozen]")
 match = re.compile(r"^except = \[.*?^\]", re.S | re.M).search(text, frozen)
 if match is None:
     sys.exit(f"frozen except: no except list under [frozen] in {toml_path}")
-listed = "".join(f'  "{name}",\n' for name in names)
+# Escape backslashes and quotes, which TOML strings would read as escapes
+listed = "".join('  "{}",\n'.format(name.replace("\\", "\\\\").replace('"', '\\"')) for name in names)
 text = text[:match.start()] + "except = [\n" + listed + "]" + text[match.end():]
 with open(toml_path, "w") as file:
     file.write(text)

@@ -435,6 +435,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--prefix", default="eco_", help="prefix of the names of new cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -515,11 +516,15 @@ def main():
     for end, net in old_ends.items():
         if end not in replaced_ends and net is not None:
             kept_cells |= cone(old, net)[0]
+    # The scan path into a lockup latch can pass a buffer that repair shared with logic, and
+    # the chain is joined around a removed register at the net of its scan input.
     for name, instance in old.instances.items():
-        if instance["kind"] == "sequential" and name not in removed_registers:
+        if instance["kind"] == "sequential":
             for pin in SCAN_PINS:
                 if instance["pins"].get(pin):
                     kept_cells |= cone(old, instance["pins"][pin])[0]
+        if name.startswith("scan_lockup_") and instance["pins"].get("D"):
+            kept_cells |= cone(old, instance["pins"]["D"])[0]
     for port in old.outputs:
         if any(re.fullmatch(pattern, port) for pattern in scan_ports):
             kept_cells |= cone(old, port)[0]
@@ -544,10 +549,10 @@ def main():
             return {"const": int(net[3] == "1")}
         key = source_key(new, net)
         if key is None:
-            return {"new": "eco_net_" + net.strip("_").replace("$", "_")}
+            return {"new": arguments.prefix + "net_" + net.strip("_").replace("$", "_")}
         if key[0] == "pin":
             if key[1] in added_registers:
-                return {"new": "eco_net_" + net.strip("_").replace("$", "_")}
+                return {"new": arguments.prefix + "net_" + net.strip("_").replace("$", "_")}
             return {"inst": key[1], "pin": key[2]}
         if key[0] == "port":
             return {"port": key[1]}
@@ -556,7 +561,7 @@ def main():
     cells_out = []
     for name in sorted(added_cells):
         instance = new.instances[name]
-        cells_out.append({"name": "eco_" + name.strip("_").replace("$", "_"), "source": name,
+        cells_out.append({"name": arguments.prefix + name.strip("_").replace("$", "_"), "source": name,
                           "master": instance["master"],
                           "pins": {pin: reference(net) for pin, net in instance["pins"].items()}})
     registers_out = []

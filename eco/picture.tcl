@@ -1,14 +1,14 @@
 # Layout picture of the ECO: the cells that it added, over the routed top
 #
-# The cells of the ECO's final DEF that the released top's final DEF does not hold are the
-# ones that the edit, the repair and the routing round added. New registers are one
+# The cells of the ECO's final DEF that the final DEF of its start layout does not hold are
+# the ones that the edit, the repair and the routing round added. New registers are one
 # colour and the other new cells another; the supply mesh and the partitions' blocked
 # layers are hidden, as in the picture by clock region.
 
 set build $::env(BUILD)
 set kit $::env(FLOW_HOME)/platforms/asap7
-set released_def $build/cobh_rtm/final.def
-set eco_def $build/cobh_rtm_eco/final.def
+set released_def $::env(ECO_START)/final.def
+set eco_def $::env(ECO_DIR)/final.def
 set image $::env(IMAGE)
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef

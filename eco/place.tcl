@@ -1,13 +1,19 @@
 # ECO placement of the new cells
 
 source flow/cobh_rtm/setup.tcl
-set eco_dir $::env(BUILD)/cobh_rtm_eco
+set eco_dir $::env(ECO_DIR)
 set start_db $eco_dir/edit.odb
 source flow/lib/read_design.tcl
 source eco/start_cells.tcl
 
 set block [ord::get_db_block]
 set start_time [clock seconds]
+
+# Keep free sites beside the new cells while they are legalized
+set pad_sites $::env(ECO_PAD_SITES)
+if {$pad_sites} {
+  set_placement_padding -global -left $pad_sites -right $pad_sites
+}
 
 # Legalize the new cells around the locked start cells
 set places [start_places $block]
@@ -16,8 +22,21 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+
+# Spread the new cells towards free rows before they are legalized
+# The rows around the buffer's control logic hold the earlier ECO's cells, and new cells
+# legalized at the centre of their connections left the router over 5,000 violations there.
+# The start cells are locked, so the placer moves only the new ones.
+if {$::env(ECO_SPREAD_DENSITY) ne ""} {
+  global_placement -incremental -density $::env(ECO_SPREAD_DENSITY)
+}
 detailed_placement
 unlock_cells $locked
+
+# Check without the padding, which the start cells never had
+if {$pad_sites} {
+  set_placement_padding -global -left 0 -right 0
+}
 check_placement -verbose
 check_start_places $block $places "eco place"
 

@@ -1,7 +1,7 @@
 # ECO timing repair and global routing
 
 source flow/cobh_rtm/setup.tcl
-set eco_dir $::env(BUILD)/cobh_rtm_eco
+set eco_dir $::env(ECO_DIR)
 set start_db $eco_dir/place.odb
 source flow/lib/read_design.tcl
 source eco/start_cells.tcl
@@ -9,6 +9,12 @@ source flow/cobh_rtm/eco.tcl
 
 set block [ord::get_db_block]
 set start_time [clock seconds]
+
+# Keep free sites beside the repair's cells while they are legalized
+set pad_sites $::env(ECO_PAD_SITES)
+if {$pad_sites} {
+  set_placement_padding -global -left $pad_sites -right $pad_sites
+}
 
 # Time with the built tree, the shift paths free as in the flow's repair
 set ::clock_tree_built 1
@@ -48,6 +54,9 @@ foreach inst $held {
 # Legalize the repair's cells around the locked start cells
 detailed_placement
 unlock_cells $locked
+if {$pad_sites} {
+  set_placement_padding -global -left 0 -right 0
+}
 check_placement -verbose
 check_start_places $block $places "eco repair"
 

@@ -1,7 +1,7 @@
 # ECO detailed routing
 
 source flow/cobh_rtm/setup.tcl
-set eco_dir $::env(BUILD)/cobh_rtm_eco
+set eco_dir $::env(ECO_DIR)
 set start_db $eco_dir/repair.odb
 source flow/lib/read_design.tcl
 source eco/start_cells.tcl
@@ -32,6 +32,29 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
   }
   global_route -end_incremental
+}
+
+# Route again while violations are left, twice at most
+# In the full rows around the buffer's control logic the first route of release 1.2 ended
+# with 117 violations after its last iteration, and a second run of the router cleared them.
+proc drc_count {path} {
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+proc route_again {report} {
+  for {set round 1} {$round <= 2 && [drc_count $report]} {incr round} {
+    puts "eco route: [drc_count $report] violations left, routing again"
+    detailed_route -output_drc $report -verbose 1
+  }
+}
+route_again $report_dir/route_drc.rpt
+
+# Stop on violations that the route left, which extraction would read as shorts
+set violations [drc_count $report_dir/route_drc.rpt]
+if {$violations} {
+  error "eco route: $violations violations left after detailed route, in $report_dir/route_drc.rpt"
 }
 
 # Repair setup and hold once more on the extracted wires, and slew where it is over
@@ -84,7 +107,14 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0 || $slew_vi
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin
+  set pad_sites $::env(ECO_PAD_SITES)
+  if {$pad_sites} {
+    set_placement_padding -global -left $pad_sites -right $pad_sites
+  }
   detailed_placement
+  if {$pad_sites} {
+    set_placement_padding -global -left 0 -right 0
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -109,6 +139,7 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0 || $slew_vi
   }
   global_route -end_incremental
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  route_again $report_dir/route_drc.rpt
   set file [open $eco_dir/rerouted_nets.txt a]
   puts $file [join [dict keys $nets] \n]
   close $file
@@ -116,10 +147,11 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < 0 || $slew_vi
 }
 
 # Count the violations left
-set file [open $report_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
+set violations [drc_count $report_dir/route_drc.rpt]
 puts "eco route: $violations violations after detailed route, in [expr {[clock seconds] - $start_time}] s"
+if {$violations} {
+  error "eco route: violations left in $report_dir/route_drc.rpt"
+}
 
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect

@@ -7,12 +7,14 @@ endif
 
 HANDOFF := $(BUILD)/handoff
 STAMPS ?= $(BUILD)/stamps
-HANDOFF_RAW := $(ECO_DIR)/views
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
+
+# Release 1.2 hands off its ECO's top beside the released lane.
+HANDOFF_RAW := $(ECO2_DIR)/views
 
 TOP_VIEWS := $(HANDOFF)/cobh_rtm.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cobh_rtm_$(corner).lib)
 LANE_HANDOFF_VIEWS := $(HANDOFF)/rtm_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rtm_lane_$(corner).lib)
@@ -24,44 +26,46 @@ HANDOFF_FILES := $(TOP_VIEWS) $(LANE_HANDOFF_VIEWS) \
 
 handoff: $(HANDOFF)/MANIFEST
 
-# Release 1.1 hands off the ECO's top beside the released lane.
-HANDOFF_SOURCES := "cobh_rtm: ECO layout of the released top ($(ECO_DIR)), patches $(or $(notdir $(ECO_PATCHES)),none)" \
+HANDOFF_SOURCES := "cobh_rtm: release 1.2 ECO on the top of release 1.1 ($(ECO2_DIR)), patches $(or $(notdir $(ECO2_PATCHES)),none)" \
   "rtm_lane: released partition ($(BUILD)/rtm_lane)"
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO_SRC)/applied
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO2_SRC)/applied
 	tclsh scripts/write_manifest.tcl $(HANDOFF) $(HANDOFF_SOURCES) > $@.new
 	mv $@.new $@
 	cat $@
 
-# Top timing models and abstract, a session per corner
+# Top timing models, abstract and mode constraints of an ECO's layout: $(call top_views,VAR)
 # The committed inputs count by content, through the stamps that the Makefile defines, so a
 # fresh checkout does not write the views again.
 # Each session loads the lane's view of its own corner, and the SRAM's typical view. The flow
-# scripts read the top from $BUILD/cobh_rtm, so they get the ECO's through $(ECO_LEVELS).
-TOP_VIEW_INPUTS := $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(BUILD)/rtm_lane/rtm_lane.lef \
-  $(STAMPS)/views-cobh_rtm.sum
+# scripts read the top from $BUILD/cobh_rtm, so they get the ECO's through its levels folder.
+# The constraints of each mode have every port budget resolved on the routed trees.
+define top_views
+$$($(1)_DIR)/views/cobh_rtm_%.done: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$(BUILD)/rtm_lane/rtm_lane.lef \
+  $$(STAMPS)/views-cobh_rtm.sum $$(BUILD)/rtm_lane/rtm_lane_%.lib
+	mkdir -p $$($(1)_DIR)/views
+	$$(call eco_levels,$(1))
+	BUILD=$$($(1)_LEVELS) LEVEL=cobh_rtm CORNER=$$* FUNC_SDC=constraints/cobh_rtm/view.sdc VIEW_DIR=$$($(1)_DIR)/views \
+	  CELL_LIBS="$$(call corner_libs,$$(KIT_CORNER_$$*))" \
+	  $$(call layout,flow/lib/write_block_views.tcl,$$($(1)_DIR)/views/cobh_rtm_$$*.log)
+	grep -E "^(view|abstract):" $$($(1)_DIR)/views/cobh_rtm_$$*.log
+	touch $$@
 
-$(HANDOFF_RAW)/cobh_rtm_%.done: $(TOP_VIEW_INPUTS) $(BUILD)/rtm_lane/rtm_lane_%.lib
-	mkdir -p $(HANDOFF_RAW)
-	$(eco_levels)
-	BUILD=$(ECO_LEVELS) LEVEL=cobh_rtm CORNER=$* FUNC_SDC=constraints/cobh_rtm/view.sdc VIEW_DIR=$(HANDOFF_RAW) \
-	  CELL_LIBS="$(call corner_libs,$(KIT_CORNER_$*))" \
-	  $(call layout,flow/lib/write_block_views.tcl,$(HANDOFF_RAW)/cobh_rtm_$*.log)
-	grep -E "^(view|abstract):" $(HANDOFF_RAW)/cobh_rtm_$*.log
-	touch $@
+$$($(1)_DIR)/views/cobh_rtm_%.lib: $$($(1)_DIR)/views/cobh_rtm_%.done
+	@test -f $$@
+$$($(1)_DIR)/views/cobh_rtm.lef: $$($(1)_DIR)/views/cobh_rtm_slow.done
+	@test -f $$@
 
-$(HANDOFF_RAW)/cobh_rtm_%.lib: $(HANDOFF_RAW)/cobh_rtm_%.done
-	@test -f $@
-$(HANDOFF_RAW)/cobh_rtm.lef: $(HANDOFF_RAW)/cobh_rtm_slow.done
-	@test -f $@
+$$($(1)_DIR)/views/cobh_rtm_%.sdc: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$(BUILD)/rtm_lane/rtm_lane_slow.lib \
+  $$(STAMPS)/sdc-%-cobh_rtm.sum
+	mkdir -p $$($(1)_DIR)/views
+	$$(call eco_levels,$(1))
+	BUILD=$$($(1)_LEVELS) LEVEL=cobh_rtm MODE_SDC=constraints/cobh_rtm/$$*.sdc SDC_OUT=$$@ \
+	  $$(call layout,flow/lib/write_mode_sdc.tcl,$$($(1)_DIR)/views/cobh_rtm_$$*_sdc.log)
+endef
 
-# Constraints of each mode, with every port budget resolved on the routed trees
-$(HANDOFF_RAW)/cobh_rtm_%.sdc: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(BUILD)/rtm_lane/rtm_lane_slow.lib \
-  $(STAMPS)/sdc-%-cobh_rtm.sum
-	mkdir -p $(HANDOFF_RAW)
-	$(eco_levels)
-	BUILD=$(ECO_LEVELS) LEVEL=cobh_rtm MODE_SDC=constraints/cobh_rtm/$*.sdc SDC_OUT=$@ \
-	  $(call layout,flow/lib/write_mode_sdc.tcl,$(HANDOFF_RAW)/cobh_rtm_$*_sdc.log)
+$(eval $(call top_views,ECO))
+$(eval $(call top_views,ECO2))
 
 # Generated views and constraints
 # The writer's own first line names the tool and its build, so it is replaced by a line that
@@ -95,7 +99,7 @@ $(HANDOFF)/cobh_rtm_%.sdc: $(HANDOFF_RAW)/cobh_rtm_%.sdc
 
 # Layout, netlists and parasitics of the ECO's top and the released lane
 # The kit has one set of extraction rules, so the one SPEF of each level serves every corner.
-HANDOFF_FROM_cobh_rtm := $(ECO_DIR)
+HANDOFF_FROM_cobh_rtm := $(ECO2_DIR)
 HANDOFF_FROM_rtm_lane := $(BUILD)/rtm_lane
 
 define handoff_copy

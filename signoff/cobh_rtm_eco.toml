@@ -630,15 +630,3 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5250
-
-# Committed views, rebuilt by make handoff
-# The committed views are those of release 1.1, which make handoff writes from the ECO's
-# layout. They are compared here, not in the released configuration, which judges the
-# released layout.
-[[rebuilt]]
-committed = "views/cobh_rtm/cobh_rtm.lef"
-built = "build/handoff/cobh_rtm.lef"
-
-[[rebuilt]]
-committed = "views/cobh_rtm/cobh_rtm_*.lib"
-built = "build/handoff/cobh_rtm_*.lib"

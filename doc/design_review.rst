@@ -14,7 +14,13 @@ the rows that only concern them are closed by its withdrawal. The third
 change, the release 1.1 ECO (eligible sets, marks and commits, and the set
 count of row P6), was model-checked before its RTL was written and reviewed
 by a reviewer who had the requirements, the specification, the change and the
-model. That review gave rows E1 to E8. Each row gives the failing case, its severity, the fix that the specification now
+model. That review gave rows E1 to E8. Release 1.2, a second ECO for rows E1
+and E6, the latency after REFILL and the slow-corner margin, was reviewed in the
+same way and gave rows E9 to E11; the reviewer built the pair bench on the
+patched sources and ran ``pair_lead_relock`` (37.15 ns, lowest fill 1 row in
+each block) and ``pair_follow_relock`` (39.43 ns), and a reversal probe in a
+scratch copy of the pair bench, and worked the other cases cycle by cycle from
+the RTL. Each row gives the failing case, its severity, the fix that the specification now
 carries and the run or check that covers it. Run names are those of the
 top-level testbench, given in the specification under "Verification".
 
@@ -447,9 +453,15 @@ top-level testbench, given in the specification under "Verification".
        both blocks when one relocks alone (a code on the peer word, which
        the model must then cover) or to end REFILL nearer the watermark
        (see ``latency_after_refill`` in the pending list). Neither is in
-       release 1.1.
-     - None, open; a run of the model's F1 case held for 30 SKP intervals
-       at opposite 300 ppm limits would show it
+       release 1.1. Release 1.2 does both: a paired block that relocks from
+       REFILL or FORWARD sends code 11 on the peer word and its partner
+       relocks with it, and REFILL ends nearer the watermark. The review of
+       release 1.2 worked the code's cycles, races and timeouts through the
+       RTL and found the case closed; the fill difference between two blocks
+       after a joint refill is row E9. The row closes when its runs pass in
+       release 1.2's sign-off.
+     - ``pair_lead_relock``, ``pair_follow_relock`` (fail on release 1.1,
+       pass on release 1.2's RTL), ``make model`` relock configurations
    * - E2
      - The change came without reference-model code for the finder, marks,
        window and skp_late, and without the bench runs of the model's
@@ -491,9 +503,16 @@ top-level testbench, given in the specification under "Verification".
      - Marks that never match (the case of E1, or skew between the blocks
        that no arming check limits) stop every edit without an error.
      - low
-     - Open. An ERRORS bit for an eligible set that a paired leader drops
-       unmatched while its partner shows relock_done would show it.
-     - None, open
+     - Open in release 1.1. Release 1.2 sets ERRORS bit 26 (skp_unmatched)
+       when a paired leader drops an eligible set unmatched while its
+       partner shows relock_done and has marked since the leader's last
+       flush. The review of release 1.2 found the interface's cycle bounds
+       in the RTL and no false positive after a bring-up or a joint relock.
+       A follower left in RELOCK still stops every edit without the bit,
+       which its STATE register shows. The row closes when its run passes in
+       release 1.2's sign-off.
+     - ``skp_unmatched`` (a case of ``skp_cases``), and every other run ends
+       with the bit at 0
    * - E7
      - CONTROL written between a commit and its threshold row (a paired
        leader set to alone) sends the held command with the next row, while
@@ -509,3 +528,70 @@ top-level testbench, given in the specification under "Verification".
      - low
      - The specification's definition now says so.
      - The write-side finder in the ECO testbench runs
+   * - E9
+     - The finder stage reads a row no sooner than two cycles after its
+       write, so while the buffer is empty each row costs 0.875 words of the
+       transmit FIFO spare. The spare is 16 - 12.6 - 1 = 2.4 words, and 1.5
+       are left. At opposite 300 ppm limits after a reversal a pair reaches
+       -0.8 rows, which leaves 0.7 words. The band takes one row of fill
+       difference between the blocks, so a follower one row below its leader
+       reaches -1.8 rows and needs 1.8 words, and its lanes underrun by up
+       to 0.3 words at the worst phase with the slowest lane's credit last.
+       Release 1.1 kept 0.6 words in the same case. The one-row allowance
+       is itself not met: after a joint bring-up at 32 GT/s ``pair_ahead``
+       measured the follower 2 to 3 rows above its leader. With that sign
+       the follower's top of band is 39.5 + 2 x 1.02 to 39.5 + 3 x 1.02 =
+       41.5 to 42.6 ns for its earliest lane. With the other sign its
+       lowest fill is -2.8 to -3.8 rows, 1.3 to 2.3 words beyond the spare.
+       The Murphi relock runs assume that two blocks that both refill end
+       within one row, so their result holds only for that assumption. The
+       underrun is shown by the budget, not by a run: the reversal probe
+       above started both blocks at the same fill and passed.
+     - medium
+     - Give the cycle back when the buffer is empty. Read a row in the
+       cycle after its write, as release 1.1 did, and compare the read
+       address with the staged address when the queue is empty. That
+       compare feeds only the ``eligible_going`` and ``threshold_going``
+       flops, never ``read_now``. Then find the cause of the difference
+       between the blocks after a joint refill and either bound it to one
+       row or let the follower trim its own fill once after REFILL.
+     - A pair run through a reversal at opposite 300 ppm limits at eight
+       start phases, with the follower started a row below its leader,
+       asserting no underrun and 40 ns. ``pair_ahead`` should report the
+       fill difference after REFILL.
+   * - E10
+     - The specification ("Set starts") says that the read side gained a
+       cycle, that the sequencer learns what a row held two cycles after it
+       went to the lanes, and that "the extra cycle on the read side moves
+       no decision to another set". In the RTL there is no extra cycle.
+       Release 1.1 registered ``gone_*`` and ``row_parity`` at the end of
+       the cycle in which the row was on ``word_out``. Release 1.2 registers
+       the compares at the end of that cycle and forms ``gone_*`` and
+       ``row_parity`` from them in the next, so the sequencer sees a row's
+       flags in the cycle after ``word_out`` in both releases, and the
+       count bit on a row is the parity of the rows before it in both.
+       Worked for a start in symbol 0 (``after_com`` now updated in the
+       stage cycle of the previous row, which is still before the stage
+       cycle of the next row when rows are read back to back), two starts
+       in a word and 128b/130b block starts.
+     - low
+     - Correct the text. The only new delay of patch 65 is on the write
+       side (E9).
+     - The SKP cases and pair runs, or an equivalence check of the read-side
+       finder of releases 1.1 and 1.2
+   * - E11
+     - A follower that relocks through a lane-domain reset in cycle *f*
+       sets ERRORS.skp_late when the leader commits in cycles *f* - 1 to
+       *f* + 3. The follower is in RELOCK from *f* + 1, and a commit
+       reaches its sequencer two cycles after it is made, so ``follow`` is
+       0 and ``skp_late`` is 1. The leader's code rise is in *f* + 3, and it
+       can still commit in that cycle, because ``want`` reads ``state`` =
+       FORWARD until the next edge. The bit matches its definition (a
+       commit before an eligible set since the flush), but the relock runs
+       require it to stay 0 and hit the window only by chance, about 5
+       cycles in a SKP interval of about 1,700.
+     - low
+     - None in the RTL. The specification should say that a commit that
+       crosses the code sets ERRORS.skp_late, and the relock runs should
+       accept the bit when the reset falls in that window.
+     - ``pair_follow_relock`` with the reset placed 2 cycles after a commit

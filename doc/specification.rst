@@ -535,11 +535,12 @@ finders work from registered compares of the reference lane's symbols,
 because a compare on the macro output, or on a word selected from across the
 top, leaves too little of the cycle for the logic after it.
 
-* On the read side the reference lane's symbols, or their compares, are
-  registered as the row leaves the macros. The starts, the parity and the
-  flags that tell the sequencer what the row held are formed from those flops
-  a cycle later, so the sequencer learns what a row held two cycles after the
-  row went to the lanes.
+* On the read side the reference lane's compares are registered in flops
+  beside the macros in the cycle in which the row leaves them. The starts, the
+  parity and the flags that tell the sequencer what the row held are formed
+  from those flops in the next cycle, which is the cycle in which release 1.1
+  showed them from its flag flops. The sequencer therefore learns what a row
+  held in the cycle after the row went to the lanes, as before.
 * The count bit that goes to the lanes with a row is the parity of the starts
   in the rows before it. It is formed from flops, as the registered parity
   XOR the flip of the row in the stage, so no compare on a row just read lies
@@ -552,13 +553,12 @@ top, leaves too little of the cycle for the logic after it.
   every row waits the extra cycle, which costs a cycle of latency and about
   0.9 words of the transmit FIFO spare (see "Watermark").
 
-The extra cycle on the read side moves no decision to another set. A paired
-leader decides 16 cycles or more after it reads an eligible set, and the
-flags that end its last decision arrive within three cycles of that read. A
-block alone decides only when no decision is outstanding, so its next
-decision can come a cycle later, and it still sends the parity of the rows
-before the row that carries it. A follower places commits by its eligible
-and threshold rows, which the write side gives at the read as before.
+The read side moves no flag, count bit, mark or commit by a cycle. Only the
+write side adds one, for a row written into an empty buffer. That later read
+can move a later sample of the fill rule, and with it the set that a later
+decision names, but both blocks of a pair still edit the same sets, because
+a follower places commits by its eligible and threshold rows, which the write
+side gives at the read as before.
 Release 1.1 formed the starts and the parity in the cycle in which the row
 left the macros, a path that met the slow corner by 20.7 ps in sign-off and
 2.3 ps in flat timing (design review, row E3).
@@ -891,6 +891,15 @@ so that both refill together.
 A lane-domain reset in DRAIN sends no code, because a partner that is still
 in FORWARD would drop the end of its stream, its EIOS. Both blocks restart
 from IDLE after a drain anyway.
+
+A commit can cross the code. When a follower takes a lane-domain reset in
+cycle *f* and its leader commits in cycles *f* - 1 to *f* + 3, the commit
+reaches the follower in RELOCK and sets ERRORS.skp_late, as that bit's
+definition says. The leader can still commit in the cycle in which it sees
+the code rise, because it leaves FORWARD only at the next edge. The set that
+the commit named is the one that a flush costs (see "Peer SKP model"), so you
+can ignore skp_late in the interval of a relock of the pair (design review,
+row E11).
 
 The sequencer drives the code as an output of its own, in every cycle of a
 RELOCK that sends it, and the peer handshake registers it into

@@ -36,14 +36,15 @@ release 1.1's top in the ECO's.
 Timing of release 1.1's top
 ---------------------------
 
-Worst slack of each mode and corner, from the ECO's sign-off report:
+Worst slack of each mode and corner, from the ECO's sign-off report, over every endpoint
+of its kind, the paths to the output ports (``scan_out``) included:
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
 func   SS      +20.7 ps      +37.6 ps
-func   TT      +211.7 ps     +19.7 ps
-func   FF      +264.4 ps     +10.3 ps
+func   TT      +196.0 ps     +19.7 ps
+func   FF      +261.9 ps     +10.3 ps
 shift  SS      +4,459.7 ps   +37.6 ps
 shift  TT      +4,536.6 ps   +21.7 ps
 shift  FF      +4,581.3 ps   +11.6 ps
@@ -85,8 +86,8 @@ The lane is the same layout in both releases. The top's figures, release 1.0 fro
 ==================================  ==============  ==============
 Figure                              Release 1.0     Release 1.1
 ==================================  ==============  ==============
-Setup, func, SS / TT / FF           +81.3 / +197.3  +20.7 / +211.7
-                                    / +263.0 ps     / +264.4 ps
+Setup, func, SS / TT / FF           +81.3 / +197.3  +20.7 / +196.0
+                                    / +263.0 ps     / +261.9 ps
 Hold, func, FF / SS                 +9.8 / +30.4    +10.3 / +37.6
                                     ps              ps
 Setup, shift, SS                    +4,460.7 ps     +4,459.7 ps

@@ -14,8 +14,10 @@ remove_fillers
 
 # Record the start cells, which later stages hold in place
 set file [open $eco_dir/start_cells.txt w]
+set start_names [dict create]
 foreach inst [$block getInsts] {
   puts $file [$inst getName]
+  dict set start_names [$inst getName] 1
 }
 close $file
 
@@ -36,12 +38,23 @@ proc layout_name {name} {
 }
 
 # Net of a reference from the difference: a new net, a cell pin, a port or a constant
-# With isolate set, the new loads of a start cell's output hang behind a buffer of their own.
-# The start cell then keeps its loads, and repair has no cause to buffer its net, which put
-# two buffers before the earlier ECO's paths from u_sequencer.rate[2] and cost them 70 ps.
+# With isolate set, the new loads of a start cell's output that still drives start cells hang
+# behind a buffer of their own. The start cell then keeps its loads, and repair has no cause
+# to buffer its net, which put two buffers before the earlier ECO's paths from
+# u_sequencer.rate[2] and cost them 70 ps.
 set new_nets [dict create]
 set tie_cells [dict create]
 set isolated [dict create]
+proc start_loads {net} {
+  global start_names
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [dict exists $start_names [[$term getInst] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 proc net_of {reference {isolate 0}} {
   global new_nets tie_cells isolated block db prefix
   lassign $reference kind name pin
@@ -56,7 +69,7 @@ proc net_of {reference {isolate 0}} {
       set term [[find_cell $name] findITerm $pin]
       if {[$term getNet] eq "NULL"} {
         $term connect [odb::dbNet_create $block "${prefix}net_[regsub -all {[^A-Za-z0-9]} $name _]_$pin"]
-      } elseif {$isolate} {
+      } elseif {$isolate && [start_loads [$term getNet]]} {
         set net [$term getNet]
         if {![dict exists $isolated [$net getName]]} {
           set count [dict size $isolated]

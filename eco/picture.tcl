@@ -7,7 +7,7 @@
 
 set build $::env(BUILD)
 set kit $::env(FLOW_HOME)/platforms/asap7
-set released_def $::env(ECO_START)/final.def
+set start_def $::env(ECO_START)/final.def
 set eco_def $::env(ECO_DIR)/final.def
 set image $::env(IMAGE)
 
@@ -18,7 +18,7 @@ foreach vt {R L SL} {
 read_lef $kit/lef/fakeregfile_64x64.lef
 read_lef $build/rtm_lane/rtm_lane.lef
 
-# Instance names of the released top, from its COMPONENTS section
+# Instance names of the start layout, from its COMPONENTS section
 proc component_names {path} {
   set names [dict create]
   set file [open $path r]
@@ -43,7 +43,7 @@ proc component_names {path} {
   }
   return $names
 }
-set released [component_names $released_def]
+set start_cells [component_names $start_def]
 
 read_def $eco_def
 set block [ord::get_db_block]
@@ -54,7 +54,7 @@ set registers 0
 set others 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $released $name]} {
+  if {[dict exists $start_cells $name]} {
     continue
   }
   set master [$inst getMaster]
@@ -71,9 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$registers + $others == 0} {
-  error "picture: the ECO's DEF holds no cell that the released DEF does not"
+  error "picture: the ECO's DEF holds no cell that the start DEF does not"
 }
-puts "picture: [dict size $released] released cells, $registers new registers and $others other new cells highlighted"
+puts "picture: [dict size $start_cells] start cells, $registers new registers and $others other new cells highlighted"
 
 set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Layers/M1 Layers/M2 Layers/V1 Layers/M3 Layers/M4 Layers/M5} {

@@ -122,6 +122,38 @@ The start cells of these paths are locked by the ``[frozen]`` table, and the ECO
 resize them (``cells_resized`` 0). Release 1.1's worst path, ``reference_lane`` to
 ``row_parity`` (+20.7 ps), is gone.
 
+Sign-off run
+------------
+
+The whole run of ``signoff/cobh_rtm_eco2.toml`` on this database, without ``--record``,
+took 74 minutes with 6 jobs beside the own checks::
+
+    PASS  frozen       5 of 5 items passed, 181 s
+    PASS  slack        45 of 45 items passed, 132 s
+    PASS  bench        32 of 32 items passed, 1662 s
+    PASS  gatesim      24 of 24 items passed, 2379 s
+    PASS  drc          3 of 3 items passed, 3990 s
+    PASS  mutants      2 of 2 items passed, 4420 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cobh_rtm_eco2: run once with --record, and commit it
+    SIGNOFF FAIL cobh_rtm_eco2 (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+
+Every check but ``record`` passed, so release 1.2 needs a ``--record`` run and a release
+run to be signed off. Figures of the run against release 1.1's (run ``clean-3``):
+
+==================================  =====================  =====================
+Figure                              Release 1.1            Release 1.2
+==================================  =====================  =====================
+Mutants, all / control              27 of 30 / 17 of 20    26 of 30 / 16 of 20
+Coverage, lines / branches          97.7 % / 97.5 %        97.8 % / 97.6 %
+Static IR drop, VDD / VSS           1.58 % / 1.56 %        1.57 % / 1.55 %
+Power, workload, typical            114.9 mW               114.4 mW
+==================================  =====================  =====================
+
+One more mutant of each set survives on release 1.2 than on release 1.1; they have not
+been looked at yet, and each needs a better test.
+
 Goals
 -----
 

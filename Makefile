@@ -21,9 +21,16 @@ SRAM_LIB := $(KIT_LIBS)/fakeregfile_64x64.lib
 # are placed by the RTL or the scan step, never by synthesis.
 DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
 
+# Sources
+# rtl/ and tb/ hold release 1.0 as it was signed off, and every later release is a patched
+# copy of them (eco/eco.mk). Release 1.3 repairs the lane as well as the top, so both levels
+# are laid out from its copy, which make lays before synthesis. No patch adds an RTL file.
+RELEASE_SRC := $(BUILD)/eco3/src
 COMMON_RTL := rtl/common/rtm_pkg.sv $(filter-out rtl/common/rtm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-LANE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
-TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RTL_1_0_LANE := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+RTL_1_0_TOP := $(RTL_1_0_LANE) $(sort $(wildcard rtl/top/*.sv))
+LANE_RTL ?= $(addprefix $(RELEASE_SRC)/,$(RTL_1_0_LANE))
+TOP_RTL ?= $(addprefix $(RELEASE_SRC)/,$(RTL_1_0_TOP))
 SDC_rtm_lane ?= constraints/rtm_lane/func.sdc
 SDC_cobh_rtm ?= constraints/cobh_rtm/func.sdc
 
@@ -55,8 +62,8 @@ STAMPS := $(BUILD)/stamps
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(2) | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); cat $(2) | md5sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -67,6 +74,9 @@ FORCE:
 
 $(eval $(call content_stamp,synth-rtm_lane,$(LANE_RTL) $(wildcard constraints/rtm_lane/*.sdc) tools/synth.tcl))
 $(eval $(call content_stamp,synth-cobh_rtm,$(TOP_RTL) $(wildcard constraints/cobh_rtm/*.sdc) tools/synth.tcl))
+
+# Lay the release's copy before its RTL is read
+$(STAMPS)/synth-rtm_lane.sum $(STAMPS)/synth-cobh_rtm.sum: $(RELEASE_SRC)/applied
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,floorplan-$(level),$(addprefix flow/$(level)/,setup.tcl floorplan.tcl pdn.tcl pins.tcl) flow/lib/read_design.tcl flow/lib/scan_swap.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,gpl-$(level),flow/lib/global_place.tcl flow/lib/scan_stitch.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,place-$(level),flow/$(level)/place.tcl flow/lib/report_timing.tcl)))
@@ -253,13 +263,14 @@ clean:
 	rm -rf $(BUILD)/rtm_lane $(BUILD)/cobh_rtm
 
 # Whole sign-off
-# Both levels and both ECOs are built to GDS. The lane's run comes first because the top's check
-# of the levels reads it. The released configurations still judge the released layouts, the
-# first ECO's judges release 1.1 and the second's release 1.2, and the project's own checks then
-# run on release 1.2. Every step runs even after a failure, and the target fails if any of them did.
+# Both levels of release 1.3 are built to GDS. The lane's run comes first because the top's
+# check of the levels reads it, and the project's own checks then run on the same layout.
+# Every step runs even after a failure, and the target fails if any of them did. The ECO
+# layouts of releases 1.1 and 1.2 are no longer built here; the README names the commit at
+# which their chains and configurations ran.
 SIGNOFF_JOBS ?= 6
 
-# Give SIGNOFF_ARGS=--record to write the figures of all four runs to runs/signoff.csv
+# Give SIGNOFF_ARGS=--record to write the figures of both runs to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_lane check-scan-cobh_rtm \
   check-reset check-flat-timing check-clocks check-vt-util check-idle-power check-liberty-flat
@@ -268,17 +279,19 @@ OWN_CHECKS := check-floorplan-rtm_lane check-floorplan-cobh_rtm check-scan-rtm_l
 # checks holds no sign-off run, which make -n would otherwise start with it.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
-.PHONY: signoff own-checks-eco own-checks-eco2
+.PHONY: signoff own-checks own-checks-eco own-checks-eco2
 signoff:
-	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm eco-cobh_rtm eco2-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
+	$(MAKE) gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff picture-rtm_lane picture-cobh_rtm \
 	  picture-regions-rtm_lane picture-regions-cobh_rtm
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/rtm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/cobh_rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cobh_rtm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cobh_rtm_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) own-checks-eco2 || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	@! test -f $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or an own check failed"; exit 1; }
+
+# Own checks of release 1.3, with the activity of its own testbench
+own-checks: $(ECO3_CHECK_BENCH)
+	$(MAKE) -k $(OWN_CHECKS) POWER_BENCH=$(ECO3_CHECK_BENCH) POWER_BENCH_FILES="$(ECO3_CHECK_BENCH_FILES)"
 
 # Own checks on an ECO's layout, its patched RTL and its testbench: $(call eco_check_inputs,VAR)
 # An ECO has no placed stage of its own, so the floorplan check reads its final database.
@@ -286,16 +299,16 @@ signoff:
 eco_check_inputs = TOP_DIR=$($(1)_DIR) TOP_PLACED_DB=$($(1)_DIR)/final.odb RESET_RTL="$($(1)_RTL)" \
   POWER_BENCH=$($(1)_CHECK_BENCH) POWER_BENCH_FILES="$($(1)_CHECK_BENCH_FILES)"
 
-# The hand-off holds release 1.2's top, so release 1.1's timing models are read beside its layout.
+# The hand-off holds release 1.3's top, so an ECO's timing models are read beside its layout.
 own-checks-eco: eco-src
 	$(MAKE) -k $(OWN_CHECKS) $(call eco_check_inputs,ECO) LIBERTY_VIEWS=$(ECO_DIR)/views
 
 own-checks-eco2: eco2-src
-	$(MAKE) -k $(OWN_CHECKS) $(call eco_check_inputs,ECO2)
+	$(MAKE) -k $(OWN_CHECKS) $(call eco_check_inputs,ECO2) LIBERTY_VIEWS=$(ECO2_DIR)/views
 
 # Hand-off tables, which read the build through a content stamp of their own
 include scripts/tables.mk
 include eco/eco.mk
 
-# Hand-off of release 1.2, which reads its ECO's folders
+# Hand-off of release 1.3
 include scripts/handoff.mk

@@ -1,13 +1,13 @@
 {
   "top": "cobh_rtm",
   "files": [
-    "rtl/common/rtm_pkg.sv",
-    "rtl/common/clock_gate.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/sram_64x64.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/lane/*.sv",
-    "rtl/top/*.sv"
+    "build/eco3/src/rtl/common/rtm_pkg.sv",
+    "build/eco3/src/rtl/common/clock_gate.sv",
+    "build/eco3/src/rtl/common/reset_sync.sv",
+    "build/eco3/src/rtl/common/sram_64x64.sv",
+    "build/eco3/src/rtl/common/sync_bit.sv",
+    "build/eco3/src/rtl/lane/*.sv",
+    "build/eco3/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -197,32 +197,32 @@
   "bench": {
     "top": "cobh_rtm_tb",
     "files": [
-      "tb/rtm_tb_pkg.sv",
-      "tb/bench_clock.sv",
-      "tb/cobh_rtm_tb.sv",
-      "tb/peer_block_model.sv",
-      "tb/phy_lane_model.sv",
-      "tb/register_host.sv"
+      "build/eco3/src/tb/rtm_tb_pkg.sv",
+      "build/eco3/src/tb/bench_clock.sv",
+      "build/eco3/src/tb/cobh_rtm_tb.sv",
+      "build/eco3/src/tb/peer_block_model.sv",
+      "build/eco3/src/tb/phy_lane_model.sv",
+      "build/eco3/src/tb/register_host.sv"
     ],
     "inc": [],
     "data": [],
     "plusargs": [
       "+test=workload",
       "+test=full_rate",
-      "+test=skew_tx_fast",
-      "+test=skew_tx_slow",
-      "+test=skp_peer",
+      "+test=skew_tx_fast,skew_tx_slow",
       "+test=idle_rate",
       "+test=relock_errors",
       "+test=no_relock",
       "+test=resets",
       "+test=registers",
       "+test=rate_8b10b",
-      "+test=lane_skew"
+      "+test=lane_skew",
+      "+test=skp_cases",
+      "+test=latency_start,latency_refill"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/top.py",
+  "model": "build/eco3/src/model/top.py",
   "macros": [
     "fakeregfile_64x64",
     "rtm_lane"

@@ -6,6 +6,8 @@ ECO_TREE_FILES := $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycac
 # Releases
 # Release 1.1 applies eco/patches to release 1.0's sources and is laid on release 1.0's
 # routed top. Release 1.2 applies eco/release-1.2 after them and is laid on release 1.1's.
+# Their chains start from build/cobh_rtm, which now holds release 1.3, so they give releases
+# 1.1 and 1.2 only at the commit that the README names for them.
 # New cells and nets of each release take a prefix of their own, so that no name of an
 # earlier ECO is taken again. Release 1.2 puts a buffer before the new loads of each start
 # cell, spreads its new cells and pads them by a site, because release 1.1 filled the rows
@@ -28,8 +30,10 @@ ECO2_ISOLATE := 1
 ECO2_PAD_SITES := 1
 ECO2_SPREAD_DENSITY := 0.7
 
-# Release 1.3 repairs the lane as well as the top, so its copy may change the lane's RTL.
-ECO3_SRC := $(BUILD)/eco3/src
+# Release 1.3 repairs the lane as well as the top, so its copy may change the lane's RTL, and
+# both levels are laid out anew from it in the build's own folders (the Makefile's RELEASE_SRC).
+ECO3_SRC := $(RELEASE_SRC)
+ECO3_DIR := $(BUILD)/cobh_rtm
 ECO3_PATCHES := $(strip $(ECO2_PATCHES) $(sort $(wildcard eco/release-1.3/*.patch)))
 ECO3_LANE_CHANGES := 1
 
@@ -37,14 +41,16 @@ ECO3_LANE_CHANGES := 1
 # Unless VAR_LANE_CHANGES is set, the copy must leave the lane's RTL as released.
 # The stamp holds the patch names as well as the content, so that a renamed or
 # reordered patch is applied again.
+# Each make writes its own temporary stamp, since CI runs several makes side by side.
 define patched_sources
 .PHONY: $(1)-src
 $(1)-src: $$($(2)_SRC)/applied
 
 $$(STAMPS)/$(1)-src.sum: FORCE
 	@mkdir -p $$(STAMPS)
-	@{ echo $$($(2)_PATCHES) $$(ECO_TREE_FILES); cat $$($(2)_PATCHES) $$(ECO_TREE_FILES); } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1)-src changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ echo $$($(2)_PATCHES) $$(ECO_TREE_FILES); cat $$($(2)_PATCHES) $$(ECO_TREE_FILES); } | md5sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1)-src changed"; fi
 
 # The lanes are hardened blocks, so only a release that lays them out again may change their RTL.
 $$($(2)_SRC)/applied: $$(STAMPS)/$(1)-src.sum
@@ -77,6 +83,11 @@ eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
   $(sort $(shell ls $(1)/rtl/lane/*.sv)) $(sort $(shell ls $(1)/rtl/top/*.sv))
 ECO_RTL = $(call eco_rtl,$(ECO_SRC))
 ECO2_RTL = $(call eco_rtl,$(ECO2_SRC))
+ECO3_RTL = $(TOP_RTL)
+
+# Files of release 1.3's copy, which the build reads by name
+$(addprefix $(ECO3_SRC)/,$(ECO_TREE_FILES)): $(ECO3_SRC)/applied
+	@test -f $@
 
 # Netlists wait on the patched copy, and release 1.2's on the content of its RTL alone
 # Its model and testbench patches change more often than its RTL, and each change of the
@@ -93,19 +104,26 @@ ECO_CHECK_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
 ECO_CHECK_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO2_CHECK_BENCH := $(BUILD)/eco2/tb/verilator/$(BENCH_TOP)
 ECO2_CHECK_BENCH_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+ECO3_CHECK_BENCH := $(BUILD)/eco3/tb/verilator/$(BENCH_TOP)
+ECO3_CHECK_BENCH_FILES := $(addprefix $(ECO3_SRC)/,$(BENCH_FILES))
+
+$(ECO3_CHECK_BENCH): $(ECO3_SRC)/applied
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) \
+	  $(ECO3_RTL) $(patsubst models/%,$(ECO3_SRC)/models/%,$(BENCH_MODELS)) $(ECO3_CHECK_BENCH_FILES) \
+	  > $(@D)/../verilator.log 2>&1 || (grep "%Error" $(@D)/../verilator.log | head -20; exit 1)
 
 # Folder in which cobh_rtm is an ECO's layout and rtm_lane the released lane
 # Flow scripts find the top under $BUILD by themselves, so a session that must read an
 # ECO's layout runs with BUILD set to this folder.
+# Release 1.3's levels are the build's own, so it needs no such folder.
 ECO_LEVELS := $(BUILD)/eco/levels
 ECO2_LEVELS := $(BUILD)/eco2/levels
+ECO3_LEVELS := $(BUILD)
 
 # $(call eco_levels,VAR)
-define eco_levels
-mkdir -p $($(1)_LEVELS)
-ln -sfn ../../$(notdir $($(1)_DIR)) $($(1)_LEVELS)/cobh_rtm
-ln -sfn ../../rtm_lane $($(1)_LEVELS)/rtm_lane
-endef
+eco_levels = $(if $(filter-out $(BUILD),$($(1)_LEVELS)),mkdir -p $($(1)_LEVELS) && \
+  ln -sfn ../../$(notdir $($(1)_DIR)) $($(1)_LEVELS)/cobh_rtm && ln -sfn ../../rtm_lane $($(1)_LEVELS)/rtm_lane,true)
 
 # Logic that differs from the start netlist
 ECO_DIFF_LIBS := $(CELL_LIBS)

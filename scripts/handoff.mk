@@ -13,8 +13,8 @@ KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
 
-# Release 1.2 hands off its ECO's top beside the released lane.
-HANDOFF_RAW := $(ECO2_DIR)/views
+# Release 1.3 hands off both levels as laid out anew from its patched copy.
+HANDOFF_RAW := $(ECO3_DIR)/views
 
 TOP_VIEWS := $(HANDOFF)/cobh_rtm.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cobh_rtm_$(corner).lib)
 LANE_HANDOFF_VIEWS := $(HANDOFF)/rtm_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rtm_lane_$(corner).lib)
@@ -26,19 +26,19 @@ HANDOFF_FILES := $(TOP_VIEWS) $(LANE_HANDOFF_VIEWS) \
 
 handoff: $(HANDOFF)/MANIFEST
 
-HANDOFF_SOURCES := "cobh_rtm: release 1.2 ECO on the top of release 1.1 ($(ECO2_DIR)), patches $(or $(notdir $(ECO2_PATCHES)),none)" \
-  "rtm_lane: released partition ($(BUILD)/rtm_lane)"
+HANDOFF_SOURCES := "cobh_rtm: release 1.3 ($(ECO3_DIR)), patches $(or $(notdir $(ECO3_PATCHES)),none)" \
+  "rtm_lane: release 1.3 partition ($(BUILD)/rtm_lane), patches $(or $(notdir $(ECO3_PATCHES)),none)"
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO2_SRC)/applied
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO3_SRC)/applied
 	tclsh scripts/write_manifest.tcl $(HANDOFF) $(HANDOFF_SOURCES) > $@.new
 	mv $@.new $@
 	cat $@
 
-# Top timing models, abstract and mode constraints of an ECO's layout: $(call top_views,VAR)
+# Top timing models, abstract and mode constraints of a release's layout: $(call top_views,VAR)
 # The committed inputs count by content, through the stamps that the Makefile defines, so a
 # fresh checkout does not write the views again.
 # Each session loads the lane's view of its own corner, and the SRAM's typical view. The flow
-# scripts read the top from $BUILD/cobh_rtm, so they get the ECO's through its levels folder.
+# scripts read the top from $BUILD/cobh_rtm, so they get an ECO's through its levels folder.
 # The constraints of each mode have every port budget resolved on the routed trees.
 define top_views
 $$($(1)_DIR)/views/cobh_rtm_%.done: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$(BUILD)/rtm_lane/rtm_lane.lef \
@@ -66,6 +66,7 @@ endef
 
 $(eval $(call top_views,ECO))
 $(eval $(call top_views,ECO2))
+$(eval $(call top_views,ECO3))
 
 # Generated views and constraints
 # The writer's own first line names the tool and its build, so it is replaced by a line that
@@ -79,10 +80,10 @@ mkdir -p $(HANDOFF)
 endef
 
 $(HANDOFF)/cobh_rtm.lef: $(HANDOFF_RAW)/cobh_rtm.lef
-	$(call mark_generated,# $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm ECO),$<,$@)
+	$(call mark_generated,# $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm),$<,$@)
 
 $(HANDOFF)/cobh_rtm_%.lib: $(HANDOFF_RAW)/cobh_rtm_%.lib
-	$(call mark_generated,/* $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm ECO) $(TOP_LIB_NOTE) */,$<,$@)
+	$(call mark_generated,/* $(call generated_by,flow/lib/write_block_views.tcl,cobh_rtm) $(TOP_LIB_NOTE) */,$<,$@)
 
 $(HANDOFF)/rtm_lane.lef: $(BUILD)/rtm_lane/rtm_lane.lef
 	$(call mark_generated,# $(call generated_by,flow/lib/write_views.tcl,rtm_lane),$<,$@)
@@ -92,14 +93,14 @@ $(HANDOFF)/rtm_lane_%.lib: $(BUILD)/rtm_lane/rtm_lane_%.lib
 
 # Reject a constraint file that leans on another file or on this machine
 $(HANDOFF)/cobh_rtm_%.sdc: $(HANDOFF_RAW)/cobh_rtm_%.sdc
-	$(call mark_generated,# $(call generated_by,flow/lib/write_mode_sdc.tcl,cobh_rtm ECO with constraints/cobh_rtm/$*.sdc),$<,$@.new)
+	$(call mark_generated,# $(call generated_by,flow/lib/write_mode_sdc.tcl,cobh_rtm with constraints/cobh_rtm/$*.sdc),$<,$@.new)
 	@if grep -nE "^\s*source|/opt/|/var/|/home/|/tmp/|$(BUILD)/|$$PWD" $@.new; then \
 	  echo "handoff: $@ is not stand-alone"; exit 1; fi
 	mv $@.new $@
 
-# Layout, netlists and parasitics of the ECO's top and the released lane
+# Layout, netlists and parasitics of both levels
 # The kit has one set of extraction rules, so the one SPEF of each level serves every corner.
-HANDOFF_FROM_cobh_rtm := $(ECO2_DIR)
+HANDOFF_FROM_cobh_rtm := $(ECO3_DIR)
 HANDOFF_FROM_rtm_lane := $(BUILD)/rtm_lane
 
 define handoff_copy

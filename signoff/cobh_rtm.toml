@@ -45,7 +45,7 @@ load_ff = 4.0
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.sv"]
+model = ["build/eco3/src/models/fakeregfile_64x64.sv"]
 
 # Hardened lane partition, eight copies
 [[macro]]
@@ -117,13 +117,24 @@ reason = "registers are 32-bit words at multiples of 4, so the byte offset of th
 
 [[allow]]
 what = "unread_input"
-names = ["mgmt_wdata[25]", "mgmt_wdata[26]", "mgmt_wdata[27]", "mgmt_wdata[28]", "mgmt_wdata[29]", "mgmt_wdata[30]", "mgmt_wdata[31]"]
-reason = "no register has a writable bit above bit 24"
+names = ["mgmt_wdata[27]", "mgmt_wdata[28]", "mgmt_wdata[29]", "mgmt_wdata[30]", "mgmt_wdata[31]"]
+reason = "no register has a writable bit above bit 26"
 
-[[allow]]
-what = "unread_input"
-names = ["peer_in_0[4]", "peer_in_1[4]", "peer_in_2[4]"]
-reason = "relock_done of the other blocks is shown to them for their own use; this block's sequencer waits for no peer's relock"
+# The pair bench runs a leader and a follower block of one x16 direction, with
+# the follower's lanes ahead of or behind the leader's, and checks that every SKP
+# ordered set leaves all sixteen lanes with one length, also after one block relocks.
+[[extra_bench]]
+top = "cobh_rtm_pair_tb"
+files = [
+  "build/eco3/src/tb/rtm_tb_pkg.sv",
+  "build/eco3/src/tb/bench_clock.sv",
+  "build/eco3/src/tb/phy_lane_model.sv",
+  "build/eco3/src/tb/register_host.sv",
+  "build/eco3/src/tb/peer_block_model.sv",
+  "build/eco3/src/tb/cobh_rtm_pair_tb.sv",
+]
+plusargs = ["+test=pair_ahead", "+test=pair_behind", "+test=pair_back_to_back", "+test=pair_spacing",
+  "+test=pair_flush", "+test=pair_relock", "+test=pair_lead_relock", "+test=pair_follow_relock"]
 
 # Static IR drop
 # Bumps stand on a 40 um checkerboard, VDD and VSS alternating, in columns at 20 + 40i um and
@@ -256,3 +267,12 @@ sources.VSS = [
   ["M9", 340.96, 130.0],
   ["M9", 340.96, 136.0]
 ]
+
+# Committed views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/cobh_rtm/cobh_rtm.lef"
+built = "build/handoff/cobh_rtm.lef"
+
+[[rebuilt]]
+committed = "views/cobh_rtm/cobh_rtm_*.lib"
+built = "build/handoff/cobh_rtm_*.lib"

@@ -1,6 +1,9 @@
 # Top-level testbench of cobh_rtm
 
 BENCH_TOP := cobh_rtm_tb
+# These rules build release 1.0's testbench on its own RTL. Release 1.3's runs, on its patched
+# copy, are in that copy's tb/eco3_runs.mk (bench-eco3, bench-eco3-signoff and the rest).
+BENCH_RTL := $(RTL_1_0_TOP)
 BENCH_FILES := tb/rtm_tb_pkg.sv tb/bench_clock.sv tb/phy_lane_model.sv tb/register_host.sv \
   tb/peer_block_model.sv tb/cobh_rtm_tb.sv
 BENCH_RUNS := workload full_rate skew_tx_fast skew_tx_slow skp_peer idle_rate relock_errors \
@@ -10,7 +13,7 @@ BENCH_DIR := $(BUILD)/tb
 
 # The clock gate cell has no model of its own in the RTL, so the kit's is used.
 BENCH_MODELS := models/fakeregfile_64x64.sv $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES = $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD
@@ -37,7 +40,7 @@ endef
 
 bench-build: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-$(BENCH_DIR)/verilator/$(BENCH_TOP): $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 || (grep "%Error" $(BENCH_DIR)/verilator.log | head -20; exit 1)
@@ -73,7 +76,7 @@ bench-one: bench-build
 TRACE_DIR := $(BENCH_DIR)/trace
 TRACE_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
-$(TRACE_DIR)/credit_trace: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/credit_trace.sv
+$(TRACE_DIR)/credit_trace: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/credit_trace.sv
 	@mkdir -p $(TRACE_DIR)
 	verilator $(VERILATOR_FLAGS) -MAKEFLAGS "$(TRACE_OPT)" --top-module credit_trace --Mdir $(TRACE_DIR) -o credit_trace \
 	  $(BENCH_SOURCES) tb/credit_trace.sv > $(BENCH_DIR)/trace.log 2>&1 || (grep "%Error" $(BENCH_DIR)/trace.log | head -20; exit 1)
@@ -92,9 +95,9 @@ $(BENCH_DIR)/depth$(1)/rtm_lane.sv: rtl/lane/rtm_lane.sv
 	sed 's/parameter int FIFO_DEPTH = [0-9]*/parameter int FIFO_DEPTH = $(1)/' $$< > $$@
 	grep -q "FIFO_DEPTH = $(1)" $$@
 
-$(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP): $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_DIR)/depth$(1)/rtm_lane.sv
+$(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_DIR)/depth$(1)/rtm_lane.sv
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/depth$(1)/obj -o $(BENCH_TOP) \
-	  $(filter-out rtl/lane/rtm_lane.sv,$(TOP_RTL)) $(BENCH_DIR)/depth$(1)/rtm_lane.sv $(BENCH_MODELS) $(BENCH_FILES) \
+	  $(filter-out rtl/lane/rtm_lane.sv,$(BENCH_RTL)) $(BENCH_DIR)/depth$(1)/rtm_lane.sv $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/depth$(1)/verilator.log 2>&1 || (grep "%Error" $(BENCH_DIR)/depth$(1)/verilator.log | head -20; exit 1)
 
 bench-depth$(1): $(BENCH_DIR)/depth$(1)/obj/$(BENCH_TOP)
@@ -108,7 +111,7 @@ bench-depths: $(foreach depth,$(BENCH_DEPTHS),bench-depth$(depth))
 
 # The same runs in the four-state simulator; its command line is kept with the
 # other tool commands (simulate_bench in tools/).
-$(BENCH_DIR)/files.f: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_SOURCES) > $@
 

@@ -779,10 +779,11 @@ sets in cycle *t* is seen by the sequencer of another block in cycle *t*\ +1.
        its partner's for ERRORS.skp_unmatched.
    * - 3
      - drain_done
-     - 1 while the sequencer is in IDLE or RATE_CHANGE.
+     - 1 while the sequencer is in IDLE or in a RATE_CHANGE entered from
+       IDLE. 0 in the RATE_CHANGE of a rate hunt.
    * - 2:0
      - target_rate
-     - The target rate in IDLE and RATE_CHANGE, the current rate otherwise.
+     - The target rate while drain_done is 1, the current rate otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -860,11 +861,12 @@ a follower (``skp_leader`` = 0) or a leader with ``skp_paired`` = 1.
 
 * A paired block sends the code for as long as it stays in RELOCK, when it
   entered RELOCK from REFILL or FORWARD through a lane-domain reset, the
-  relock of a lane that lost its line, or its partner's code. The sequencer
-  drives the code, and it leaves through the ``peer_out`` flop with the
-  other bits, so it rises in the cycle in which relock_done falls and falls
-  in the cycle in which relock_done rises again. A further lane-domain reset
-  in RELOCK leaves the code as it was. A relock from IDLE, a relock after a
+  relock of a lane that lost its line, or its partner's code. The rate
+  changes of a rate hunt count as RELOCK here. The sequencer drives the
+  code, and it leaves through the ``peer_out`` flop with the other bits, so
+  it rises in the cycle in which relock_done falls and falls in the cycle in
+  which relock_done rises again. A further lane-domain reset in RELOCK
+  leaves the code as it was. A relock from IDLE, a relock after a
   lane-domain reset in DRAIN or RATE_CHANGE, the relock after a core reset,
   and every relock of a block alone send no code.
 * A paired block obeys the code when the ``peer_in`` port that
@@ -886,20 +888,88 @@ a follower (``skp_leader`` = 0) or a leader with ``skp_paired`` = 1.
 Rate change
 ~~~~~~~~~~~
 
-The sequencer moves from IDLE to RATE_CHANGE when its target rate differs from
-the current rate and every ``peer_in_*`` shows drain_done = 1 with the same
-target rate. The peers are compared with the target latched at IDLE entry,
-from the second cycle of IDLE on, so the block stays in IDLE for at least
-two cycles. Each block decides on its own, so the order in which the four
-blocks change is free. A block whose peers never agree stays in IDLE.
+At IDLE entry the block latches its target rate, the lowest requested rate
+(``status[7:5]``) of its active lanes, or ``CONTROL.rate_override`` when
+``rate_override_en`` is set. While every ``peer_in_*`` shows drain_done = 1,
+the block takes the lowest target rate that they show in place of its own
+when that is lower. It moves from IDLE to RATE_CHANGE when its target rate differs from the
+current rate and every ``peer_in_*`` shows drain_done = 1 with that same
+target rate. The four blocks therefore change to the lowest target that any
+of them latched, which is the highest rate that both ports advertise. The
+sequencer acts in cycle *t*\ +2 on what the ``peer_in_*`` ports show in cycle
+*t*, and it compares them with its target of that cycle, so it can change
+rate or take a lower target in its first cycle of IDLE. Each block decides on
+its own, so the order in which the four blocks change is free. A block whose
+peers never all show drain_done, such as a block of an x8 link whose other
+blocks see only electrical idle, makes no change from IDLE.
 
-``phy_rate_<i>`` and the lanes' ``rate`` change only in RATE_CHANGE, which is
-entered only while every active lane reports ``tx_idle`` = 1. All nine clock
-gates are open during RATE_CHANGE, so every lane takes the new ``rate``. A lane outside
-the active mask is idle too, because the buffer sends it no word (see "Resets").
-The one exception is a core reset, which returns
-``phy_rate_<i>`` to 0 at once. The PHY must treat ``core_rst_n`` as a link
-reset.
+A falling ``rx_idle_<i>`` of any lane, recorded from DRAIN on, takes the
+block from IDLE to RELOCK at its current rate, also when its peers agree on a
+change in the same cycle. If the link has left electrical idle at another
+rate, RELOCK then finds that rate (see "Rate hunt").
+
+``phy_rate_<i>`` and the lanes' ``rate`` change only in RATE_CHANGE, one
+cycle after the sequencer enters it. RATE_CHANGE is entered from IDLE only
+while every active lane reports ``tx_idle`` = 1, and from RELOCK only in a
+rate hunt, while the buffer sends no word, and the lanes are then held
+flushed. All
+nine clock gates are open during RATE_CHANGE, so every lane takes the new
+``rate``. A lane outside the active mask is idle too, because the buffer
+sends it no word (see "Resets"). The one exception is a core reset, which
+returns ``phy_rate_<i>`` to 0 at once. The PHY must treat ``core_rst_n`` as a
+link reset.
+
+Rate hunt
+~~~~~~~~~
+
+RELOCK finds the rate at which the link has left electrical idle when it
+differs from the block's own, as after a speed change that failed, after a
+change that the block did not make, or after a line error in a requested
+rate. A lock wait or arm wait of RELOCK that ends at its timeout with no
+active lane locked or armed starts a hunt step when both of these hold:
+
+* every ``rx_idle_<i>`` was 1 in some cycle since the core reset or since the
+  block was last in REFILL or FORWARD, and
+* some ``rx_idle_<i>`` was 0 in every cycle since RELOCK began, or since the
+  last hunt step or restart of RELOCK.
+
+Otherwise RELOCK starts over at the same rate with all lanes active, and the
+rates tried are forgotten. A ready wait that times out never starts a step.
+
+A step goes through RATE_CHANGE to the next rate and starts RELOCK again with
+all lanes active. The next rate is the rate that the block had before its
+last change from IDLE, then 2.5 GT/s, then the lowest rate not yet tried in
+this hunt. The current rate counts as tried. Once every rate has been tried,
+the step keeps the current rate and the hunt starts again.
+
+During the RATE_CHANGE of a hunt ``lane_flush`` is held, so every transmitter
+stays idle and a lane-domain reset is not seen. All nine gates are open,
+drain_done is 0 and ``peer_out[2:0]`` shows the current rate, so no block in
+IDLE takes the rate that is being tried. A paired block that sends the relock
+code goes on sending it. STATE reads 3. The state lasts 128 core cycles, and
+RELOCK starts 127 cycles after ``phy_rate_<i>`` took the new rate.
+
+Each step follows one full wait at a wrong rate, which lasts RELOCK_TIMEOUT
+plus 3 cycles, or two when some lanes lock on a false boundary and then never
+arm. RELOCK therefore starts at the link's rate after four steps at most,
+which take the times below. The flushes between the waits add a few hundred
+cycles, and a wait in which the line was idle in some cycle is no step and
+adds its own length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RELOCK_TIMEOUT
+     - Four steps
+     - Four steps with false locks
+   * - 0x10000 (reset value, 58.3 us)
+     - 262,668 cycles, 0.23 ms
+     - 524,824 cycles, 0.47 ms
+   * - 0xFFFFF (largest value, 0.93 ms)
+     - 4,194,824 cycles, 3.7 ms
+     - 8,389,136 cycles, 7.5 ms
+
+Both fit in the 24 ms that a port spends in Recovery.RcvrLock at one rate.
 
 Register port
 -------------
@@ -1055,12 +1125,14 @@ registers follow the hardware from then on.
      - 19:0
      - timeout
      - 0x10000
-     - Core cycles that RELOCK waits for a lane to lock and then to arm.
+     - Core cycles that RELOCK waits for a lane to lock and then to arm,
+       also before a step of a rate hunt.
    * - STATE
      - 2:0
      - state
      - 4
-     - 0 FORWARD, 1 DRAIN, 2 IDLE, 3 RATE_CHANGE, 4 RELOCK, 5 REFILL.
+     - 0 FORWARD, 1 DRAIN, 2 IDLE, 3 RATE_CHANGE (also a step of a rate
+       hunt), 4 RELOCK, 5 REFILL.
    * - STATE
      - 10:8
      - rate
@@ -1325,11 +1397,13 @@ Where requests meet
        in RATE_CHANGE leaves the new rate in place. The first wait of RELOCK
        also lasts until some lane's ``rx_idle`` has fallen since DRAIN
        began, as the exit from IDLE does, because the lanes can still be
-       locked on the stream that is ending.
+       locked on the stream that is ending. In the RATE_CHANGE of a rate
+       hunt the lanes are held flushed, so the reset is not seen there, and
+       the flush in RELOCK clears the lane like the others.
    * - A lane-domain reset during RELOCK, after its flush
-     - RELOCK starts again from its first wait. A paired block that was
-       sending the relock code goes on sending it, and one that was not
-       sends none.
+     - RELOCK starts again from its first wait, and a rate hunt keeps the
+       rates that it has tried. A paired block that was sending the relock
+       code goes on sending it, and one that was not sends none.
    * - An EIOS and the loss of lock on the same lane in REFILL or FORWARD
      - The EIOS ends the lane's stream as usual if ``status[1]`` rises
        before the wait after the fall of ``status[0]`` has passed (see
@@ -1340,9 +1414,16 @@ Where requests meet
        lane like the others.
    * - ``rx_idle_<i>`` and an EIOS on the same lane
      - Either one counts as that lane's EIOS, once.
-   * - ``rx_idle_<i>`` falling during DRAIN
-     - Recorded. The sequencer leaves IDLE for RELOCK as soon as the rate is
-       settled.
+   * - ``rx_idle_<i>`` falling during DRAIN, or during a RATE_CHANGE
+       entered from IDLE
+     - Recorded. The sequencer leaves IDLE for RELOCK in its first cycle
+       there, at the current rate, which after a RATE_CHANGE is the new one.
+   * - ``rx_idle_<i>`` falling in IDLE, in the cycle in which every peer
+       shows drain_done with the block's target rate
+     - The block enters RELOCK at its current rate and makes no rate change.
+   * - The link leaves electrical idle at a rate other than the block's
+     - RELOCK finds no lane at the block's rate, and the block hunts for the
+       link's rate (see "Rate hunt").
    * - A pop of an empty receive FIFO
      - Returns a word with valid = 0.
    * - A receive word that finds the FIFO full

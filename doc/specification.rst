@@ -398,15 +398,24 @@ Link sequencer
        credits and reports ``tx_idle``.
    * - IDLE
      - RATE_CHANGE
-     - Target rate differs from the current rate, and every peer shows
-       drain_done with the same target rate.
+     - No lane's ``rx_idle`` has fallen since DRAIN began, the target rate
+       differs from the current rate, and every peer shows drain_done with
+       the same target rate.
    * - RATE_CHANGE
      - IDLE
      - 16 core cycles after ``phy_rate`` and ``rate`` took the target.
    * - IDLE
      - RELOCK
-     - Target rate equals the current rate, and some lane's ``rx_idle`` has
-       fallen since DRAIN began.
+     - Some lane's ``rx_idle`` has fallen since DRAIN began. The rate stays
+       as it is.
+   * - RELOCK
+     - RATE_CHANGE
+     - A lock or arm wait ends at its timeout with no active lane locked or
+       armed, after an electrical idle and on a line that was active through
+       the wait (a step of a rate hunt, see "Rate hunt").
+   * - RATE_CHANGE
+     - RELOCK
+     - 127 core cycles after a hunt step took its rate.
    * - any
      - RELOCK
      - ``status[2]`` or ``status[3]`` of an active lane falls outside a flush
@@ -447,8 +456,9 @@ core cycles, about 58 us) from its start:
    flushed again, because their receive FIFOs have overflowed while they
    waited.
 
-If the mask becomes empty, RELOCK starts over with all lanes. The re-flush is
-not limited, so a link whose lanes arm on different markers every time stays
+If the mask becomes empty, RELOCK starts over with all lanes, or moves to
+another rate when the conditions of a rate hunt hold. The re-flush is not
+limited, so a link whose lanes arm on different markers every time stays
 in RELOCK, which STATE shows. The allowed skew at 8b/10b covers one
 ``rx_clk`` period of gearing jitter at 2.5 GT/s (14.4 core cycles) with the
 line skew. It cannot separate two TS1 at 5 GT/s, which are only 36 core
@@ -555,13 +565,71 @@ SKP decisions hold (see "Watermark"). Release 1.1 filled to the watermark
 plus 16 at every rate, so at 32 GT/s it started forwarding 11 to 14 rows
 above the watermark.
 
-At IDLE entry the target rate is latched: ``CONTROL.rate_override`` when
-``rate_override_en`` is set, otherwise the lowest requested rate
-(``status[7:5]``) of the active lanes. The nine gates close. The sequencer
-watches ``rx_idle_<i>`` through its own synchronizers on the ungated clock,
-because the lanes' status is frozen behind their closed gates. A lane's gate
-reopens when its ``rx_idle`` falls, and the buffer gate when any lane's does.
-The PHY must raise ``rx_idle`` after EIOS for the link to leave IDLE.
+In IDLE the nine gates close. The sequencer watches ``rx_idle_<i>`` through
+its own synchronizers on the ungated clock, because the lanes' status is
+frozen behind their closed gates. A lane's gate reopens when its ``rx_idle``
+falls, and the buffer gate when any lane's does. The PHY must raise
+``rx_idle`` after EIOS for the link to leave IDLE.
+
+The target rate is latched at IDLE entry, and the four blocks settle on the
+lowest of their targets before any of them changes rate (see "Cobh-RTM
+interfaces", section "Rate change"). Each block sees only its own
+direction's training sets, so the two directions can latch different rates,
+and a line error in a rate identifier can lower one block's target. The
+lowest target is the highest rate that both ports advertise. The peers'
+words are registered as a flag that all show drain_done, a flag that all
+show one target, and the lowest of their targets. Only the compare with the
+block's own target is made in the cycle of use, because that target changes
+at IDLE entry and whenever a lower one is taken. A compare with the target
+of the cycle before would let a block change rate on the target that it held
+before IDLE (T2 in "Rate handshake model").
+
+A falling ``rx_idle`` takes the block from IDLE to RELOCK at its current
+rate, also before a rate change that its peers have not yet agreed. The link
+can then run at a rate other than the block's: the old rate when a speed
+change failed after the block made it, or the new rate when the ports
+changed rate and the block did not, as on an x8 link whose other blocks never
+drained. RELOCK then finds the rate by hunting.
+
+Rate hunt
+~~~~~~~~~
+
+A port whose speed change fails returns to the old rate, and to 2.5 GT/s if
+that fails too, so the link can leave electrical idle at a rate other than
+the one that the blocks agreed. RELOCK then finds no lane at its rate and
+hunts, in the order and under the conditions of "Cobh-RTM interfaces",
+section "Rate hunt". The design follows from these cases:
+
+* The arm wait can start a step as well as the lock wait. Noise can lock a
+  128b/130b aligner by chance (8 valid headers), and lanes locked on a false
+  boundary at a wrong rate never arm.
+* A step needs an electrical idle since the last REFILL or FORWARD, because
+  the rate changes only across electrical idle. A restart after a
+  lane-domain reset in FORWARD waits for the ports to retrain at the same
+  rate and never hunts.
+* A wait in which the whole line was idle ends the hunt and clears the rates
+  tried, because the ports may have gone back into electrical idle and left
+  it at a rate already tried. An idle that starts in the RATE_CHANGE of a
+  hunt counts for the wait that follows (T4).
+* The rates tried are kept in a mask of five bits. An order with no record of
+  them keeps returning to the rate before the last change and to 2.5 GT/s.
+  From 2.5 GT/s after a change from 5 GT/s, with the link at 8 GT/s, it would
+  alternate between 5 and 2.5 GT/s.
+* A hunt's RATE_CHANGE holds ``lane_flush``, so the transmitters stay idle
+  and events that the lanes decoded at the wrong rate are cleared. It shows
+  no drain_done, so that no block in IDLE takes a rate that one block is
+  trying (T3).
+* A lane's lock falls up to about 90 core cycles after its rate changes at
+  2.5 GT/s, because the rate crosses into ``rx_clk`` at 78 MHz, the aligner
+  restarts on it and the lock crosses back. A hunt's RATE_CHANGE therefore
+  lasts 128 cycles, until the 7-bit ``state_count`` reaches 127, so that the
+  lock wait that follows never passes on a lock taken at the rate before.
+  The 17 cycles of a change from IDLE are too short for this.
+
+The hunt adds 14 flops: the mask, the rate before the last change, the next
+rate of the hunt, and flags for a hunt, for an idle since forwarding and for
+an idle in the wait. It reuses the relock timer, the rate register and
+RATE_CHANGE.
 
 Lost line
 ~~~~~~~~~
@@ -1018,8 +1086,9 @@ so that both refill together.
 * A paired block (a leader with ``CONTROL.skp_paired`` = 1, or a follower)
   sends the code for as long as it stays in RELOCK, when it entered RELOCK
   through a lane-domain reset in REFILL or FORWARD, or through its partner's
-  code. A restart on a lane that lost its line (see "Lost line") counts as
-  a lane-domain reset here and in "Peer SKP model". A further lane-domain
+  code. It goes on sending it through the rate changes of a rate hunt. A
+  restart on a lane that lost its line (see "Lost line") counts as a
+  lane-domain reset here and in "Peer SKP model". A further lane-domain
   reset inside RELOCK leaves the code as it was.
 * A paired block in REFILL or FORWARD obeys the code when its partner's word
   (``CONTROL.partner``) shows it after any other value in the cycle before.

@@ -680,6 +680,173 @@ it out again. A line that carries noise can lock the aligner by chance
 (8 valid headers at 128b/130b), and that lock restarts the block once more
 before RELOCK leaves the lane out.
 
+Rate handshake model
+~~~~~~~~~~~~~~~~~~~~
+
+The rate handshake between the blocks (drain_done and target_rate on the peer
+word) and the rate hunt are checked by a Murphi model, ``model/rate_peer.m``,
+which comes with the sources of release 1.3.
+``make model MODEL_SOURCE=build/eco3/src/model/rate_peer.m`` runs its
+configurations into a folder of their own, with the same rules as the peer
+SKP model (see "Peer SKP model"): a configuration that passes runs on four
+threads and one that must fail on one thread, each for five minutes at most.
+
+The model holds the sequencers of two, three or four blocks and the link that
+the ports drive. Every step is one core cycle, and all sequencers step
+together.
+
+* Each sequencer has FORWARD (with REFILL), DRAIN, IDLE, RATE_CHANGE and
+  RELOCK, its rate, the rate before its last change from IDLE, its target,
+  the rates tried and its wait timer. Three rates stand for the five.
+* Each peer word goes through a shift register of 4 cycles, from the cycle in
+  which a block's state changes to the cycle in which another sequencer acts
+  on it: the ``peer_out`` flop, the ``peer_in`` flop, the peers' summary
+  registers and the state register.
+* Each block's requested rate at IDLE entry is free, which covers the two
+  directions' different highest rates and a line error in a rate identifier.
+* The link leaves electrical idle at any rate, and each block's receivers see
+  it go idle and wake in their own cycle. The link stays active until every
+  carrying block has seen it and no block has shown drain_done for longer
+  than the peer latency, because training takes microseconds, and it stays
+  idle for a cycle at least. It enters electrical idle once or twice.
+* Lanes at the link's rate lock and arm within a wait of a line that was
+  active through the whole wait. With false locks, lanes at a wrong rate can
+  lock and then never arm.
+* In an x8 link, one block sees only electrical idle.
+
+The model checks the following, and fails on the first violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - One rate for every electrical idle
+     - The blocks that change rate from IDLE in one electrical idle all change
+       to the same rate (ghost state).
+   * - No change against a peer
+     - A block enters RATE_CHANGE from IDLE only while every peer, as it sees
+       it, shows drain_done with the block's target.
+   * - No unexpected message
+     - A block in IDLE that sees drain_done from a block in the RATE_CHANGE of
+       a hunt fails. Only ``rate-hunt-drained`` sends one.
+   * - IDLE ends
+     - A block whose line is active leaves IDLE within the peer latency, the
+       rate change and two cycles.
+   * - The hunt finds the rate
+     - A hunt step with every rate tried fails, because the link stays at one
+       rate while it is active.
+   * - Forwarding rate
+     - A block forwards only at the link's rate.
+   * - No deadlock
+     - The model checker's deadlock check, and every block that carries the
+       link can always forward at its rate again (a liveness property).
+
+The model found that a hunt needs its record of the rates tried, and that the
+record must clear whenever the line is idle, also in the RATE_CHANGE of a
+hunt. A line that wakes takes the block to RELOCK ahead of an agreement in
+the same cycle. The model assumes that the link stays active for longer than
+the peer latency, because the peer words of an earlier electrical idle could
+otherwise still be on their way when a block drains again.
+
+The table gives one run of each configuration with rumur 2025.02.02-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Blocks and link
+     - States
+     - Time
+     - Result
+   * - ``rate-x16``
+     - Three blocks carry the link, one electrical idle, liveness
+     - 1,545,264
+     - 84 s
+     - Passes
+   * - ``rate-x8``
+     - Two of three blocks carry the link, two electrical idles, liveness
+     - 2,929,944
+     - 86 s
+     - Passes
+   * - ``rate-retrain``
+     - Two blocks, two electrical idles, liveness
+     - 1,740,795
+     - 40 s
+     - Passes
+   * - ``rate-false-lock``
+     - As ``rate-retrain``, with false locks at a wrong rate
+     - 4,943,178
+     - 121 s
+     - Passes
+   * - ``rate-four``
+     - Four blocks, one electrical idle, no liveness check
+     - 21,116,517
+     - 161 s
+     - Passes
+   * - ``rate-release``
+     - As ``rate-x16`` with release 1.2's rule, no liveness check
+     - 1,287,833
+     - 19 s
+     - Fails as it must (T1)
+   * - ``rate-stale``
+     - As ``rate-x16``, the peers compared with the target of the cycle
+       before, no liveness check
+     - 85,852
+     - 1 s
+     - Fails as it must (T2)
+   * - ``rate-hunt-drained``
+     - As ``rate-x16``, a hunt's RATE_CHANGE showing drain_done, no liveness
+       check
+     - 1,144,089
+     - 21 s
+     - Fails as it must (T3)
+   * - ``rate-quiet``
+     - As ``rate-retrain``, a hunt step on a line active only at the end of
+       its wait, no liveness check
+     - 490,768
+     - 4 s
+     - Fails as it must (T4)
+
+The model leaves out the SKP exchange and the relock code (see "Peer SKP
+model"), lane-domain and core resets, ``rate_override``, the lanes' lock time
+within a wait, and the lock that a lane keeps for a while after its rate
+changes, from which the 128 cycles of a hunt's RATE_CHANGE follow. It also
+leaves out the flag of an electrical idle since forwarding, because every
+RELOCK in the model follows one. Three rates stand for five, because the
+order of a hunt and its mask do not depend on their number. The runs with
+three or four carrying blocks have one electrical idle, and ``rate-four``
+has no liveness check, which took more than five minutes with four blocks.
+
+Counterexamples of the rate model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+T1, release 1.2's rule. Three blocks forward at 2.5 GT/s and the link enters
+electrical idle. One block drains with a higher target while the others are
+still draining, and the link leaves electrical idle at 2.5 GT/s. The block
+waits in IDLE with its line active. The testbench covers the rule with
+``rate_change_fails``, ``rate_lowest_common``, ``rate_narrow_link`` and
+``rate_field_error`` (see "Verification").
+
+T2, a compare with the target of the cycle before. Two blocks drain with
+target 2.5 GT/s, the current rate, and the third with a higher one. The
+third changes rate because its compare still holds the target before IDLE,
+while its peers show 2.5 GT/s. The first part of ``idle_peer_target``
+covers it.
+
+T3, a hunt that shows drain_done. Three blocks drain with target 2.5 GT/s,
+and the link leaves electrical idle at a higher rate. One block's line wakes
+first, and it relocks at 2.5 GT/s and hunts to the higher rate while the
+others are still in IDLE. They see its drain_done, and a hunt to a rate below
+their target would make them take that rate without a wake.
+
+T4, a hunt that ignores an idle line. Two blocks. One hunts from 2.5 GT/s to
+a higher rate, the link goes back into electrical idle during the hunt and
+leaves it at 2.5 GT/s, and the block, still holding 2.5 GT/s as tried, hunts
+past every rate.
+
+The testbench has no run for T3 and T4.
+
 SKP
 ---
 

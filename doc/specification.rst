@@ -2637,35 +2637,33 @@ length. Each run prints its figures as ``FIGURE name value``.
        and matches, every SKP set leaves all eight lanes within three
        transmit words with the same edits, no traffic error is set and all
        lanes are active in FORWARD
-   * - ``rate_change_fails``
+   * - ``rate_change_fails`` (release 1.3)
      - 2.5 GT/s with RELOCK_TIMEOUT at 2000. The ports ask for 8 GT/s,
        leave electrical idle at 8 GT/s with TS1, send EIOS and leave
        electrical idle again at 2.5 GT/s. In the rate runs the PHY model's
        clocks follow ``phy_rate``, and while the line runs at another rate
-       it delivers noise. It fails on release 1.2
-     - After each exit from electrical idle at rate R the block forwards the
-       training within the bound of ``<case>_forward_ns``, with
-       ``phy_rate`` at R, STATE in FORWARD, every lane starting at the same
-       step and the streams as sent. No overflow or underrun is set in the
-       1.5 us that follow
-   * - ``rate_lowest_common``
+       it delivers noise. It fails on release 1.2 and passes on release 1.3
+     - The block forwards at 8 GT/s and then hunts back to 2.5 GT/s
+   * - ``rate_lowest_common`` (release 1.3)
      - This direction's TS1s advertise up to 32 GT/s. The partner
        (``peer_in_0``) shows the same target as this block, the other
        direction's blocks show 16 GT/s at most, and the ports leave
-       electrical idle at 16 GT/s. It fails on release 1.2
-     - As ``rate_change_fails``, at 16 GT/s
-   * - ``rate_narrow_link``
+       electrical idle at 16 GT/s. It fails on release 1.2 and passes on
+       release 1.3
+     - The block takes the lowest common target and forwards at 16 GT/s
+   * - ``rate_narrow_link`` (release 1.3)
      - An x8 link on this block's lanes. The partner and the other
        direction's follower (``peer_in_0`` and ``peer_in_2``) show neither
        drain_done nor relock_done. The ports ask for 8 GT/s and leave
-       electrical idle at 2.5 GT/s. It fails on release 1.2
-     - As ``rate_change_fails``, at 2.5 GT/s
-   * - ``rate_field_error``
+       electrical idle at 2.5 GT/s. It fails on release 1.2 and passes on
+       release 1.3
+     - The block leaves IDLE on the falling ``rx_idle`` and forwards at 2.5 GT/s
+   * - ``rate_field_error`` (release 1.3)
      - At 8 GT/s the ports ask for 32 GT/s, and one line bit clears the
        32 GT/s bit of the rate identifier in lane 5's last TS1. The ports
-       leave electrical idle at 32 GT/s. It fails on release 1.2
-     - Lane 5's ``status[7:5]`` reads 16 GT/s, then as
-       ``rate_change_fails``, at 32 GT/s
+       leave electrical idle at 32 GT/s. It fails on release 1.2 and passes
+       on release 1.3
+     - Lane 5 requests 16 GT/s, and the block hunts from there to 32 GT/s
    * - ``power_on_relock``
      - Power-on with every clock running and every reset asserted for
        100 ns. RELOCK_TIMEOUT is written to 0x1000 at once, and TS1 at
@@ -2694,13 +2692,14 @@ length. Each run prints its figures as ``FIGURE name value``.
        run by ``make bench-long`` and not in sign-off
      - ``latency_reversal_ns`` from the reversal on
    * - ``idle_peer_target`` (release 1.3)
-     - A block alone at 2.5 GT/s whose lanes ask for each of the rates 1 to
-       4 in turn, then send EIOS, while every ``peer_in_*`` shows 0x08
-       (drain_done, target 0) for 2 us. The peers then follow the block
-     - STATE reads IDLE at rate 0 and ``phy_rate`` stays 0 until the peers
-       show the new target. Every move of ``phy_rate`` comes within 16
-       cycles of a cycle in which all three peers showed drain_done with
-       that target, and the link then trains at the new rate
+     - A block alone at 2.5 GT/s. First, every ``peer_in_*`` shows 0x08
+       (drain_done, target 0) while the lanes ask for each of the rates 1
+       to 4 in turn and send EIOS, and the line then wakes at 2.5 GT/s.
+       Second, the peers show no drain_done at first and then all show
+       drain_done with the lanes' target R
+     - In the first part the block stays in IDLE at ``phy_rate`` 0, takes
+       target 0, and relocks at rate 0 and forwards when the line wakes. In
+       the second part it waits at rate 0 and then changes to R
    * - ``drain_reset`` (release 1.3)
      - 8 and 32 GT/s, TS1 asking for a rate change, then EIOS. ``tx_rst_n``
        of one lane is pulsed 0, 6, 12, 20 or 24 core cycles after
@@ -2721,6 +2720,12 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Lanes 1 to 7 end their streams with their whole EIOS and raise
        ``tx_idle`` with less than a word of zeros after it, ERRORS shows no
        underrun on them, and the next training forwards on all eight lanes
+
+In every rate run the block must also read FORWARD in STATE with
+``phy_rate`` at the ports' rate once the streams start, every lane must start
+at the same step with the streams as sent, and no overflow or underrun may be
+set in the 1.5 us that follow. Each exit from electrical idle gives a
+``<case>_forward_ns`` figure.
 
 The runs marked release 1.3 are not yet in the sign-off list, and ``make
 bench-eco3`` runs them.

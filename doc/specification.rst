@@ -403,7 +403,8 @@ Link sequencer
        the same target rate.
    * - RATE_CHANGE
      - IDLE
-     - 16 core cycles after ``phy_rate`` and ``rate`` took the target.
+     - In a change from IDLE, 16 core cycles after ``phy_rate`` and
+       ``rate`` took the target.
    * - IDLE
      - RELOCK
      - Some lane's ``rx_idle`` has fallen since DRAIN began. The rate stays

@@ -928,8 +928,8 @@ change that the block did not make, or after a line error in a requested
 rate. A lock wait or arm wait of RELOCK that ends at its timeout with no
 active lane locked or armed starts a hunt step when both of these hold:
 
-* every ``rx_idle_<i>`` was 1 in some cycle since the core reset or since the
-  block was last in REFILL or FORWARD, and
+* all eight ``rx_idle_<i>`` were 1 together in some cycle since the core
+  reset or since the block was last in REFILL or FORWARD, and
 * some ``rx_idle_<i>`` was 0 in every cycle since RELOCK began, or since the
   last hunt step or restart of RELOCK.
 

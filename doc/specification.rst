@@ -577,20 +577,18 @@ lowest of their targets before any of them changes rate (see "Cobh-RTM
 interfaces", section "Rate change"). Each block sees only its own
 direction's training sets, so the two directions can latch different rates,
 and a line error in a rate identifier can lower one block's target. The
-lowest target is the highest rate that both ports advertise. The peers'
-words are registered as a flag that all show drain_done, a flag that all
+peers' words are registered as a flag that all show drain_done, a flag that all
 show one target, and the lowest of their targets. Only the compare with the
 block's own target is made in the cycle of use, because that target changes
 at IDLE entry and whenever a lower one is taken. A compare with the target
 of the cycle before would let a block change rate on the target that it held
 before IDLE (T2 in "Rate handshake model").
 
-A falling ``rx_idle`` takes the block from IDLE to RELOCK at its current
-rate, also before a rate change that its peers have not yet agreed. The link
-can then run at a rate other than the block's: the old rate when a speed
-change failed after the block made it, or the new rate when the ports
-changed rate and the block did not, as on an x8 link whose other blocks never
-drained. RELOCK then finds the rate by hunting.
+Because a falling ``rx_idle`` takes the block from IDLE to RELOCK at its
+current rate, the link can then run at a rate other than the block's. It runs
+at the old rate when a speed change failed after the block made it, and at
+the new rate when the ports changed rate and the block did not, as on an x8
+link whose other blocks never drained.
 
 Rate hunt
 ~~~~~~~~~

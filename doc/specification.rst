@@ -398,15 +398,25 @@ Link sequencer
        credits and reports ``tx_idle``.
    * - IDLE
      - RATE_CHANGE
-     - Target rate differs from the current rate, and every peer shows
-       drain_done with the same target rate.
+     - No lane's ``rx_idle`` has fallen since DRAIN began, the target rate
+       differs from the current rate, and every peer shows drain_done with
+       the same target rate.
    * - RATE_CHANGE
      - IDLE
-     - 16 core cycles after ``phy_rate`` and ``rate`` took the target.
+     - In a change from IDLE, 16 core cycles after ``phy_rate`` and
+       ``rate`` took the target.
    * - IDLE
      - RELOCK
-     - Target rate equals the current rate, and some lane's ``rx_idle`` has
-       fallen since DRAIN began.
+     - Some lane's ``rx_idle`` has fallen since DRAIN began. The rate stays
+       as it is.
+   * - RELOCK
+     - RATE_CHANGE
+     - A lock or arm wait ends at its timeout with no active lane locked or
+       armed, after an electrical idle and on a line that was active through
+       the wait (a step of a rate hunt, see "Rate hunt").
+   * - RATE_CHANGE
+     - RELOCK
+     - 127 core cycles after a hunt step took its rate.
    * - any
      - RELOCK
      - ``status[2]`` or ``status[3]`` of an active lane falls outside a flush
@@ -447,8 +457,9 @@ core cycles, about 58 us) from its start:
    flushed again, because their receive FIFOs have overflowed while they
    waited.
 
-If the mask becomes empty, RELOCK starts over with all lanes. The re-flush is
-not limited, so a link whose lanes arm on different markers every time stays
+If the mask becomes empty, RELOCK starts over with all lanes, or moves to
+another rate when the conditions of a rate hunt hold. The re-flush is not
+limited, so a link whose lanes arm on different markers every time stays
 in RELOCK, which STATE shows. The allowed skew at 8b/10b covers one
 ``rx_clk`` period of gearing jitter at 2.5 GT/s (14.4 core cycles) with the
 line skew. It cannot separate two TS1 at 5 GT/s, which are only 36 core
@@ -555,13 +566,69 @@ SKP decisions hold (see "Watermark"). Release 1.1 filled to the watermark
 plus 16 at every rate, so at 32 GT/s it started forwarding 11 to 14 rows
 above the watermark.
 
-At IDLE entry the target rate is latched: ``CONTROL.rate_override`` when
-``rate_override_en`` is set, otherwise the lowest requested rate
-(``status[7:5]``) of the active lanes. The nine gates close. The sequencer
-watches ``rx_idle_<i>`` through its own synchronizers on the ungated clock,
-because the lanes' status is frozen behind their closed gates. A lane's gate
-reopens when its ``rx_idle`` falls, and the buffer gate when any lane's does.
-The PHY must raise ``rx_idle`` after EIOS for the link to leave IDLE.
+In IDLE the nine gates close. The sequencer watches ``rx_idle_<i>`` through
+its own synchronizers on the ungated clock, because the lanes' status is
+frozen behind their closed gates. A lane's gate reopens when its ``rx_idle``
+falls, and the buffer gate when any lane's does. The PHY must raise
+``rx_idle`` after EIOS for the link to leave IDLE.
+
+The target rate is latched at IDLE entry, and the four blocks settle on the
+lowest of their targets before any of them changes rate (see "Cobh-RTM
+interfaces", section "Rate change"). Each block sees only its own
+direction's training sets, so the two directions can latch different rates,
+and a line error in a rate identifier can lower one block's target. The
+peers' words are registered as a flag that all show drain_done, a flag that all
+show one target, and the lowest of their targets. Only the compare with the
+block's own target is made in the cycle of use, because that target changes
+at IDLE entry and whenever a lower one is taken. A compare with the target
+of the cycle before would let a block change rate on the target that it held
+before IDLE (T2 in "Rate handshake model").
+
+Because a falling ``rx_idle`` takes the block from IDLE to RELOCK at its
+current rate, the link can then run at a rate other than the block's. It runs
+at the old rate when a speed change failed after the block made it, and at
+the new rate when the ports changed rate and the block did not, as on an x8
+link whose other blocks never drained.
+
+Rate hunt
+~~~~~~~~~
+
+A port whose speed change fails returns to the old rate, and to 2.5 GT/s if
+that fails too, so the link can leave electrical idle at a rate other than
+the one that the blocks agreed. RELOCK then finds no lane at its rate and
+hunts, in the order and under the conditions of "Cobh-RTM interfaces",
+section "Rate hunt". The design follows from these cases:
+
+* The arm wait can start a step as well as the lock wait. Noise can lock a
+  128b/130b aligner by chance (8 valid headers), and lanes locked on a false
+  boundary at a wrong rate never arm.
+* A step needs an electrical idle since the last REFILL or FORWARD, because
+  the rate changes only across electrical idle. A restart after a
+  lane-domain reset in FORWARD waits for the ports to retrain at the same
+  rate and never hunts.
+* A wait in which the whole line was idle ends the hunt and clears the rates
+  tried, because the ports may have gone back into electrical idle and left
+  it at a rate already tried. An idle that starts in the RATE_CHANGE of a
+  hunt counts for the wait that follows (T4).
+* The rates tried are kept in a mask of five bits. An order with no record of
+  them keeps returning to the rate before the last change and to 2.5 GT/s.
+  From 2.5 GT/s after a change from 5 GT/s, with the link at 8 GT/s, it would
+  alternate between 5 and 2.5 GT/s.
+* A hunt's RATE_CHANGE holds ``lane_flush``, so the transmitters stay idle
+  and events that the lanes decoded at the wrong rate are cleared. It shows
+  no drain_done, so that no block in IDLE takes a rate that one block is
+  trying (T3).
+* A lane's lock falls up to about 90 core cycles after its rate changes at
+  2.5 GT/s, because the rate crosses into ``rx_clk`` at 78 MHz, the aligner
+  restarts on it and the lock crosses back. A hunt's RATE_CHANGE therefore
+  lasts 128 cycles, until the 7-bit ``state_count`` reaches 127, so that the
+  lock wait that follows never passes on a lock taken at the rate before.
+  The 17 cycles of a change from IDLE are too short for this.
+
+The hunt adds 14 flops: the mask, the rate before the last change, the next
+rate of the hunt, and flags for a hunt, for an idle since forwarding and for
+an idle in the wait. It reuses the relock timer, the rate register and
+RATE_CHANGE.
 
 Lost line
 ~~~~~~~~~
@@ -611,6 +678,173 @@ usually after the next electrical idle, where the first wait's timeout leaves
 it out again. A line that carries noise can lock the aligner by chance
 (8 valid headers at 128b/130b), and that lock restarts the block once more
 before RELOCK leaves the lane out.
+
+Rate handshake model
+~~~~~~~~~~~~~~~~~~~~
+
+The rate handshake between the blocks (drain_done and target_rate on the peer
+word) and the rate hunt are checked by a Murphi model, ``model/rate_peer.m``,
+which comes with the sources of release 1.3.
+``make model MODEL_SOURCE=build/eco3/src/model/rate_peer.m`` runs its
+configurations into a folder of their own, with the same rules as the peer
+SKP model (see "Peer SKP model"): a configuration that passes runs on four
+threads and one that must fail on one thread, each for five minutes at most.
+
+The model holds the sequencers of two, three or four blocks and the link that
+the ports drive. Every step is one core cycle, and all sequencers step
+together.
+
+* Each sequencer has FORWARD (with REFILL), DRAIN, IDLE, RATE_CHANGE and
+  RELOCK, its rate, the rate before its last change from IDLE, its target,
+  the rates tried and its wait timer. Three rates stand for the five.
+* Each peer word goes through a shift register of 4 cycles, from the cycle in
+  which a block's state changes to the cycle in which another sequencer acts
+  on it: the ``peer_out`` flop, the ``peer_in`` flop, the peers' summary
+  registers and the state register.
+* Each block's requested rate at IDLE entry is free, which covers the two
+  directions' different highest rates and a line error in a rate identifier.
+* The link leaves electrical idle at any rate, and each block's receivers see
+  it go idle and wake in their own cycle. The link stays active until every
+  carrying block has seen it and no block has shown drain_done for longer
+  than the peer latency, because training takes microseconds, and it stays
+  idle for a cycle at least. It enters electrical idle once or twice.
+* Lanes at the link's rate lock and arm within a wait of a line that was
+  active through the whole wait. With false locks, lanes at a wrong rate can
+  lock and then never arm.
+* In an x8 link, one block sees only electrical idle.
+
+The model checks the following, and fails on the first violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - One rate for every electrical idle
+     - The blocks that change rate from IDLE in one electrical idle all change
+       to the same rate (ghost state).
+   * - No change against a peer
+     - A block enters RATE_CHANGE from IDLE only while every peer, as it sees
+       it, shows drain_done with the block's target.
+   * - No unexpected message
+     - A block in IDLE that sees drain_done from a block in the RATE_CHANGE of
+       a hunt fails. Only ``rate-hunt-drained`` sends one.
+   * - IDLE ends
+     - A block whose line is active leaves IDLE within the peer latency, the
+       rate change and two cycles.
+   * - The hunt finds the rate
+     - A hunt step with every rate tried fails, because the link stays at one
+       rate while it is active.
+   * - Forwarding rate
+     - A block forwards only at the link's rate.
+   * - No deadlock
+     - The model checker's deadlock check, and every block that carries the
+       link can always forward at its rate again (a liveness property).
+
+The model found that a hunt needs its record of the rates tried, and that the
+record must clear whenever the line is idle, also in the RATE_CHANGE of a
+hunt. A line that wakes takes the block to RELOCK ahead of an agreement in
+the same cycle. The model assumes that the link stays active for longer than
+the peer latency, because the peer words of an earlier electrical idle could
+otherwise still be on their way when a block drains again.
+
+The table gives one run of each configuration with rumur 2025.02.02-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Blocks and link
+     - States
+     - Time
+     - Result
+   * - ``rate-x16``
+     - Three blocks carry the link, one electrical idle, liveness
+     - 1,545,264
+     - 84 s
+     - Passes
+   * - ``rate-x8``
+     - Two of three blocks carry the link, two electrical idles, liveness
+     - 2,929,944
+     - 86 s
+     - Passes
+   * - ``rate-retrain``
+     - Two blocks, two electrical idles, liveness
+     - 1,740,795
+     - 40 s
+     - Passes
+   * - ``rate-false-lock``
+     - As ``rate-retrain``, with false locks at a wrong rate
+     - 4,943,178
+     - 121 s
+     - Passes
+   * - ``rate-four``
+     - Four blocks, one electrical idle, no liveness check
+     - 21,116,517
+     - 161 s
+     - Passes
+   * - ``rate-release``
+     - As ``rate-x16`` with release 1.2's rule, no liveness check
+     - 1,287,833
+     - 19 s
+     - Fails as it must (T1)
+   * - ``rate-stale``
+     - As ``rate-x16``, the peers compared with the target of the cycle
+       before, no liveness check
+     - 85,852
+     - 1 s
+     - Fails as it must (T2)
+   * - ``rate-hunt-drained``
+     - As ``rate-x16``, a hunt's RATE_CHANGE showing drain_done, no liveness
+       check
+     - 1,144,089
+     - 21 s
+     - Fails as it must (T3)
+   * - ``rate-quiet``
+     - As ``rate-retrain``, a hunt step on a line active only at the end of
+       its wait, no liveness check
+     - 490,768
+     - 4 s
+     - Fails as it must (T4)
+
+The model leaves out the SKP exchange and the relock code (see "Peer SKP
+model"), lane-domain and core resets, ``rate_override``, the lanes' lock time
+within a wait, and the lock that a lane keeps for a while after its rate
+changes, from which the 128 cycles of a hunt's RATE_CHANGE follow. It also
+leaves out the flag of an electrical idle since forwarding, because every
+RELOCK in the model follows one. Three rates stand for five, because the
+order of a hunt and its mask do not depend on their number. The runs with
+three or four carrying blocks have one electrical idle, and ``rate-four``
+has no liveness check, which took more than five minutes with four blocks.
+
+Counterexamples of the rate model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+T1, release 1.2's rule. Three blocks forward at 2.5 GT/s and the link enters
+electrical idle. One block drains with a higher target while the others are
+still draining, and the link leaves electrical idle at 2.5 GT/s. The block
+waits in IDLE with its line active. The testbench covers the rule with
+``rate_change_fails``, ``rate_lowest_common``, ``rate_narrow_link`` and
+``rate_field_error`` (see "Verification").
+
+T2, a compare with the target of the cycle before. Two blocks drain with
+target 2.5 GT/s, the current rate, and the third with a higher one. The
+third changes rate because its compare still holds the target before IDLE,
+while its peers show 2.5 GT/s. The first part of ``idle_peer_target``
+covers it.
+
+T3, a hunt that shows drain_done. Three blocks drain with target 2.5 GT/s,
+and the link leaves electrical idle at a higher rate. One block's line wakes
+first, and it relocks at 2.5 GT/s and hunts to the higher rate while the
+others are still in IDLE. They see its drain_done, and a hunt to a rate below
+their target would make them take that rate without a wake.
+
+T4, a hunt that ignores an idle line. Two blocks. One hunts from 2.5 GT/s to
+a higher rate, the link goes back into electrical idle during the hunt and
+leaves it at 2.5 GT/s, and the block, still holding 2.5 GT/s as tried, hunts
+past every rate.
+
+The testbench has no run for T3 and T4.
 
 SKP
 ---
@@ -1018,8 +1252,9 @@ so that both refill together.
 * A paired block (a leader with ``CONTROL.skp_paired`` = 1, or a follower)
   sends the code for as long as it stays in RELOCK, when it entered RELOCK
   through a lane-domain reset in REFILL or FORWARD, or through its partner's
-  code. A restart on a lane that lost its line (see "Lost line") counts as
-  a lane-domain reset here and in "Peer SKP model". A further lane-domain
+  code. It goes on sending it through the rate changes of a rate hunt. A
+  restart on a lane that lost its line (see "Lost line") counts as a
+  lane-domain reset here and in "Peer SKP model". A further lane-domain
   reset inside RELOCK leaves the code as it was.
 * A paired block in REFILL or FORWARD obeys the code when its partner's word
   (``CONTROL.partner``) shows it after any other value in the cycle before.
@@ -2401,35 +2636,33 @@ length. Each run prints its figures as ``FIGURE name value``.
        and matches, every SKP set leaves all eight lanes within three
        transmit words with the same edits, no traffic error is set and all
        lanes are active in FORWARD
-   * - ``rate_change_fails``
+   * - ``rate_change_fails`` (release 1.3)
      - 2.5 GT/s with RELOCK_TIMEOUT at 2000. The ports ask for 8 GT/s,
        leave electrical idle at 8 GT/s with TS1, send EIOS and leave
        electrical idle again at 2.5 GT/s. In the rate runs the PHY model's
        clocks follow ``phy_rate``, and while the line runs at another rate
-       it delivers noise. It fails on release 1.2
-     - After each exit from electrical idle at rate R the block forwards the
-       training within the bound of ``<case>_forward_ns``, with
-       ``phy_rate`` at R, STATE in FORWARD, every lane starting at the same
-       step and the streams as sent. No overflow or underrun is set in the
-       1.5 us that follow
-   * - ``rate_lowest_common``
+       it delivers noise. It fails on release 1.2 and passes on release 1.3
+     - The block forwards at 8 GT/s and then hunts back to 2.5 GT/s
+   * - ``rate_lowest_common`` (release 1.3)
      - This direction's TS1s advertise up to 32 GT/s. The partner
        (``peer_in_0``) shows the same target as this block, the other
        direction's blocks show 16 GT/s at most, and the ports leave
-       electrical idle at 16 GT/s. It fails on release 1.2
-     - As ``rate_change_fails``, at 16 GT/s
-   * - ``rate_narrow_link``
+       electrical idle at 16 GT/s. It fails on release 1.2 and passes on
+       release 1.3
+     - The block takes the lowest common target and forwards at 16 GT/s
+   * - ``rate_narrow_link`` (release 1.3)
      - An x8 link on this block's lanes. The partner and the other
        direction's follower (``peer_in_0`` and ``peer_in_2``) show neither
        drain_done nor relock_done. The ports ask for 8 GT/s and leave
-       electrical idle at 2.5 GT/s. It fails on release 1.2
-     - As ``rate_change_fails``, at 2.5 GT/s
-   * - ``rate_field_error``
+       electrical idle at 2.5 GT/s. It fails on release 1.2 and passes on
+       release 1.3
+     - The block leaves IDLE on the falling ``rx_idle`` and forwards at 2.5 GT/s
+   * - ``rate_field_error`` (release 1.3)
      - At 8 GT/s the ports ask for 32 GT/s, and one line bit clears the
        32 GT/s bit of the rate identifier in lane 5's last TS1. The ports
-       leave electrical idle at 32 GT/s. It fails on release 1.2
-     - Lane 5's ``status[7:5]`` reads 16 GT/s, then as
-       ``rate_change_fails``, at 32 GT/s
+       leave electrical idle at 32 GT/s. It fails on release 1.2 and passes
+       on release 1.3
+     - Lane 5 requests 16 GT/s, and the block hunts from there to 32 GT/s
    * - ``power_on_relock``
      - Power-on with every clock running and every reset asserted for
        100 ns. RELOCK_TIMEOUT is written to 0x1000 at once, and TS1 at
@@ -2458,13 +2691,14 @@ length. Each run prints its figures as ``FIGURE name value``.
        run by ``make bench-long`` and not in sign-off
      - ``latency_reversal_ns`` from the reversal on
    * - ``idle_peer_target`` (release 1.3)
-     - A block alone at 2.5 GT/s whose lanes ask for each of the rates 1 to
-       4 in turn, then send EIOS, while every ``peer_in_*`` shows 0x08
-       (drain_done, target 0) for 2 us. The peers then follow the block
-     - STATE reads IDLE at rate 0 and ``phy_rate`` stays 0 until the peers
-       show the new target. Every move of ``phy_rate`` comes within 16
-       cycles of a cycle in which all three peers showed drain_done with
-       that target, and the link then trains at the new rate
+     - A block alone at 2.5 GT/s. First, every ``peer_in_*`` shows 0x08
+       (drain_done, target 0) while the lanes ask for each of the rates 1
+       to 4 in turn and send EIOS, and the line then wakes at 2.5 GT/s.
+       Second, the peers show no drain_done at first and then all show
+       drain_done with the lanes' target R
+     - In the first part the block stays in IDLE at ``phy_rate`` 0, takes
+       target 0, and relocks at rate 0 and forwards when the line wakes. In
+       the second part it waits at rate 0 and then changes to R
    * - ``drain_reset`` (release 1.3)
      - 8 and 32 GT/s, TS1 asking for a rate change, then EIOS. ``tx_rst_n``
        of one lane is pulsed 0, 6, 12, 20 or 24 core cycles after
@@ -2485,6 +2719,12 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Lanes 1 to 7 end their streams with their whole EIOS and raise
        ``tx_idle`` with less than a word of zeros after it, ERRORS shows no
        underrun on them, and the next training forwards on all eight lanes
+
+In every rate run the block must also read FORWARD in STATE with
+``phy_rate`` at the ports' rate once the streams start, every lane must start
+at the same step with the streams as sent, and no overflow or underrun may be
+set in the 1.5 us that follow. Each exit from electrical idle gives a
+``<case>_forward_ns`` figure.
 
 The runs marked release 1.3 are not yet in the sign-off list, and ``make
 bench-eco3`` runs them.

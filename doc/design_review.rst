@@ -20,8 +20,19 @@ same way and gave rows E9 to E11; the reviewer built the pair bench on the
 patched sources and ran ``pair_lead_relock`` (37.15 ns, lowest fill 1 row in
 each block) and ``pair_follow_relock`` (39.43 ns), and a reversal probe in a
 scratch copy of the pair bench, and worked the other cases cycle by cycle from
-the RTL. Each row gives the failing case, its severity, the fix that the specification now
-carries and the run or check that covers it. Run names are those of the
+the RTL. Release 1.3, which mends the lane's receive side, the lost line,
+the sequencer's events, the SKP count bit, the FIFO's power-on round and the
+scan of the data synchronizers, and adds the rate rule, was reviewed by a
+reviewer who had the requirements, the specification, the interface, the
+patches with the rate rule's documents and the testbench, and gave rows E12
+to E15. On the patched sources with the rate rule the reviewer ran the
+release's thirteen new runs of the top-level testbench, the ten runs of the
+partition testbench and the twelve entries of the sign-off list, and worked
+the other cases cycle by cycle from the RTL. Only ``idle_peer_target``
+failed (row E15). The pair bench was not run, and the rate rule is in no
+layout yet, so its timing is unchecked. Each row gives the failing case, its
+severity, the fix that the specification now carries and the run or check
+that covers it. Run names are those of the
 top-level testbench, given in the specification under "Verification".
 
 .. list-table::
@@ -595,3 +606,68 @@ top-level testbench, given in the specification under "Verification".
        crosses the code sets ERRORS.skp_late, and the relock runs should
        accept the bit when the reset falls in that window.
      - ``pair_follow_relock`` with the reset placed 2 cycles after a commit
+   * - E12
+     - All four blocks are in IDLE at 32 GT/s with the target 16 GT/s. The
+       last block's drain_done reaches both sequencers of a pair in cycle
+       *t*, and in *t* the first ``rx_idle`` of block A falls while those of
+       its partner B, a few nanoseconds of line skew later, have not. A
+       enters RELOCK at 32 GT/s. B takes the agreement in *t* and changes to
+       16 GT/s, because A's drain_done falls only in *t* + 4 at B's state
+       register. Whichever block is at the wrong rate hunts and enters REFILL
+       at least one RELOCK_TIMEOUT (58.3 us at reset) after its partner,
+       which forwards meanwhile. Its RELOCK began in IDLE, not in REFILL or
+       FORWARD, so it sends no relock code, and the partner does not refill
+       with it. This is the one-block refill of row E1, which the code closes
+       only for a relock from REFILL or FORWARD, and the fills of the two
+       blocks then differ by more than the one row that the offset table and
+       row E9 take. The rate model has no pair and merges REFILL into
+       FORWARD, so it cannot find this.
+     - medium
+     - Open. The two blocks of a pair must refill together after a hunt.
+       A hunter that has locked at the new rate could raise the relock code,
+       so that a partner in REFILL or FORWARD relocks and both arm on the
+       same markers. The rate model would then need the pair and the code.
+     - None. The rate runs use one block and peer models.
+   * - E13
+     - At 2.5 or 5 GT/s a lane in FORWARD unlocks on four code errors and
+       then meets two SKP ordered sets sent back to back. Their COMs lock it
+       again within about three receive words, inside the 48-cycle wait, so
+       it stays active and is never flushed. ``status[11]`` still holds the
+       TS1 or TS2 of the training before FORWARD, because ``ts_sticky``
+       clears only on a flush. In the cycle after ``status[0]`` shows the
+       lock, ``returned`` (``lost & locked & ts_seen``) is 1, ``lane_back``
+       raises ``relock_now``, and every lane is flushed in the middle of L0
+       data. "Lost line" says that such a lane restarts the block at its
+       first TS1 or TS2, which falls in the ports' retraining. A lane that
+       leaves the mask in cycle *d* and shows its lock in *d* + 1 is never
+       flushed either, and restarts the block in the same way.
+     - medium
+     - Open. Take a lost lane's TS1 or TS2 only after its ``status[11]``
+       has been seen at 0 since it was marked, with one flop a lane. A flush
+       of an active lane would raise ``lane_reset`` instead.
+     - None. ``lane_lost_5`` and ``lane_lost_32`` pass.
+   * - E14
+     - The receive side now takes an 8b/10b EIOS on its COM and two of its
+       three IDL, but ``lane_tx_path`` ends the stream only after three IDL
+       symbols. At 2.5 GT/s, where a port sends one EIOS, a damaged IDL
+       leaves the count at 2, so the lane's transmitter waits for the IDLE
+       marker. When the EIOS of the lowest active lane is also lost, the
+       drain pops on until 48 quiet cycles (``QUIET_CYCLES_10``), and the
+       lane sends underrun words for about 43 ns after its EIOS, the case
+       that the transmitter idle after its own EIOS was added for.
+     - low
+     - Open. End the stream at two IDL symbols, as the receive side does.
+       No other set carries two IDL.
+     - None. ``eios_broken_idle`` checks the receive side only, and
+       ``eios_lost_lane`` sends whole EIOS.
+   * - E15
+     - ``idle_peer_target`` fails on the patched sources with the rate rule
+       ("phy_rate did not reach 1", and the same for targets 2 and 3). While
+       the run holds every peer at drain_done with target 0, the block takes
+       0 in place of its own target, as the rule states, and keeps it after
+       the peers are released. The run's second half still expects the
+       change to the block's own target.
+     - low
+     - Open. The second half of the run must expect what the rule does, the
+       block staying at 2.5 GT/s in that electrical idle.
+     - ``idle_peer_target`` (fails)

@@ -1,54 +1,16 @@
 # Sequencer tests of release 1.2
 import collections
 import importlib
-import importlib.util
 import random
-import shutil
-import subprocess
-import sys
-import tempfile
-from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
+from model_copy import ROOT, lay_model
+
 MODEL_PATCHES = sorted((ROOT / "eco" / "patches").glob("*.patch")) + [ROOT / "eco" / "release-1.2" / "70-model.patch"]
 
-
-def model_sections(text):
-    """The parts of a patch that change files under model/."""
-    sections = []
-    for line in text.splitlines(keepends=True):
-        if line.startswith("diff ") or not sections:
-            sections.append([])
-        sections[-1].append(line)
-    return "".join("".join(section) for section in sections if " a/model/" in section[0])
-
-
-def lay_model():
-    """Copy model/, apply the model's part of each patch and import the result as model12."""
-    folder = tempfile.TemporaryDirectory(prefix="model12-")
-    tree = Path(folder.name)
-    shutil.copytree(ROOT / "model", tree / "model", ignore=shutil.ignore_patterns("__pycache__"))
-    for patch in MODEL_PATCHES:
-        text = model_sections(patch.read_text())
-        if not text:
-            continue
-        done = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(tree)],
-                              input=text, text=True, capture_output=True)
-        if done.returncode:
-            raise RuntimeError(f"{patch.name} does not apply to model/:\n{done.stdout}{done.stderr}")
-        print(f"applied the model part of {patch.name}")
-    spec = importlib.util.spec_from_file_location("model12", tree / "model" / "__init__.py",
-                                                  submodule_search_locations=[str(tree / "model")])
-    package = importlib.util.module_from_spec(spec)
-    sys.modules["model12"] = package
-    spec.loader.exec_module(package)
-    return folder
-
-
 # The patched copy must exist, or every test here fails at collection.
-MODEL_FOLDER = lay_model()
+MODEL_FOLDER = lay_model("model12", MODEL_PATCHES)
 framing = importlib.import_module("model12.framing")
 lane = importlib.import_module("model12.lane")
 registers = importlib.import_module("model12.registers")

@@ -15,10 +15,14 @@ if not (RELEASE_13 / "180-rate-rule.patch").exists():
 
 # The patched copy must exist, or every test here fails at collection.
 MODEL_FOLDER = lay_model("model13", MODEL_PATCHES)
+framing = importlib.import_module("model13.framing")
+lane = importlib.import_module("model13.lane")
+scrambler = importlib.import_module("model13.scrambler")
 skp = importlib.import_module("model13.skp")
 top = importlib.import_module("model13.top")
 
-from model13.framing import RATE_2G5, RATE_5G, RATE_8G, RATE_16G, RATE_32G  # noqa: E402
+from model13.framing import (COM, KIND_SKP, OS_SKP, RATE_2G5, RATE_5G, RATE_8G,  # noqa: E402
+                             RATE_16G, RATE_32G, SKP)
 
 GT_S = {RATE_2G5: "2.5", RATE_5G: "5", RATE_8G: "8", RATE_16G: "16", RATE_32G: "32"}
 
@@ -240,3 +244,128 @@ def test_idle_lasts_two_cycles_at_least():
     peers = [drained(RATE_8G)] * 3
     idle = drain(sequencer, RATE_8G, peers=peers)
     assert sequencer.step(idle, peers=peers).state == top.IDLE
+
+
+# SKP count bit
+
+def edited_set(words, skp_cmds):
+    """Index of the run of SKP symbols that an edit changed, or None."""
+    runs = []
+    for commands in ({}, skp_cmds):
+        symbols = framing.symbols_from_words(lane.edit_stream(words, commands, RATE_5G)[0])
+        lengths = []
+        for n, symbol in enumerate(symbols):
+            if symbol == (SKP, True):
+                if n == 0 or symbols[n - 1] != (SKP, True):
+                    lengths.append(0)
+                lengths[-1] += 1
+        runs.append(lengths)
+    return next((n for n, pair in enumerate(zip(*runs)) if pair[0] != pair[1]), None)
+
+
+def count_commands(reference, command_row, edit):
+    """skp_cmd of every word as the top sends it, from its count of the reference lane."""
+    counter = skp.SetCounter(RATE_5G)
+    commands = {}
+    for row, word in enumerate(reference):
+        parity = counter.row(word).parity
+        commands[row] = parity << 2 | (edit if row == command_row else 0b11)
+    return commands
+
+
+def set_stream(sets, gap=7):
+    """8b/10b data with a COM and two SKP after every gap data symbols."""
+    symbols = []
+    for index in range(sets):
+        symbols += framing.data_symbols(range(index, index + gap)) + [(COM, True), (SKP, True), (SKP, True)]
+    return symbols + framing.data_symbols(range(8))
+
+
+def damaged(symbols, positions, byte=0x4A):
+    symbols = list(symbols)
+    for position in positions:
+        symbols[position] = (byte, False)
+    return symbols
+
+
+def sets_at(symbols):
+    return [n for n in range(1, len(symbols)) if symbols[n] == (SKP, True) and symbols[n - 1] == (COM, True)]
+
+
+@pytest.mark.parametrize("edit", [0b001, 0b010])
+def test_lane_takes_the_top_count_after_a_hidden_set(edit):
+    clean = set_stream(12)
+    starts = sets_at(clean)
+    # the line hides the fourth set from the damaged lane
+    hidden = damaged(clean, [starts[3], starts[3] + 1])
+    reference = framing.words_from_symbols(clean)
+    words = framing.words_from_symbols(hidden)
+    first = starts[3] // 4 + 3
+    for command_row in range(first, starts[-3] // 4):
+        commands = count_commands(reference, command_row, edit)
+        expected = edited_set(reference, commands)
+        assert expected is not None
+        assert edited_set(words, commands) == expected - 1, command_row
+    print(f"the damaged lane edits the reference lane's set for commands from row {first}")
+
+
+def test_lane_keeps_its_count_at_one_differing_row():
+    # The first SKP of a set that starts in symbol 3 is lost, so the damaged lane
+    # starts the set on symbol 0 of the next word and counts it a row later.
+    clean = framing.data_symbols(range(6)) + [(COM, True), (SKP, True), (SKP, True), (SKP, True)]
+    for index in range(8):
+        clean += framing.data_symbols(range(index, index + 7)) + [(COM, True), (SKP, True), (SKP, True)]
+    clean += framing.data_symbols(range(8))
+    assert sets_at(clean)[0] == 7
+    moved = damaged(clean, [7])
+    reference = framing.words_from_symbols(clean)
+    words = framing.words_from_symbols(moved)
+    edited = set()
+    for command_row in range(len(reference) - 4):
+        commands = count_commands(reference, command_row, 0b010)
+        expected = edited_set(reference, commands)
+        assert edited_set(words, commands) == expected, command_row
+        edited.add(expected)
+    print(f"commands on every row edit the same set on both lanes, sets {sorted(edited - {None})}")
+    assert {0, 1, 2} <= edited
+
+
+def test_rows_without_an_edit_carry_the_count_bit():
+    sequencer = forwarding(RATE_32G)
+    commands = []
+    for parity in (0, 1, 1, 0):
+        out = sequencer.step(answer(sequencer), fill=8, row=skp.RowFlags(parity=parity))
+        commands.append(out.lane_command)
+    assert commands == [0b011, 0b111, 0b111, 0b011]
+    assert sequencer.step(answer(sequencer), fill=8).lane_command == 0
+
+
+def test_set_with_a_damaged_com_keeps_its_start():
+    clean = set_stream(6)
+    starts = sets_at(clean)
+    broken = damaged(clean, [starts[2] - 1])
+    for symbols in (clean, broken):
+        counter = skp.SetCounter(RATE_5G)
+        found = [(row, start) for row, word in enumerate(framing.words_from_symbols(symbols))
+                 for start in counter.row(word).starts]
+        assert [4 * row + start for row, start in found] == starts
+    reference = framing.words_from_symbols(clean)
+    for command_row in range(len(reference) - 4):
+        commands = count_commands(reference, command_row, 0b001)
+        assert edited_set(framing.words_from_symbols(broken), commands) == edited_set(reference, commands)
+
+
+@pytest.mark.parametrize("header", [0b00, 0b11])
+def test_skp_block_with_a_damaged_header(header):
+    good = framing.skp_block(3)
+    bad = (header, list(good[1]))
+    assert framing.block_kind(bad) == KIND_SKP
+    assert framing.block_kind((header, [OS_SKP] * 3 + [0x1E] * 13)) != KIND_SKP
+    data = framing.data_block(range(16))
+    outputs = []
+    for block in (good, bad):
+        lfsr = scrambler.Lfsr(3)
+        assert framing.scramble_block(block, lfsr) == block
+        outputs.append(framing.scramble_block(data, lfsr))
+    print("the LFSR skips the SKP ordered set whatever its header")
+    assert outputs[0] == outputs[1]

@@ -1,5 +1,6 @@
 # Model tests of release 1.3
 import importlib
+import itertools
 
 import pytest
 
@@ -24,7 +25,11 @@ top = importlib.import_module("model13.top")
 from model13.framing import (COM, KIND_SKP, OS_SKP, RATE_2G5, RATE_5G, RATE_8G,  # noqa: E402
                              RATE_16G, RATE_32G, SKP)
 
+ALL_RATES = (RATE_2G5, RATE_5G, RATE_8G, RATE_16G, RATE_32G)
 GT_S = {RATE_2G5: "2.5", RATE_5G: "5", RATE_8G: "8", RATE_16G: "16", RATE_32G: "32"}
+
+# A short RELOCK_TIMEOUT keeps the waits of a rate hunt quick.
+WAIT = 24
 
 
 # Lanes and peers
@@ -369,3 +374,212 @@ def test_skp_block_with_a_damaged_header(header):
         outputs.append(framing.scramble_block(data, lfsr))
     print("the LFSR skips the SKP ordered set whatever its header")
     assert outputs[0] == outputs[1]
+
+
+# Rate rule
+
+def test_block_takes_the_lowest_target_of_drained_peers():
+    sequencer = forwarding(RATE_2G5)
+    idle = drain(sequencer, RATE_16G)
+    print("one peer still draining: no target is taken")
+    for _ in range(5):
+        out = sequencer.step(idle, peers=[drained(RATE_32G), drained(RATE_8G), top.peer_word(0, 0, 1, 0, RATE_5G)])
+        assert out.state == top.IDLE
+    assert target_of(sequencer.step(idle, peers=DRAINING)) == RATE_16G
+    targets = [target_of(sequencer.step(idle, peers=[drained(RATE_32G), drained(RATE_8G), drained(RATE_16G)]))
+               for _ in range(4)]
+    print(f"peers show 32, 8 and 16 GT/s: the target on peer_out goes {[GT_S[rate] for rate in targets]}")
+    assert targets[-1] == RATE_8G and sequencer.state == top.IDLE
+    assert sequencer.step(idle, peers=[drained(RATE_8G)] * 3).state == top.RATE_CHANGE
+    rates = {sequencer.step(idle).phy_rate for _ in range(20)}
+    assert rates == {RATE_8G}
+
+
+def test_no_change_while_peers_differ():
+    sequencer = forwarding(RATE_2G5)
+    idle = drain(sequencer, RATE_8G)
+    for _ in range(40):
+        out = sequencer.step(idle, peers=[drained(RATE_8G), drained(RATE_16G), drained(RATE_8G)])
+        assert out.state == top.IDLE and out.phy_rate == RATE_2G5
+
+
+@pytest.mark.parametrize("when", ["DRAIN", "IDLE"])
+def test_waking_line_relocks_at_the_current_rate(when):
+    sequencer = forwarding(RATE_2G5)
+    eios = lanes_with(locked=True, armed=True, eios=True, tx_idle=False, requested_rate=RATE_8G)
+    sequencer.step(eios, fill=8, peers=DRAINING)
+    sequencer.step(lanes_with(eios=True, rx_idle=True, tx_idle=False, requested_rate=RATE_8G), fill=0, peers=DRAINING)
+    if when == "DRAIN":
+        sequencer.step(lanes_with(eios=True, tx_idle=False, requested_rate=RATE_8G), peers=DRAINING)
+    awake = lanes_with(eios=True, tx_idle=True, requested_rate=RATE_8G)
+    if when == "DRAIN":
+        assert sequencer.step(awake, peers=DRAINING).state == top.IDLE
+    else:
+        idle = lanes_with(eios=True, rx_idle=True, tx_idle=True, requested_rate=RATE_8G)
+        assert sequencer.step(idle, peers=DRAINING).state == top.IDLE
+        assert sequencer.step(idle, peers=DRAINING).state == top.IDLE
+    # every peer shows the block's target in the cycle of the wake
+    out = sequencer.step(awake, peers=[drained(RATE_8G)] * 3)
+    print(f"rx_idle fell in {when}: next state {top.STATE_NAMES[out.state]} at {GT_S[out.phy_rate]} GT/s")
+    assert out.state == top.RELOCK and out.phy_rate == RATE_2G5
+    assert run_relock(sequencer, 40) is not None
+    assert sequencer.rate == RATE_2G5
+
+
+# Rate hunt
+
+def line(last, link_rate, idle=False, false_lock=False):
+    """Lanes of a link at link_rate, seen by a block whose last outputs were last."""
+    if idle:
+        return lanes_with(rx_idle=True)
+    right = last.phy_rate == link_rate
+    if last.state == top.RELOCK and last.flush:
+        return lanes_with(locked=right, rx_ready=False, tx_ready=False)
+    return lanes_with(locked=right or false_lock, armed=right)
+
+
+def woken(previous, current, **settings):
+    """A block that changed from previous to current in IDLE and whose line has just woken.
+
+    Returns the block and its last outputs.
+    """
+    sequencer = forwarding(previous, relock_timeout=WAIT, **settings)
+    peers = [drained(current)] * 3
+    idle = drain(sequencer, current, peers=peers)
+    for _ in range(40):
+        out = sequencer.step(idle, peers=peers)
+        if out.state == top.IDLE and out.phy_rate == current:
+            break
+    assert (out.state, out.phy_rate) == (top.IDLE, current)
+    out = sequencer.step(lanes_with(), peers=DRAINING)
+    assert out.state == top.RELOCK
+    return sequencer, out
+
+
+def hunt(sequencer, out, link_rate, cycles=3000, false_lock=False, idle_cycles=()):
+    """Run the block against the link until it forwards; returns the rates of its hunt steps."""
+    steps = []
+    for cycle in range(cycles):
+        before = out.state
+        out = sequencer.step(line(out, link_rate, cycle in idle_cycles, false_lock), fill=8, reserved=64)
+        if out.state == top.RATE_CHANGE and before == top.RELOCK:
+            steps.append(sequencer.target_rate)
+        if out.state == top.FORWARD:
+            return steps, out
+    return steps, out
+
+
+@pytest.mark.parametrize("previous, current, link_rate, order", [
+    (RATE_5G, RATE_2G5, RATE_8G, [RATE_5G, RATE_8G]),
+    (RATE_32G, RATE_16G, RATE_8G, [RATE_32G, RATE_2G5, RATE_5G, RATE_8G]),
+    (RATE_2G5, RATE_8G, RATE_32G, [RATE_2G5, RATE_5G, RATE_16G, RATE_32G]),
+    (RATE_8G, RATE_32G, RATE_2G5, [RATE_8G, RATE_2G5]),
+    (RATE_16G, RATE_2G5, RATE_5G, [RATE_16G, RATE_5G]),
+])
+def test_hunt_order(previous, current, link_rate, order):
+    sequencer, out = woken(previous, current)
+    steps, out = hunt(sequencer, out, link_rate)
+    print(f"{GT_S[previous]} to {GT_S[current]} GT/s, link at {GT_S[link_rate]} GT/s: "
+          f"hunt {[GT_S[rate] for rate in steps]}")
+    assert steps == order
+    assert out.state == top.FORWARD and out.phy_rate == link_rate
+
+
+def test_hunt_reaches_every_link_rate():
+    # Each of the four other rates is tried at most once, so five waits reach the link's rate.
+    for previous, current, link_rate in itertools.product(ALL_RATES, repeat=3):
+        if previous == current:
+            continue
+        for false_lock in (False, True):
+            sequencer, out = woken(previous, current)
+            steps, out = hunt(sequencer, out, link_rate, false_lock=false_lock)
+            assert out.state == top.FORWARD and out.phy_rate == link_rate, (previous, current, link_rate)
+            assert len(steps) == len(set(steps)) <= 4 and current not in steps
+    print("every link rate reached from every change, also with false locks")
+
+
+def test_hunt_starts_again_once_all_rates_are_tried():
+    sequencer, out = woken(RATE_32G, RATE_16G)
+    steps, out = hunt(sequencer, out, link_rate=None, cycles=12 * (2 * WAIT + 140))
+    print(f"no lane ever locks: hunt {[GT_S[rate] for rate in steps]}")
+    assert steps[:10] == [RATE_32G, RATE_2G5, RATE_5G, RATE_8G, RATE_8G,
+                          RATE_32G, RATE_2G5, RATE_5G, RATE_16G, RATE_16G]
+
+
+def test_false_lock_hunts_from_the_arm_wait():
+    sequencer, out = woken(RATE_5G, RATE_2G5)
+    steps, out = hunt(sequencer, out, RATE_8G, false_lock=True)
+    assert steps == [RATE_5G, RATE_8G] and out.phy_rate == RATE_8G
+
+
+def hunt_change(sequencer, out):
+    """Outputs of the first RATE_CHANGE of a hunt to a link at 8 GT/s."""
+    outputs = []
+    for _ in range(400):
+        out = sequencer.step(line(out, RATE_8G), fill=8, reserved=64)
+        if out.state == top.RATE_CHANGE:
+            outputs.append(out)
+        elif outputs:
+            return outputs, out
+    raise AssertionError("no hunt step")
+
+
+def test_hunt_rate_change_holds_the_flush():
+    sequencer, out = woken(RATE_5G, RATE_2G5, skp_leader=0)
+    outputs, after = hunt_change(sequencer, out)
+    assert all(out.flush and out.gates == 0x1FF for out in outputs)
+    assert {drain_done_of(out) for out in outputs} == {0}
+    print("peer_out shows the current rate and no drain_done")
+    assert target_of(outputs[0]) == RATE_2G5
+    assert [target_of(out) for out in outputs[1:]] == [out.phy_rate for out in outputs[:-1]]
+    assert outputs[-1].phy_rate == RATE_5G
+    assert after.state == top.RELOCK and after.phy_rate == RATE_5G
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason="the model's hunt RATE_CHANGE lasts 127 cycles")
+def test_hunt_rate_change_lasts_128_cycles():
+    sequencer, out = woken(RATE_5G, RATE_2G5)
+    outputs, _ = hunt_change(sequencer, out)
+    print(f"STATE reads 3 for {len(outputs)} cycles")
+    assert len(outputs) == 128
+
+
+def test_relock_code_goes_on_through_a_hunt():
+    # A lane reset in FORWARD, then an electrical idle, and the link back at 8 GT/s
+    sequencer = forwarding(RATE_2G5, skp_leader=0, relock_timeout=WAIT)
+    lanes = answer(sequencer)
+    lanes[1].tx_ready = False
+    out = sequencer.step(lanes, fill=8)
+    assert out.state == top.RELOCK
+    codes = set()
+    for cycle in range(3000):
+        out = sequencer.step(line(out, RATE_8G, idle=10 <= cycle < 20), fill=8, reserved=64)
+        if out.state == top.RATE_CHANGE:
+            codes.add(code_of(out))
+        if out.state == top.FORWARD:
+            break
+    print(f"forwarding at {GT_S[out.phy_rate]} GT/s, codes in the hunt's RATE_CHANGE {codes}")
+    assert out.phy_rate == RATE_8G
+    assert codes == {skp.RELOCK_CODE}
+
+
+def test_no_hunt_without_an_idle_since_forwarding():
+    sequencer = forwarding(RATE_8G, relock_timeout=WAIT)
+    lanes = answer(sequencer)
+    lanes[1].tx_ready = False
+    out = sequencer.step(lanes, fill=8)
+    steps, out = hunt(sequencer, out, RATE_16G, cycles=20 * WAIT)
+    print(f"restart from FORWARD on a link that never locks: state {top.STATE_NAMES[out.state]}")
+    assert steps == [] and out.phy_rate == RATE_8G
+
+
+def test_idle_line_in_a_wait_ends_the_hunt():
+    # The link goes idle in the RATE_CHANGE of the first step and comes back at
+    # 2.5 GT/s, which the hunt has already tried.
+    sequencer, out = woken(RATE_5G, RATE_2G5)
+    steps, out = hunt(sequencer, out, RATE_8G, cycles=WAIT + 10)
+    assert steps == [RATE_5G] and out.state == top.RATE_CHANGE
+    steps, out = hunt(sequencer, out, RATE_2G5, idle_cycles=range(40))
+    print(f"link back at 2.5 GT/s: hunt {[GT_S[rate] for rate in steps]} and forwarding at {GT_S[out.phy_rate]} GT/s")
+    assert steps == [RATE_2G5]
+    assert out.state == top.FORWARD and out.phy_rate == RATE_2G5

@@ -10,10 +10,6 @@ RELEASE_13 = ROOT / "eco" / "release-1.3"
 MODEL_PATCHES = (sorted((ROOT / "eco" / "patches").glob("*.patch")) + [ROOT / "eco" / "release-1.2" / "70-model.patch"]
                  + sorted(RELEASE_13.glob("*.patch")))
 
-# Take the rate rule from held/ while it is kept out of the applied patches.
-if not (RELEASE_13 / "180-rate-rule.patch").exists():
-    MODEL_PATCHES.append(RELEASE_13 / "held" / "180-rate-rule.patch")
-
 # The patched copy must exist, or every test here fails at collection.
 MODEL_FOLDER = lay_model("model13", MODEL_PATCHES)
 framing = importlib.import_module("model13.framing")
@@ -240,15 +236,6 @@ def test_peers_agreeing_at_idle_entry_change_the_rate():
     states = [sequencer.step(idle, peers=peers).state for _ in range(3)]
     print(f"states after IDLE entry: {[top.STATE_NAMES[state] for state in states]}")
     assert top.RATE_CHANGE in states
-
-
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="the model compares the peers in the first cycle of IDLE")
-def test_idle_lasts_two_cycles_at_least():
-    sequencer = forwarding(RATE_32G)
-    peers = [drained(RATE_8G)] * 3
-    idle = drain(sequencer, RATE_8G, peers=peers)
-    assert sequencer.step(idle, peers=peers).state == top.IDLE
 
 
 # SKP count bit

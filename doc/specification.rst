@@ -654,7 +654,8 @@ the EIOS reaches ``status[1]`` (16 core cycles at 2.5 GT/s), and at
 the synchronizers can swap by a cycle.
 
 The lane is then held flushed while it stays unlocked, like every unlocked
-lane outside the mask. Its words in the buffer and in its transmit FIFO are
+lane outside the mask, and also while its ``status[11]`` still shows a TS1 or
+TS2 from before the loss. Its words in the buffer and in its transmit FIFO are
 dropped, and its transmitter goes to electrical idle at once (``tx_idle`` =
 1, ``tx_data`` = 0), without an EIOS. Its receive FIFO writes nothing and its
 sticky status bits stay clear, but ``status[0]`` follows the aligner. ERRORS
@@ -671,7 +672,12 @@ markers, and a paired block sends the relock code. The restart falls inside
 the ports' retraining, which repeats its training sets, so the other lanes'
 data before it is forwarded whole, and all lanes are level again before the
 ports return to L0. A lane that locks again before its mark has taken it out
-of the mask restarts the block in the same way at its first TS1 or TS2.
+of the mask stays marked, leaves the mask at the end of the wait, and is
+flushed there, because its ``status[11]`` can still hold the training before
+FORWARD. It then restarts the block in the same way at its first TS1 or TS2.
+The sequencer takes ``status[11]`` of a lost lane only after it has read 0
+since the mark, so a stale bit never restarts the block in the middle of
+data.
 
 A lane that never locks again stays out of the mask until the next RELOCK,
 usually after the next electrical idle, where the first wait's timeout leaves

@@ -151,6 +151,21 @@ def test_lost_lane_restarts_the_block_at_its_first_ts(left, leader, paired, code
     assert codes == {code}
 
 
+def test_stale_ts_of_a_lane_locked_inside_its_wait():
+    # The lane still shows the TS1 of the training before FORWARD, since no flush has
+    # cleared its sticky bit.
+    sequencer = forwarding(RATE_5G)
+    lose_lane(sequencer, [5], 3, ts=True)
+    for _ in range(60):
+        out = relocked_lane(sequencer, 5, ts=True)
+        assert out.state == top.FORWARD and not out.flush
+    print("lane 5 locked again inside its wait with a stale TS bit: no restart, out of the mask")
+    assert sequencer.active == 0xDF
+    assert relocked_lane(sequencer, 5, ts=False).state == top.FORWARD
+    out = relocked_lane(sequencer, 5, ts=True)
+    assert out.state == top.RELOCK and out.flush
+
+
 def test_lost_lane_outside_forwarding_is_not_watched():
     sequencer = forwarding(RATE_32G)
     eios = lanes_with(locked=True, armed=True, eios=True, tx_idle=False)

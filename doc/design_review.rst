@@ -642,10 +642,12 @@ top-level testbench, given in the specification under "Verification".
        leaves the mask in cycle *d* and shows its lock in *d* + 1 is never
        flushed either, and restarts the block in the same way.
      - medium
-     - Open. Take a lost lane's TS1 or TS2 only after its ``status[11]``
-       has been seen at 0 since it was marked, with one flop a lane. A flush
-       of an active lane would raise ``lane_reset`` instead.
-     - None. ``lane_lost_5`` and ``lane_lost_32`` pass.
+     - Fixed. A lost lane stays marked after it locks again and leaves the
+       mask at the end of the wait. A flop a lane holds its TS status stale
+       from the mark until ``status[11]`` reads 0, the top flushes a lane
+       outside the mask while it is stale, and only a TS1 or TS2 after that
+       restarts the block.
+     - ``lane_relock_in_wait``
    * - E14
      - The receive side now takes an 8b/10b EIOS on its COM and two of its
        three IDL, but ``lane_tx_path`` ends the stream only after three IDL
@@ -656,10 +658,12 @@ top-level testbench, given in the specification under "Verification".
        lane sends underrun words for about 43 ns after its EIOS, the case
        that the transmitter idle after its own EIOS was added for.
      - low
-     - Open. End the stream at two IDL symbols, as the receive side does.
-       No other set carries two IDL.
-     - None. ``eios_broken_idle`` checks the receive side only, and
-       ``eios_lost_lane`` sends whole EIOS.
+     - Fixed. The transmit side ends an 8b/10b stream after two IDL
+       symbols, as the receive side takes the EIOS. At the top the drain's
+       IDLE marker reaches such a lane before its FIFO runs empty, because
+       up to 16 credited words are still in flight, so the underrun is seen
+       only at the partition's ports.
+     - ``eios_broken_idle_stream`` (partition testbench)
    * - E15
      - ``idle_peer_target`` fails on the patched sources with the rate rule
        ("phy_rate did not reach 1", and the same for targets 2 and 3). While
@@ -668,6 +672,7 @@ top-level testbench, given in the specification under "Verification".
        the peers are released. The run's second half still expects the
        change to the block's own target.
      - low
-     - Open. The second half of the run must expect what the rule does, the
-       block staying at 2.5 GT/s in that electrical idle.
-     - ``idle_peer_target`` (fails)
+     - Fixed. The run now checks that the block takes target 0 from drained
+       peers and relocks at 2.5 GT/s when the line wakes, and that it changes
+       to its lanes' rate once peers that were not drained show that rate.
+     - ``idle_peer_target``

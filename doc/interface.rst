@@ -708,9 +708,10 @@ Transmit stream and ``tx_idle``
   it is the last stream bit. Bits above it in that ``tx_data`` word are 0.
   ``tx_idle`` rises in the next cycle.
 * When the transmit FIFO runs empty after the last symbol of an EIOS (the
-  fourth word of its block at 128b/130b, its third IDL symbol at 8b/10b),
-  the stream ends there as at an IDLE marker, and ``tx_idle`` rises in the
-  next cycle. A lane that has sent its EIOS is therefore idle while the
+  fourth word of its block at 128b/130b) or, at 8b/10b, anywhere after the
+  second IDL symbol of an EIOS, the stream ends there as at an IDLE marker,
+  and ``tx_idle`` rises in the next cycle. An 8b/10b EIOS with one IDL
+  broken, which the receive side still takes, therefore ends the stream too. A lane that has sent its EIOS is therefore idle while the
   drain waits for a lane whose EIOS was lost, and the marker then finds it
   idle.
 * When the transmit FIFO runs empty at any other point while ``tx_idle`` is

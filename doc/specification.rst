@@ -2725,6 +2725,30 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Lanes 1 to 7 end their streams with their whole EIOS and raise
        ``tx_idle`` with less than a word of zeros after it, ERRORS shows no
        underrun on them, and the next training forwards on all eight lanes
+   * - ``rate_hunt_drain_done`` (release 1.3)
+     - 2.5 GT/s with RELOCK_TIMEOUT at 2000. The ports ask for 8 GT/s, one
+       peer shows no drain_done so the block stays at 2.5 GT/s, and the
+       ports leave electrical idle at 8 GT/s (counterexample T3)
+     - Through every cycle of each hunt RATE_CHANGE ``peer_out`` shows no
+       drain_done and the rate before the step. The hunt steps to 5 and
+       then 8 GT/s, and the block forwards at 8 GT/s
+   * - ``rate_hunt_idle_line`` (release 1.3)
+     - The same, but after the step to 5 GT/s the whole line is idle for
+       200 ns inside the lock wait and comes back at 2.5 GT/s
+       (counterexample T4)
+     - That wait ends with no step, the next step goes to 2.5 GT/s and the
+       block forwards there
+   * - ``lane_relock_in_wait`` (release 1.3)
+     - L0 data at 2.5 GT/s (lane 2) and at 5 GT/s (lane 6). The lane
+       receives one word of zeros, which takes its lock, and then four SKP
+       ordered sets back to back, which lock it again inside the 48-cycle
+       wait. After 4 us of data the ports retrain at the same rate. It fails
+       on release 1.2 and on release 1.3 without patch 185
+     - STATE reads FORWARD through the 4 us, the other seven streams match
+       with no overflow or underrun, and the lost lane's transmitter goes
+       idle. After the retrain every lane starts a new stream, SKP sets
+       leave all eight lanes within three transmit words with the same
+       edits, and all lanes are active in FORWARD
 
 In every rate run the block must also read FORWARD in STATE with
 ``phy_rate`` at the ports' rate once the streams start, every lane must start

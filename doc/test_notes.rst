@@ -189,6 +189,12 @@ simulate up to 350 us, which takes under a second.
        symbols (PCIe Base), so the word with the COM must carry kind EIOS,
        ``status[1]`` must be set, and nothing may be written after the word
        that holds the last IDL, although data symbols and TS1 follow.
+   * - ``eios_broken_idle_stream`` (release 1.3)
+     - 2.5 and 5 GT/s
+     - Three data words are sent, then an EIOS word whose first, second or
+       third IDL arrives as a data symbol, and then nothing. The transmitter
+       must end its stream after that word, so exactly 5 ``tx_data`` words
+       are sent, ``tx_idle`` must rise and ``status[9]`` must stay 0.
    * - ``skp_run_marker``
      - 2.5 and 5 GT/s
      - For each of 32 bit offsets of the line against ``rx_data`` the

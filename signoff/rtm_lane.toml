@@ -68,7 +68,7 @@ top = "rtm_lane_tb"
 files = ["build/eco3/src/tb/rtm_lane_tb.sv"]
 plusargs = ["+test=rx_reset", "+test=tx_start", "+test=idle_line", "+test=header_hunt",
             "+test=eieos_flush", "+test=eieos_after_relock", "+test=zero_block", "+test=eios_broken_idle",
-            "+test=skp_run_marker", "+test=status_epoch"]
+            "+test=eios_broken_idle_stream", "+test=skp_run_marker", "+test=status_epoch"]
 
 # Buffer SRAM of the top's bench
 # The partition is tested where it stands, so the bench builds the top around it.

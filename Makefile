@@ -169,6 +169,16 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb | flow/lib/eco.tcl flow/%/eco.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/eco.tcl,$(BUILD)/$*/eco.log)
 	grep -E "^(worst slack|Number of violations)|DRT-0199" $(BUILD)/$*/eco.log | tail -4
 
+# Lane edits of release 1.3 on the routed database, after the flow's own repair: a bare
+# reset port gets its buffer, and no chain ends on a synchronizer's first stage
+$(eval $(call content_stamp,lane-edits,eco/lane_edits.tcl))
+
+$(BUILD)/rtm_lane/eco.odb: $(BUILD)/rtm_lane/route.odb $(STAMPS)/lane-edits.sum | flow/lib/eco.tcl flow/rtm_lane/eco.tcl
+	LEVEL=rtm_lane FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/eco.tcl,$(BUILD)/rtm_lane/eco.log)
+	grep -E "^(worst slack|Number of violations)|DRT-0199" $(BUILD)/rtm_lane/eco.log | tail -4
+	LEVEL=rtm_lane FAST_LIBS="$(FAST_LIBS)" $(call layout,eco/lane_edits.tcl,$(BUILD)/rtm_lane/lane_edits.log)
+	grep -E "^(lane edit|worst slack)|DRT-0199" $(BUILD)/rtm_lane/lane_edits.log
+
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb | flow/lib/finish.tcl flow/lib/report_latency.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/finish.tcl,$(BUILD)/$*/final.log)
 	cat $(BUILD)/$*/reports/final_summary.rpt

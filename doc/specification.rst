@@ -2446,7 +2446,10 @@ levels, rate and lane number) used that name too, so 868 of their flops stay
 out of the chains in the released layouts, 106 in each lane and 20 in the
 top, and the logic that feeds them cannot be observed through a chain.
 Release 1.3 names their stages ``stage_q``, so that only the reset
-synchronizers stay plain.
+synchronizers stay plain. A chain must not end on a first stage, whose output
+would then reach ``scan_out`` beside the second stage, so the lane's edit
+stage after routing (``eco/lane_edits.tcl``) swaps such a stage with the flop
+before it in the chain.
 
 Verification
 ------------

@@ -146,12 +146,21 @@ The top's chain holds 1,626 flops, the twenty data synchronizer flops of the top
 them, and each lane's three chains hold its 3,891 scan flops, where release 1.2's
 layout left 106 of them out.
 
+Rate handshake model
+--------------------
+
+``make model MODEL_SOURCE=build/eco3/src/model/rate_peer.m`` (rumur 2025.02.02-1, four
+threads, beside the lane's sign-off run) gave every state count of the run record "RTL of
+release 1.3" again: ``rate-x16`` 1,545,264 states in 93 s, ``rate-x8`` 2,929,944 in 98 s,
+``rate-retrain`` 1,740,795 in 40 s, ``rate-false-lock`` 4,943,178 in 127 s and
+``rate-four`` 21,116,517 in 169 s pass, and ``rate-release``, ``rate-stale``,
+``rate-hunt-drained`` and ``rate-quiet`` fail with their messages, as they must. The
+whole target took 10 min 14 s.
+
 Not checked
 -----------
 
 - The sign-off runs were made with ``--record``, so ``record`` wrote the figures to
   ``runs/signoff.csv`` and compared none. No run with ``--release`` was made.
-- The rate handshake model was not run again in this session. Its file is unchanged
-  since the run recorded in "RTL of release 1.3".
 - The trial layout of patches 100 to 160 (run record "Trial layout of release 1.3's
   RTL") is not this layout, and its figures are superseded.

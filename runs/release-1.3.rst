@@ -122,6 +122,40 @@ Surviving mutants, none looked at yet:
   inverted; ``link_sequencer.sv:603`` ``relocking`` stuck at 0 in ``line_quiet``;
   ``link_sequencer.sv:390`` one bit of ``lost_cycles`` inverted.
 
+Release runs
+------------
+
+Run ``signoff-13r`` at commit 88a9f61 started from an empty build folder on a new
+machine: ``make THREADS=8 gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff`` and the
+pictures rebuilt both levels in under 6 minutes, and the views and pictures came out
+equal to the committed ones. Each level was then run once with ``--release`` (six jobs),
+the lane first:
+
+::
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS rtm_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS cobh_rtm: 31 passed; not applicable: frozen, antenna, faults
+
+The lane's run took 47 min and the top's 67 min (its ``drc`` and ``mutants`` checks
+ended at 3,759 s and 4,020 s). Every timing, power, drop and coverage figure equals that
+of ``signoff-13``, and ``record`` found the 28 recorded figures of each level within 2 %.
+The top's surviving mutants are the eight listed above. The lane's run, whose bench
+includes the lane bench, left 27 of 30 and 17 of 20 killed, with these survivors:
+
+- ``lane_skp_editor.sv:100``, ``cmd[2] != parity`` stuck at 0 in ``count_differs``;
+- ``lane_tx_path.sv:71``, ``!fifo_ready`` stuck at 1 in ``start_wait``;
+- ``lane_core_toggle.sv:21``, ``quiet == '0`` stuck at 1 in the overflow event's ``fire``;
+- control: ``cdc_fifo.sv:198``, ``wr_phase == HOLD`` stuck at 0 in the receive FIFO's
+  ``wr_pending``; ``lane_bit_aligner.sv:376``, ``header_ok`` stuck at 1 as the condition
+  that clears ``good_headers``; ``lane_core_toggle.sv:24``, the reset stuck active in the
+  realigned event's ``pending``.
+
+``make own-checks`` on the rebuilt layout after both runs passed every check with the
+figures listed under "Own checks" below.
+
 Own checks
 ----------
 
@@ -160,7 +194,8 @@ whole target took 10 min 14 s.
 Not checked
 -----------
 
-- The sign-off runs were made with ``--record``, so ``record`` wrote the figures to
-  ``runs/signoff.csv`` and compared none. No run with ``--release`` was made.
+- Run ``signoff-13`` was made with ``--record``, so ``record`` wrote the figures to
+  ``runs/signoff.csv`` and compared none. Run ``signoff-13r`` compared them.
+- None of the surviving mutants of either run has been looked at.
 - The trial layout of patches 100 to 160 (run record "Trial layout of release 1.3's
   RTL") is not this layout, and its figures are superseded.

@@ -142,8 +142,9 @@ the lane first:
 The lane's run took 47 min and the top's 67 min (its ``drc`` and ``mutants`` checks
 ended at 3,759 s and 4,020 s). Every timing, power, drop and coverage figure equals that
 of ``signoff-13``, and ``record`` found the 28 recorded figures of each level within 2 %.
-The top's surviving mutants are the eight listed above. The lane's run, whose bench
-includes the lane bench, left 27 of 30 and 17 of 20 killed, with these survivors:
+The top's surviving mutants are the eight listed above. At a release the mutant check
+counts only the top-level testbench, and the lane's run killed 27 of 30 and 17 of 20 with
+it, leaving these survivors:
 
 - ``lane_skp_editor.sv:100``, ``cmd[2] != parity`` stuck at 0 in ``count_differs``;
 - ``lane_tx_path.sv:71``, ``!fifo_ready`` stuck at 1 in ``start_wait``;
@@ -152,6 +153,10 @@ includes the lane bench, left 27 of 30 and 17 of 20 killed, with these survivors
   ``wr_pending``; ``lane_bit_aligner.sv:376``, ``header_ok`` stuck at 1 as the condition
   that clears ``good_headers``; ``lane_core_toggle.sv:24``, the reset stuck active in the
   realigned event's ``pending``.
+
+A partial run of the lane's mutant check alone (``--only mutants``, not ``--release``)
+with the same draw killed 28 of 30 and 20 of 20 with the lane bench as an extra bench,
+leaving ``count_differs`` and the overflow event's ``fire``, as in ``signoff-13``.
 
 ``make own-checks`` on the rebuilt layout after both runs passed every check with the
 figures listed under "Own checks" below.

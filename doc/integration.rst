@@ -208,9 +208,9 @@ The sequencer forwards only when the lanes arm within a window that follows
 the supported skew between lanes (2.5 ns at 32 GT/s, 5 ns at 16 GT/s and
 6 ns at 8 GT/s, measured at the ``rx_data`` ports), as the specification
 derives under "Lane skew". A link with more skew keeps relocking. L0s is not
-supported at 2.5 and 5 GT/s, and at 8 GT/s and above it needs each port to
-ask for 32 FTS more than its receiver needs (specification, section "Link
-sequencer").
+supported at 2.5 and 5 GT/s. At 16 and 32 GT/s it needs each port to ask for
+32 FTS more than its receiver needs, and at 8 GT/s 64 more, an N_FTS of 65 at
+least (specification, section "Link sequencer").
 
 Views
 -----

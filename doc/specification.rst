@@ -476,12 +476,18 @@ through Recovery, whose TS1s arm the lanes.
 At 128b/130b the lanes lock on the first EIEOS of the exit and RELOCK
 flushes them after that, so they arm on the block after the next EIEOS and
 forward nothing before it. The exit repeats the EIEOS after every 32 FTS and
-after the last FTS, so L0s works only with an N_FTS of 33 or more, and the
-receiving port gets 32 FTS fewer than it asked for. Each port must therefore
-ask for at least 32 FTS more than its receiver needs. With an N_FTS of 32 or
-less the forwarded stream holds no FTS. It starts at the SDS (at 32 GT/s,
-where each EIEOS comes twice, at the second EIEOS before it), and the ports
-leave L0s through Recovery. RELOCK must end within the first 32 FTS (130 ns
+after the last FTS. At 16 and 32 GT/s L0s therefore works only with an N_FTS
+of 33 or more, and the receiving port gets 32 FTS fewer than it asked for. At
+8 GT/s the flush can end while the first EIEOS is still in the receive path
+of some lanes, which then arm on it, and RELOCK flushes again once the others
+have armed on the EIEOS after the 32nd FTS, about 550 ns later. The stream
+then starts after the EIEOS that follows the 32nd FTS or the 64th, so at
+8 GT/s L0s works only with an N_FTS of 65 or more, and the receiving port gets
+up to 64 FTS fewer. Each port must therefore ask for at least 32 FTS more than
+its receiver needs, or 64 more if the link can run L0s at 8 GT/s. With a
+smaller N_FTS the forwarded stream can hold no FTS. It then starts at the SDS
+(at 32 GT/s, where each EIEOS comes twice, at the second EIEOS before it), and
+the ports leave L0s through Recovery. RELOCK must end within the first 32 FTS (130 ns
 at 32 GT/s, against 17 core cycles at least for RELOCK itself), so
 ``rx_idle`` must fall early in the exit. No run of the testbench covers an
 L0s exit.
@@ -2054,9 +2060,9 @@ held counted the fill alone in the first cycles of FORWARD. The latency
 stayed above 40 ns until the removals had taken the excess out, one word an
 interval less the drift (run record "Pause steps and latency transients").
 
-After a reversal the fill peaks 3 rows above the watermark and then falls by
-only 0.1 row an interval at opposite limits, because each remove is offset
-by 0.9 words of drift. The requirement limits the latency at the watermark,
+After a reversal the fill peaks up to 5 rows above the watermark (STATE.fill
+reads 9) and then falls by only 0.1 row an interval at opposite limits,
+because each remove is offset by 0.9 words of drift. The requirement limits the latency at the watermark,
 where it is 36.4 ns.
 
 The total at the watermark holds for the latest lane. An earlier lane waits
@@ -2196,20 +2202,20 @@ each block.
 The highest fill comes after the other reversal. After an add the remove
 level is the target plus the hysteresis, 6 rows, and a crossing at a peak of
 the row pattern and the edit up to one interval later take the fill of a
-block alone to 7.9 rows, 3.9 above the watermark, and 40.4 ns for the
-earliest lane at the worst phase. The ``latency_reversal`` run, a block
-alone, read 8 rows at the start of an interval and 40.62 ns on release 1.2,
-above 40 ns for up to 4.01 us at four of its eight start phases (release
-1.1 read 7 rows and 39.72 ns). Release 1.3's RTL gives the same figures (``make
-bench-eco3-misses``). After a reversal the latency therefore
-misses the pass mark of 40 ns for ``latency_reversal_ns``. The
-requirement's limit holds at the watermark, where the latency is 36.4 ns. A pair can decide an interval later, which takes its fill to
-8.8 rows, 4.8 above the watermark and 41.3 ns for the earliest lane at the
-worst phase. No
-run holds a pair through a reversal, and a follower that starts above its
-leader, as in ``pair_ahead``, adds its extra rows to that figure. After
-REFILL the fill settles about a row above the watermark, below the top of
-the band.
+block alone to 7.9 rows at the start of an interval, 3.9 above the
+watermark, and 40.4 ns for the earliest lane at the worst phase. Between
+interval starts the row pattern adds up to a row, so STATE.fill can read 9. A
+pair can decide an interval later, which takes its fill to 8.8 rows, 4.8
+above the watermark, and 41.3 ns for the earliest lane at the worst phase.
+After a reversal the latency therefore misses the pass mark of 40 ns for
+``latency_reversal_ns``, by up to 1.3 ns. The ``latency_reversal`` run, a
+block alone, reads 8 rows at the start of an interval and 40.62 ns, above
+40 ns for up to 4.01 us at four of its eight start phases (``make
+bench-eco3-misses``). No run holds a pair through a reversal, and a follower
+that starts above its leader, as in ``pair_ahead``, adds its extra rows to
+that figure. The requirement's limit holds at the watermark, where the
+latency is 36.4 ns. After REFILL the fill settles about a row above the
+watermark, below the top of the band.
 
 A pop goes only when the rows held or popped numbered 62 or fewer in the
 cycle before, so the buffer holds 63 rows, or 64 when pops come on

@@ -30,12 +30,17 @@ ECO2_ISOLATE := 1
 ECO2_PAD_SITES := 1
 ECO2_SPREAD_DENSITY := 0.7
 
-# Release 1.3 repairs the lane as well as the top, so its copy may change the lane's RTL, and
-# both levels are laid out anew from it in the build's own folders (the Makefile's RELEASE_SRC).
-ECO3_SRC := $(RELEASE_SRC)
-ECO3_DIR := $(BUILD)/cobh_rtm
+# Releases 1.3 and 1.4 repair the lane as well as the top, so their copies may change the
+# lane's RTL. Both levels are laid out anew from release 1.4's copy in the build's own folders
+# (the Makefile's RELEASE_SRC). Release 1.3's copy is kept for the runs that must fail on it.
+ECO3_SRC := $(BUILD)/eco3/src
 ECO3_PATCHES := $(strip $(ECO2_PATCHES) $(sort $(wildcard eco/release-1.3/*.patch)))
 ECO3_LANE_CHANGES := 1
+
+ECO4_SRC := $(RELEASE_SRC)
+ECO4_DIR := $(BUILD)/cobh_rtm
+ECO4_PATCHES := $(strip $(ECO3_PATCHES) $(sort $(wildcard eco/release-1.4/*.patch)))
+ECO4_LANE_CHANGES := 1
 
 # Patched sources of one release: $(call patched_sources,NAME,VAR)
 # Unless VAR_LANE_CHANGES is set, the copy must leave the lane's RTL as released.
@@ -70,12 +75,14 @@ endef
 $(eval $(call patched_sources,eco,ECO))
 $(eval $(call patched_sources,eco2,ECO2))
 $(eval $(call patched_sources,eco3,ECO3))
+$(eval $(call patched_sources,eco4,ECO4))
 
 # Runs of the patched testbenches, bench-eco, bench-pair, bench-eco2 and bench-pair2 among
 # them, once the patched copy is laid
 -include $(ECO_SRC)/tb/eco_runs.mk
 -include $(ECO2_SRC)/tb/eco2_runs.mk
 -include $(or $(ECO3_RUN_SRC),$(ECO3_SRC))/tb/eco3_runs.mk
+-include $(or $(ECO4_RUN_SRC),$(ECO4_SRC))/tb/eco4_runs.mk
 
 # RTL of a patched copy, read when a recipe runs, as a patch can add a file
 eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
@@ -83,10 +90,14 @@ eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
   $(sort $(shell ls $(1)/rtl/lane/*.sv)) $(sort $(shell ls $(1)/rtl/top/*.sv))
 ECO_RTL = $(call eco_rtl,$(ECO_SRC))
 ECO2_RTL = $(call eco_rtl,$(ECO2_SRC))
-ECO3_RTL = $(TOP_RTL)
+ECO3_RTL = $(call eco_rtl,$(ECO3_SRC))
+ECO4_RTL = $(TOP_RTL)
 
-# Files of release 1.3's copy, which the build reads by name
+# Files of the copies of releases 1.3 and 1.4, which the build reads by name
 $(addprefix $(ECO3_SRC)/,$(ECO_TREE_FILES)): $(ECO3_SRC)/applied
+	@test -f $@
+
+$(addprefix $(ECO4_SRC)/,$(ECO_TREE_FILES) tb/eco4_runs.mk): $(ECO4_SRC)/applied
 	@test -f $@
 
 # Netlists wait on the patched copy, and release 1.2's on the content of its RTL alone
@@ -104,13 +115,13 @@ ECO_CHECK_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
 ECO_CHECK_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO2_CHECK_BENCH := $(BUILD)/eco2/tb/verilator/$(BENCH_TOP)
 ECO2_CHECK_BENCH_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
-ECO3_CHECK_BENCH := $(BUILD)/eco3/tb/verilator/$(BENCH_TOP)
-ECO3_CHECK_BENCH_FILES := $(addprefix $(ECO3_SRC)/,$(BENCH_FILES))
+ECO4_CHECK_BENCH := $(BUILD)/eco4/tb/verilator/$(BENCH_TOP)
+ECO4_CHECK_BENCH_FILES := $(addprefix $(ECO4_SRC)/,$(BENCH_FILES))
 
-$(ECO3_CHECK_BENCH): $(ECO3_SRC)/applied
+$(ECO4_CHECK_BENCH): $(ECO4_SRC)/applied
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) \
-	  $(ECO3_RTL) $(patsubst models/%,$(ECO3_SRC)/models/%,$(BENCH_MODELS)) $(ECO3_CHECK_BENCH_FILES) \
+	  $(ECO4_RTL) $(patsubst models/%,$(ECO4_SRC)/models/%,$(BENCH_MODELS)) $(ECO4_CHECK_BENCH_FILES) \
 	  > $(@D)/../verilator.log 2>&1 || (grep "%Error" $(@D)/../verilator.log | head -20; exit 1)
 
 # Folder in which cobh_rtm is an ECO's layout and rtm_lane the released lane
@@ -119,7 +130,7 @@ $(ECO3_CHECK_BENCH): $(ECO3_SRC)/applied
 # Release 1.3's levels are the build's own, so it needs no such folder.
 ECO_LEVELS := $(BUILD)/eco/levels
 ECO2_LEVELS := $(BUILD)/eco2/levels
-ECO3_LEVELS := $(BUILD)
+ECO4_LEVELS := $(BUILD)
 
 # $(call eco_levels,VAR)
 eco_levels = $(if $(filter-out $(BUILD),$($(1)_LEVELS)),mkdir -p $($(1)_LEVELS) && \

@@ -623,11 +623,20 @@ top-level testbench, given in the specification under "Verification".
        row E9 take. The rate model has no pair and merges REFILL into
        FORWARD, so it cannot find this.
      - medium
-     - Open. The two blocks of a pair must refill together after a hunt.
-       A hunter that has locked at the new rate could raise the relock code,
-       so that a partner in REFILL or FORWARD relocks and both arm on the
-       same markers. The rate model would then need the pair and the code.
-     - None. The rate runs use one block and peer models.
+     - Fixed in release 1.4. A paired block notes whether its partner
+       shows relock_done when its flush wait ends. If so, and the partner
+       still shows it once the block's lanes have armed, the block starts
+       RELOCK again with its mask and raises the relock code after a cycle
+       without it, so that the partner relocks and both arm on the same
+       marker. This covers each way in which the blocks can reach REFILL
+       apart: a rate that one block did not take, a longer hunt, a wait
+       lost to false locks, a lock timeout and a late wake. A partner that
+       arms within about 5 cycles before the block's flush ends is not yet
+       seen, and the two can then still arm a marker apart (specification,
+       section "Relock of one block"). The rate model has no pair and does
+       not cover the rule.
+     - ``pair_wake_leader_first``, ``pair_wake_follower_first`` (release
+       1.4), ``pair_relock``, and the model tests of release 1.4
    * - E13
      - At 2.5 or 5 GT/s a lane in FORWARD unlocks on four code errors and
        then meets two SKP ordered sets sent back to back. Their COMs lock it

@@ -101,17 +101,23 @@ four symbols, and symbol *n* is ``data[8n+7:8n]``, symbol 0 first in time.
 
 At 128b/130b every word of an ordered-set block carries the kind of that
 block, and the words of a data block carry DATA. A block with an invalid
-header carries SKP when its first word is four SKP symbols (0xAA), and DATA
-otherwise. At 8b/10b only the word that holds the COM of an ordered set
-carries that set's kind, and every other word carries DATA. Ordered sets that
-do not start on a word boundary are normal at 8b/10b, because a SKP edit
-upstream shifts the symbols that follow it.
+header carries SKP when its first word is four SKP symbols (0xAA), EIOS when
+it is four EIOS symbols (0x66), and DATA otherwise. At 8b/10b only the word
+that holds the COM of an ordered set carries that set's kind, and every other
+word carries DATA. Ordered sets that do not start on a word boundary are
+normal at 8b/10b, because a SKP edit upstream shifts the symbols that follow
+it.
 
-At 8b/10b a set is an EIOS when IDL follows its COM in at least two of the next
-three symbols, so one line error in an IDL still ends the stream. At 128b/130b
-a block is an EIEOS only when its sync header and its first seven symbols
-match the EIEOS of the rate. Any other ordered-set block whose symbol 0 is 00h
-carries OTHER_OS, and only an EIEOS reseeds the descrambler.
+The receive side takes an EIOS with one symbol broken, so that one line error
+never hides the end of a stream. At 8b/10b a set is an EIOS when IDL follows
+its COM in at least two of the next three symbols. Three IDL behind a symbol
+that is neither COM nor IDL, in a word without a COM, are also an EIOS whose
+COM was broken, and that symbol is written as a COM (K28.5) in a word of kind
+EIOS. At 128b/130b an ordered-set block whose symbols 1 to 3 are EIOS symbols
+(0x66) is an EIOS when its symbol 0 is none of the other identifiers (TS1,
+TS2, SKP or 00h). A block is an EIEOS only when its sync header and its first
+seven symbols match the EIEOS of the rate. Any other ordered-set block whose
+symbol 0 is 00h carries OTHER_OS, and only an EIEOS reseeds the descrambler.
 
 The IDLE marker is a word with valid = 1, kind = 7 and every other bit 0. The
 top writes it in place of a lane's slot, and it tells the transmit path to
@@ -522,10 +528,11 @@ of a flush, but not while a receive reset holds the receive FIFO (see
      - A code, disparity or sync header error (sticky). Errors count while
        the aligner is locked, also on the idle line after an EIOS until the
        aligner loses lock. At 8b/10b every entry to electrical idle
-       therefore sets the bit, and at 128b/130b it is set when noise on the
-       idle line gives 8 valid headers in a row and a false lock. The bit
-       shows errors of the link only from the flush in RELOCK until the
-       lane's EIOS (bit 1).
+       therefore sets the bit. At 128b/130b it is set when noise on the idle
+       line gives 8 valid headers in a row and a false lock, and after an
+       EIOS whose sync header or symbol 0 was broken, because the aligner
+       drops lock at once only behind a whole EIOS. The bit shows errors of
+       the link only from the flush in RELOCK until the lane's EIOS (bit 1).
    * - 11
      - ts_seen
      - A TS1 or TS2 was received (sticky).
@@ -650,11 +657,11 @@ FIFO toggles it. When a word comes with ``skp_cmd[1:0]`` = 11 and
 ``skp_cmd[2]`` differs from the count bit, and it also differed at the last
 such word, where the count bit was left as it was, the partition first sets
 its count bit to ``skp_cmd[2]``. It therefore counts the sets that the top
-counted, also when a line error hides a set from this lane or makes it see one
-more. A set starts at 128b/130b on the block-start word of a block of kind
-SKP, and at 8b/10b on a SKP symbol whose previous symbol is not a SKP. The
-previous symbol of symbol 0 is symbol 3 of the last word, and none after a
-flush or an IDLE marker.
+counted, also when a line error that the top does not repair hides a set from
+this lane or makes it see one more. A set starts at 128b/130b on the
+block-start word of a block of kind SKP, and at 8b/10b on a SKP symbol whose
+previous symbol is not a SKP. The previous symbol of symbol 0 is symbol 3 of
+the last word, and none after a flush or an IDLE marker.
 
 A held command applies to the next SKP ordered set whose first word is written
 to the transmit FIFO while the command is held, and whose count bit equals
@@ -710,18 +717,24 @@ Transmit stream and ``tx_idle``
 * When the transmit FIFO runs empty after the last symbol of an EIOS (the
   fourth word of its block at 128b/130b) or, at 8b/10b, anywhere after the
   second IDL symbol of an EIOS, the stream ends there as at an IDLE marker,
-  and ``tx_idle`` rises in the next cycle. An 8b/10b EIOS with one IDL
-  broken, which the receive side still takes, therefore ends the stream too. A lane that has sent its EIOS is therefore idle while the
-  drain waits for a lane whose EIOS was lost, and the marker then finds it
-  idle.
+  and ``tx_idle`` rises in the next cycle. An EIOS with one symbol broken,
+  which the receive side still takes (see "Lane word and tag"), therefore
+  ends the stream too. A lane that has sent its EIOS is therefore idle while
+  the drain waits for a lane whose EIOS was lost, and the marker then finds
+  it idle.
 * When the transmit FIFO runs empty at any other point while ``tx_idle`` is
   0, the missing bits are sent as 0 and ``status[9]`` is set.
 
 The transmit stream is the receive stream with only the SKP edits above.
 At 8b/10b it is the same symbol sequence, re-encoded with the transmitter's
-own running disparity. At 128b/130b the blocks are the same, rescrambled with
-the same LFSR rules, so the forwarded bits are unchanged apart from SKP
-blocks.
+own running disparity, with two exceptions. An EIOS whose COM was broken goes
+out with a whole COM. A symbol in a place where more than half of the block's
+active lanes received COM or SKP is sent as that COM or SKP, except in a row
+that found the top's queue of repaired rows full (see "Cobh-RTM
+specification", section "SKP"). With three or more active lanes, a COM or SKP
+broken by a line error on one lane is therefore sent whole. At 128b/130b the
+blocks are the same, rescrambled with the same LFSR rules, so the forwarded
+bits are unchanged apart from SKP blocks.
 
 Flush
 ~~~~~
@@ -868,8 +881,22 @@ a follower (``skp_leader`` = 0) or a leader with ``skp_paired`` = 1.
   it rises in the cycle in which relock_done falls and falls in the cycle in
   which relock_done rises again. A further lane-domain reset in RELOCK
   leaves the code as it was. A relock from IDLE, a relock after a
-  lane-domain reset in DRAIN or RATE_CHANGE, the relock after a core reset,
-  and every relock of a block alone send no code.
+  lane-domain reset in DRAIN or RATE_CHANGE and the relock after a core
+  reset send no code unless the block rejoins its partner (next bullet), and
+  a block alone never sends it.
+* A paired block rejoins its partner when the ``peer_in`` port that
+  ``CONTROL.partner`` names shows relock_done = 1 in the last cycle of the
+  block's flush wait in RELOCK (the cycle before its ready wait), and still
+  shows it when every active lane has armed within the allowed spread. The
+  block then does not enter REFILL.
+  STATE keeps reading 4, and RELOCK starts again at its lock wait with the
+  active mask unchanged. ``peer_out[6:5]`` shows 00 in the second cycle
+  after the decision and 11 from the third until the block leaves RELOCK,
+  whether the block sent the code before or not, so the partner sees a rise
+  and relocks (next bullet). The lock wait then lasts until that port shows
+  relock_done = 0, or until RELOCK_TIMEOUT. A block that was sending the
+  code already rejoins only if that port has shown relock_done = 0 since the
+  code rose.
 * A paired block obeys the code when the ``peer_in`` port that
   ``CONTROL.partner`` names shows 11 in a cycle after any other value in the
   cycle before, and the block is in REFILL or FORWARD. When the code first
@@ -1384,6 +1411,19 @@ Where requests meet
    * - Lane-domain resets of both blocks of a pair in the same cycle
      - Each block relocks and sends the code, and each ignores the other's,
        because it is in RELOCK.
+   * - The partner's relock_done = 1 in the last cycle of a paired block's
+       flush wait
+     - The block rejoins once its lanes have armed, if the partner still
+       shows relock_done (see "Relock code").
+   * - The partner's relock_done falls between the end of a paired block's
+       flush wait and the cycle in which its lanes have all armed
+     - The block enters REFILL without the code.
+   * - A lane-domain reset in the cycle in which a paired block's lanes have
+       all armed and it would rejoin
+     - The block restarts RELOCK for the reset with all lanes active and
+       makes no rejoin in that cycle. It sends the code only if it was
+       sending it before, and it rejoins after its next flush wait if the
+       partner still shows relock_done then.
    * - A flush and a pop in flight
      - Pops sampled while the flush is held are ignored. A pop issued up to
        two cycles before the flush can still return a word on ``rx_word``.
@@ -1404,7 +1444,8 @@ Where requests meet
    * - A lane-domain reset during RELOCK, after its flush
      - RELOCK starts again from its first wait, and a rate hunt keeps the
        rates that it has tried. A paired block that was sending the relock
-       code goes on sending it, and one that was not sends none.
+       code goes on sending it, and one that was not sends none unless it
+       rejoins its partner (see "Relock code").
    * - An EIOS and the loss of lock on the same lane in REFILL or FORWARD
      - The EIOS ends the lane's stream as usual if ``status[1]`` rises
        before the wait after the fall of ``status[0]`` has passed (see

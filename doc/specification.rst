@@ -141,7 +141,9 @@ Top
    * - Lane-aligned buffer (``u_buffer``)
      - buffer gate
      - Five ``sram_64x64`` wrappers form 64 rows of 320 bits. SRAM *j* holds
-       row bits 64j+63 to 64j, and lane *k* holds bits 40k+39 to 40k.
+       row bits 64j+63 to 64j, and lane *k* holds bits 40k+39 to 40k. At
+       8b/10b a COM or SKP symbol that a minority of the active lanes
+       received in error is repaired as the row is read (see "SKP").
    * - Lane boundary (eight)
      - lane gate
      - The top's flops next to each lane, the pop counter and the lane's
@@ -382,7 +384,8 @@ Link sequencer
    * - RELOCK
      - REFILL
      - Every active lane locked, flushed, ready and armed within the allowed
-       skew.
+       skew, unless a paired block rejoins its partner (see "Relock of one
+       block").
    * - REFILL
      - FORWARD
      - The rows written or popped reach the watermark plus 16 less the loop
@@ -653,11 +656,15 @@ lanes' streams go on whole. At 32 GT/s rows pause for up to 7 core cycles
 and the other receive FIFOs rise to 12 words at most, so no lane overflows or
 runs empty. The last active lane never leaves, so the mask is never
 empty, and an EIOS or ``rx_idle`` on the lane before it leaves clears the
-mark. The wait keeps a lane whose EIOS is on its way. At 8b/10b the aligner
-drops lock on the code errors behind an EIOS up to one receive word before
-the EIOS reaches ``status[1]`` (16 core cycles at 2.5 GT/s), and at
-128b/130b the EIOS arrives up to four cycles ahead of the lock's fall, which
-the synchronizers can swap by a cycle.
+mark. The wait keeps a lane whose EIOS is on its way. An EIOS with one symbol
+broken by a line error still sets ``status[1]`` (see "Cobh-RTM interfaces",
+section "Lane word and tag"), so such a lane ends its stream at its EIOS and
+is never taken for a lost line. At 8b/10b the aligner drops lock on the code
+errors behind an EIOS up to one receive word before the EIOS reaches
+``status[1]`` (16 core cycles at 2.5 GT/s), or two symbols earlier still (9
+core cycles) when the COM's error and a disparity error behind it count
+toward the four. At 128b/130b the EIOS arrives up to four cycles ahead of the
+lock's fall, which the synchronizers can swap by a cycle.
 
 The lane is then held flushed while it stays unlocked, like every unlocked
 lane outside the mask, and also while its ``status[11]`` still shows a TS1 or
@@ -696,8 +703,8 @@ Rate handshake model
 
 The rate handshake between the blocks (drain_done and target_rate on the peer
 word) and the rate hunt are checked by a Murphi model, ``model/rate_peer.m``,
-which comes with the sources of release 1.3.
-``make model MODEL_SOURCE=build/eco3/src/model/rate_peer.m`` runs its
+which the sources carry from release 1.3 on.
+``make model MODEL_SOURCE=build/eco4/src/model/rate_peer.m`` runs its
 configurations into a folder of their own, with the same rules as the peer
 SKP model (see "Peer SKP model"): a configuration that passes runs on four
 threads and one that must fail on one thread, each for five minutes at most.
@@ -819,15 +826,17 @@ The table gives one run of each configuration with rumur 2025.02.02-1.
      - 4 s
      - Fails as it must (T4)
 
-The model leaves out the SKP exchange and the relock code (see "Peer SKP
-model"), lane-domain and core resets, ``rate_override``, the lanes' lock time
-within a wait, and the lock that a lane keeps for a while after its rate
-changes, from which the 128 cycles of a hunt's RATE_CHANGE follow. It also
-leaves out the flag of an electrical idle since forwarding, because every
-RELOCK in the model follows one. Three rates stand for five, because the
-order of a hunt and its mask do not depend on their number. The runs with
-three or four carrying blocks have one electrical idle, and ``rate-four``
-has no liveness check, which took more than five minutes with four blocks.
+The model leaves out the SKP exchange, the relock code and the rejoin of a
+block that arms after its partner has refilled (see "Peer SKP model" and
+"Relock of one block"), lane-domain and core resets, ``rate_override``, the
+lanes' lock time within a wait, and the lock that a lane keeps for a while
+after its rate changes, from which the 128 cycles of a hunt's RATE_CHANGE
+follow. It also leaves out the flag of an electrical idle since forwarding,
+because every RELOCK in the model follows one. Three rates stand for five,
+because the order of a hunt and its mask do not depend on their number. The
+runs with three or four carrying blocks have one electrical idle, and
+``rate-four`` has no liveness check, which took more than five minutes with
+four blocks.
 
 Counterexamples of the rate model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -872,39 +881,50 @@ Because all lanes of a block receive the same rows and the same command on the
 same cycle, they edit the same set, and every SKP set has the same length on
 the eight lanes of a block.
 
-A line error in one lane can hide a set from that lane or make it see one
-more, and the lane's count bit then differs from the top's. The lane takes the
-top's count bit once the two have differed at two rows without an edit in a
-row, so every later command names the same set in every lane. It does not take
-it at the first such row, because a line error in the COM or the first SKP of
-a set can move the start across a word boundary, and the lane then counts the
-set a row before or after the top.
+At 8b/10b every active lane carries its COM and SKP symbols in the same
+places, because the ports send ordered sets on all lanes at once and the lanes
+are level in the buffer. A symbol that a line error changed on a minority of
+the active lanes is therefore repaired in the top. In the cycle after a row is
+written, the buffer counts for each symbol the valid words of the active lanes
+that hold COM there and those that hold SKP there. When more than half hold
+one of them, every other valid word of the row gets that symbol, with its K
+flag, as the row is read. The lanes and the top's count then see the same SKP
+ordered sets, so a set with its COM or any SKP broken on one lane, the
+reference lane included, is edited alike on every lane. Rows that need a
+repair wait in a queue of two entries until they are read, and a row that
+finds the queue full is sent as received. Two active lanes cannot outvote
+each other, so a repair needs three or more. The forwarded symbol is the
+majority's, not the damaged one, and the word's kind stays as the lane found
+it.
 
-A line error in a SKP ordered set leaves the set in place, so the damaged lane
-still edits it with the others:
+A line error can still hide a set from a lane or make it see one more where
+no repair is made (128b/130b, fewer than three active lanes, or a third
+damaged row in the buffer), and the lane's count bit then differs from the
+top's. The lane takes the top's count bit once the two have differed at two
+rows without an edit in a row, so every later command names the same set in
+every lane. It does not take it at the first such row, because a line error
+in the COM or the first SKP of a set can move the start across a word
+boundary, and the lane then counts the set a row before or after the top.
 
-* At 8b/10b a set starts on a SKP after any other symbol (see "Set starts").
-  A COM received in error leaves the start where it was, and a first SKP
-  received in error moves it to the next SKP of the same set.
-* At 128b/130b a block with an invalid sync header whose first word is four
-  SKP symbols (0xAA) is taken as a SKP ordered set. The LFSR skips it, as it
-  skips every SKP ordered set, and the lane reports the header as a symbol
-  error.
-
-At 8b/10b a set that the error leaves with no SKP symbol, or with too few in a
-row for the edit (a remove on a set whose second SKP is lost), is not edited
-on the damaged lane, and that lane's stream then stays a symbol apart from the
-others until the next flush. At 128b/130b the aligner frames a block with an
-invalid header as 16 symbols, so a SKP ordered set of another length with an
-invalid header costs the lane its block boundary.
+At 128b/130b a line error in a SKP ordered set leaves the set in place. A
+block with an invalid sync header whose first word is four SKP symbols (0xAA)
+is taken as a SKP ordered set. The LFSR skips it, as it skips every SKP
+ordered set, and the lane reports the header as a symbol error. The aligner
+frames a block with an invalid header as 16 symbols, so a SKP ordered set of
+another length with an invalid header costs the lane its block boundary. At
+8b/10b a set starts on a SKP after any other symbol (see "Set starts").
+Where no repair is made, a COM received in error therefore leaves the start
+where it was, but a set that the error leaves with no SKP symbol, or with too
+few for the edit, is not edited on the damaged lane, which then stays a
+symbol apart from the others until the next flush.
 
 Set starts
 ~~~~~~~~~~
 
 The top counts the set starts of the reference lane (the lowest active lane)
-in the rows it reads, by the lanes' own rules, so that the parity it holds for
-a row is the parity that every lane holds when that row reaches it in an
-error-free stream.
+in the rows it reads, by the lanes' own rules and after the repair of COM and
+SKP symbols (see "SKP"), so that the parity it holds for a row is the parity
+that every lane holds when that row reaches it.
 
 * At 128b/130b a set starts on a word with the block-start tag and the SKP
   kind. A command that comes with that word applies to it.
@@ -926,11 +946,14 @@ because a compare on the macro output, or on a word selected from across the
 top, leaves too little of the cycle for the logic after it.
 
 * On the read side the reference lane's compares are registered in flops
-  beside the macros in the cycle in which the row leaves them. The starts, the
-  parity and the flags that tell the sequencer what the row held are formed
-  from those flops in the next cycle, which is the cycle in which release 1.1
-  showed them from its flag flops. The sequencer therefore learns what a row
-  held in the cycle after the row went to the lanes, as before.
+  beside the macros in the cycle in which the row leaves them. The repair
+  marks of the reference lane are registered beside them in the same cycle,
+  from the queue of repaired rows, so the starts are found in the repaired
+  symbols without a longer path. The starts, the parity and the flags that
+  tell the sequencer what the row held are formed from those flops in the
+  next cycle, which is the cycle in which release 1.1 showed them from its
+  flag flops. The sequencer therefore learns what a row held in the cycle
+  after the row went to the lanes, as before.
 * The count bit that goes to the lanes with every row is the parity of the
   starts in the rows before it. It is formed from flops, as the registered
   parity XOR the flip of the row in the stage, so no compare on a row just
@@ -942,6 +965,11 @@ top, leaves too little of the cycle for the logic after it.
   older rows, so the latency does not change. While the buffer is empty,
   every row waits the extra cycle, which costs a cycle of latency and about
   0.9 words of the transmit FIFO spare (see "Watermark").
+
+The write side finds eligible sets and threshold rows in the reference lane's
+symbols as received. A line error there can move a threshold row or an
+eligible start by a symbol, or hide one eligible set, which the partner then
+marks alone and which is left unmatched.
 
 The read side moves no flag, count bit, mark or commit by a cycle. Only the
 write side adds one, for a row written into an empty buffer. That later read
@@ -1135,11 +1163,12 @@ before the follower's next threshold row, because G-1 symbols or words take
 longer to read than M plus 16 cycles plus the peer latency. The offset that
 the design supports is the largest lane skew that can pass the arming check
 (see "Lane skew") plus 4 rows of fill difference between the blocks. The 4
-rows hold because the two blocks always refill together. At a bring-up both
-leave IDLE on the same exit from electrical idle, and a block that relocks
-through a lane-domain reset takes its partner along (see "Relock of one
-block"). Both then refill to the same promise. Their fills started up to 3
-rows apart after a joint bring-up in ``pair_ahead``, inside the 4 rows (see
+rows hold because the two blocks refill together. At a bring-up both leave
+IDLE on the same exit from electrical idle, a block that relocks through a
+lane-domain reset takes its partner along, and a block whose lanes arm after
+its partner has refilled relocks again with it (see "Relock of one block").
+Both then refill to the same promise. Their fills started up to 3 rows apart
+after a joint bring-up in ``pair_ahead``, inside the 4 rows (see
 "Watermark").
 
 .. list-table::
@@ -1275,17 +1304,41 @@ so that both refill together.
 * A block in RELOCK, IDLE, RATE_CHANGE or DRAIN ignores the code. Only a
   change to 11 counts, so a block that leaves RELOCK while its partner still
   sends the code does not relock again.
-* A relock from IDLE, which both blocks make together at the exit from
-  electrical idle, a relock after a lane-domain reset in DRAIN or
-  RATE_CHANGE, and the relock after a core reset send no code. A block
-  alone (``CONTROL.skp_leader`` = 1, ``CONTROL.skp_paired`` = 0) neither
-  sends nor obeys it.
+* A relock from IDLE, a relock after a lane-domain reset in DRAIN or
+  RATE_CHANGE, and the relock after a core reset send no code unless the
+  block rejoins its partner (below). A block alone (``CONTROL.skp_leader`` =
+  1, ``CONTROL.skp_paired`` = 0) neither sends nor obeys it.
 * The code is not a commit. A follower that sees it makes no edit and does
   not set ERRORS.skp_late.
 
 A lane-domain reset in DRAIN sends no code, because a partner that is still
 in FORWARD would drop the end of its stream, its EIOS. Both blocks restart
 from IDLE after a drain anyway.
+
+The two blocks leave IDLE and hunt for the link's rate each on its own. One
+block can relock at a rate that its partner did not take and hunt, lose a
+wait to lanes locked on a false boundary at a wrong rate, run a lock wait to
+its timeout, or see its line wake after its partner has armed. Its partner
+then refills first and forwards from an earlier marker. A paired block
+therefore notes whether its partner's word shows relock_done when its own
+flush wait (the flush that opens the second wait of RELOCK) ends. If it does,
+the partner has armed on a marker that the block's lanes could not take.
+Once all its active lanes have armed within the allowed spread, and the
+partner still shows relock_done, the block does not enter REFILL. It starts
+RELOCK again at the lock wait with its active mask, drives no code for one
+cycle and then sends the code until it leaves RELOCK, so the partner sees it
+rise also when the block was sending it already. The partner relocks on the
+rise as above. The block's lock wait lasts until the partner's word shows
+relock_done = 0. Both flushes then start in the same cycle, and the partner
+is still in RELOCK when the block's flush ends, so the two refill together. A
+block that already sends the code rejoins only after its partner's word has
+shown relock_done = 0 since the code rose, so a partner that never relocks
+costs one rejoin at most. The block keeps its mask because a lane that never
+locks would otherwise cost it the lock timeout again and bring it back to the
+same case. A partner that arms within about 5 cycles before the block's flush
+ends is not yet seen, and after a rejoin each flush ends on its own block's
+lanes, so in either case the two can still arm one marker apart, as they can
+in a relock through a lane-domain reset.
 
 A commit can cross the code. When a follower takes a lane-domain reset in
 cycle *f* and its leader commits in cycles *f* - 1 to *f* + 3, the commit
@@ -1852,7 +1905,10 @@ reach a block in REFILL (``relock-short``).
 The model leaves out DRAIN, IDLE and rate changes, a flush of both blocks
 from IDLE, the fill rule and the credit loop, skew between the lanes of one
 block, and the depth of the lane command pipeline, because rows and
-commands pass it together. Without DRAIN it also leaves out the rule that a
+commands pass it together. To the partner, the rejoin of a block that arms
+after the partner has refilled is a relock of one block alone with the code,
+which the model covers. The rejoining block has no stream, marks or decision
+of its own at that point. Without DRAIN it also leaves out the rule that a
 lane-domain reset in DRAIN sends no code. At 128b/130b it generates every
 gap between sets, with up to two flushes. At 8b/10b the run without flushes
 leaves out gaps of 26 to G - 9 symbols (6.5 to 10 rows), and the run with
@@ -2211,7 +2267,7 @@ After a reversal the latency therefore misses the pass mark of 40 ns for
 ``latency_reversal_ns``, by up to 1.3 ns. The ``latency_reversal`` run, a
 block alone, reads 8 rows at the start of an interval and 40.62 ns, above
 40 ns for up to 4.01 us at four of its eight start phases (``make
-bench-eco3-misses``). No run holds a pair through a reversal, and a follower
+bench-eco4-misses``). No run holds a pair through a reversal, and a follower
 that starts above its leader, as in ``pair_ahead``, adds its extra rows to
 that figure. The requirement's limit holds at the watermark, where the
 latency is 36.4 ns. After REFILL the fill settles about a row above the
@@ -2573,15 +2629,23 @@ length. Each run prints its figures as ``FIGURE name value``.
        and a write of 1 clears it, and a block alone does not relock on the
        code
    * - ``pair_ahead``, ``pair_behind``, ``pair_back_to_back``,
-       ``pair_spacing``, ``pair_flush``, ``pair_relock`` (release 1.1)
+       ``pair_spacing``, ``pair_flush`` (release 1.1)
      - Two blocks, leader and follower, on the same PHY clocks in the pair
        bench ``cobh_rtm_pair_tb``: the follower 6.3 ns ahead, or 10 ns
        behind with a drift that removes on every set, sets back to back at
-       5 GT/s, sets 20 to 68 words apart, one lane of one block reset in
-       mid-traffic, and a relock of the follower a marker later
+       5 GT/s, sets 20 to 68 words apart, and one lane of one block reset in
+       mid-traffic
      - Both blocks edit the same sets with the same sign on every lane, only
        eligible sets, with SKP_COUNT agreeing with the transmitters, a least
        number of edits, and edits on consecutive sets where the run asks
+   * - ``pair_relock`` (release 1.1)
+     - Two blocks in the pair bench at 5 GT/s. The link goes through
+       electrical idle and trains again, with the follower's receivers
+       reporting idle until the first marker has passed
+     - The follower rejoins its partner, both blocks send the relock code
+       once, and both forward the link from the same marker (the same step
+       and the same first SKP set). Both blocks then edit the same sets with
+       the same sign on every lane, and ERRORS.skp_unmatched stays 0
    * - ``pair_lead_relock``, ``pair_follow_relock``
      - Two blocks in the pair bench at 32 GT/s, a lane-domain reset of one
        lane of the leader, or of the follower, in mid-traffic, then 30 SKP
@@ -2593,6 +2657,17 @@ length. Each run prints its figures as ``FIGURE name value``.
        the same sets with the same sign after the relock, and
        ERRORS.skp_late and ERRORS.skp_unmatched stay 0. The run reports the
        lowest fill of each block and their mean difference
+   * - ``pair_wake_leader_first``, ``pair_wake_follower_first`` (release 1.4)
+     - Two blocks in the pair bench at 32 GT/s with RELOCK_TIMEOUT 0x2000.
+       The ports ask for 16 GT/s and enter electrical idle while the other
+       direction's blocks hold back drain_done, then leave it at 16 GT/s.
+       The other direction's blocks show drain_done with target 16 GT/s
+       from cycle x on, and ``rx_idle`` of the leader's lanes, or of the
+       follower's, falls in cycle x + d and the partner's 3 ns later, for
+       d from -6 to 6. They fail on release 1.3 (design review, row E12)
+     - Each wake leaves all sixteen lanes forwarding from the same marker,
+       the two blocks start within the supported offset at 16 GT/s, and no
+       traffic error is set in the 1.5 us that follow
    * - ``idle_rate``
      - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
        every rate
@@ -2637,8 +2712,25 @@ length. Each run prints its figures as ``FIGURE name value``.
        fails on release 1.2
      - Every later set takes the same edit on all eight lanes, at least half
        of them an edit, and leaves all lanes within three transmit words.
-       Only that lane reports symbol_error, every lane stays locked, no
-       FIFO overflows or runs empty and the streams match
+       Every lane sends each set at the same stream offset from lane 0 (lane
+       1 where lane 0 is damaged) as before the damaged set. Only that lane
+       reports symbol_error, every lane stays locked, no FIFO overflows or
+       runs empty and the streams match
+   * - ``skp_lengths_rx_fast``, ``skp_lengths_rx_slow`` (release 1.4)
+     - A block alone at 5 GT/s with ``rx_clk`` 300 ppm fast and ``tx_clk``
+       300 ppm slow, or the opposite with the watermark raised 3 rows over
+       the fill, SKP ordered sets 1,364 symbols apart. The rx fast cases
+       whose other sets carry 5 SKP symbols lower the watermark 3 rows under
+       the fill. Twenty cases, each on a fresh stream: one line bit flipped
+       in the COM or in one SKP symbol of a set of 1 to 5 SKP symbols, on one
+       lane (lane 0 in nine of them), with the sets starting at each symbol
+       of the word and the other sets carrying 2 to 5 SKP symbols. It fails
+       on release 1.3
+     - The damaged set and every later set take the same edit on all eight
+       lanes, or none, and every lane keeps its stream offset from the
+       reference lane through the damaged set. Only that lane reports
+       symbol_error, every lane stays locked and no FIFO overflows or runs
+       empty
    * - ``lane_lost_5``, ``lane_lost_32``
      - L0 data at 5 or 32 GT/s with ``tx_clk`` 300 ppm slow. Lane 2 (5 GT/s)
        or lane 5 (32 GT/s) receives zeros for 40 or 98 words and then its
@@ -2682,7 +2774,7 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Power-on with every clock running and every reset asserted for
        100 ns. RELOCK_TIMEOUT is written to 0x1000 at once, and TS1 at
        2.5 GT/s arrive on lanes 0 to 6 while lane 7 stays in electrical
-       idle. ``make bench-eco3-power-on`` builds the bench with random
+       idle. ``make bench-eco4-power-on`` builds the bench with random
        initial values and runs it for seeds 1 to 30. It fails on release
        1.2 in 5 of the 30 power-on states
      - Lane 7 is out of the active mask in every read of STATE that starts
@@ -2734,6 +2826,21 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Lanes 1 to 7 end their streams with their whole EIOS and raise
        ``tx_idle`` with less than a word of zeros after it, ERRORS shows no
        underrun on them, and the next training forwards on all eight lanes
+   * - ``eios_broken_lane`` (release 1.4)
+     - L0 at 2.5, 5, 8, 16 and 32 GT/s, then EIOS and electrical idle, after
+       data and after TS1 that ask for the next rate. Lane 0's EIOS has one
+       line bit flipped in symbol 0 (its COM at 8b/10b), and every
+       ``rx_idle`` rises 1 us after the line goes idle at 8b/10b and 300 ns
+       after at 128b/130b. It fails on release 1.3
+     - Every lane forwards its stream up to and including its EIOS, lane 0's
+       with the flipped bit at 128b/130b and any code in place of the broken
+       COM at 8b/10b, and raises ``tx_idle`` with less than a word of zeros
+       after it. ERRORS shows no overflow or underrun
+   * - ``eios_broken_early_idle`` (release 1.4)
+     - 32 GT/s, with the EIOS broken in the same way on lanes 0, 3 and 6 and
+       ``rx_idle`` rising 5 ns, 35 ns, and 5 to 35 ns spread over the lanes
+       both ways after the line goes idle. It fails on release 1.3
+     - As ``eios_broken_lane``
    * - ``rate_hunt_drain_done`` (release 1.3)
      - 2.5 GT/s with RELOCK_TIMEOUT at 2000. The ports ask for 8 GT/s, one
        peer shows no drain_done so the block stays at 2.5 GT/s, and the
@@ -2765,16 +2872,17 @@ at the same step with the streams as sent, and no overflow or underrun may be
 set in the 1.5 us that follow. Each exit from electrical idle gives a
 ``<case>_forward_ns`` figure.
 
-The runs marked release 1.3 are not yet in the sign-off list, and ``make
-bench-eco3`` runs them.
+The runs marked release 1.3 or release 1.4 are not yet in the sign-off list.
+``make bench-eco4`` runs those of the single-block testbench, and ``make
+bench-pair4`` the pair runs.
 
 On release 1.2 the SKP runs of release 1.1 (``skp_cases`` and the pair runs)
 also check that the finder stage leaves every decision on the set that it
 names. In ``pair_flush`` the lane-domain reset of one block now takes the
-other into RELOCK through the relock code, so both blocks refill. In
-``pair_relock`` and in the ``skp_relock`` case the follower arms a marker
-after the leader, and ERRORS.skp_unmatched must stay 0, because the
-follower has made no mark since the leader's relock. Every run but
+other into RELOCK through the relock code, so both blocks refill. In the
+``skp_relock`` case the follower arms a marker after the leader, and
+ERRORS.skp_unmatched must stay 0, because the follower has made no mark
+since the leader's relock. Every run but
 ``skp_unmatched`` ends with that bit at 0.
 
 .. list-table::

@@ -32,3 +32,5 @@ trial-13-lane,rtm_lane,final,24,,2546.0,63.0,122.7,99.1,138.9,0.0,10.9,,0,0.7,ec
 trial-13-top,cobh_rtm,final,24,,1689.6,,86.4,104.1,95.7,0.0,9.6,,0,4.5,eco3-trial-layout
 signoff-13-lane,rtm_lane,final,24,17124,2509.3,62.5,155.4,172.0,115.7,0.0,9.0,,0,5.4,release-1.3
 signoff-13-top,cobh_rtm,final,24,13135,1498.0,,91.4,111.2,109.7,0.0,10.5,,0,8.5,release-1.3
+signoff-14-lane,rtm_lane,final,24,17143,2512.3,62.6,135.7,99.1,100.6,0.0,10.2,,0,3.1,release-1.4
+signoff-14-top,cobh_rtm,final,24,15615,1792.9,,88.6,101.5,96.8,0.0,10.8,,0,15.3,release-1.4

@@ -191,12 +191,33 @@ release 1.3" again: ``rate-x16`` 1,545,264 states in 106 s, ``rate-x8`` 2,929,94
 ``rate-hunt-drained`` and ``rate-quiet`` fail with their messages, as they must. The
 whole target took 14 min 15 s.
 
+Release runs
+------------
+
+Run ``signoff-14r`` started from an empty build folder after CI at commit cdf5981 (the
+sources of 377497a): ``make THREADS=8 gds-rtm_lane views-rtm_lane gds-cobh_rtm handoff``
+and the four pictures rebuilt both levels in 4 min 54 s, and the views and pictures came
+out equal to the committed ones. Each level was then run once with ``--release`` (eight
+jobs), the lane first:
+
+::
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS rtm_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS cobh_rtm: 31 passed; not applicable: frozen, antenna, faults
+
+The lane's run took 48 min and the top's 59 min. Every timing, power, drop and
+coverage figure equals that of ``signoff-14``, and ``record`` found the recorded figures
+of each level within 2 %. At a release the mutant check counts the top-level testbench
+alone: the lane's six survivors of that bench and the top's eight are those listed
+above. The own checks were not run again on this build, whose views, pictures and sign-off
+figures equal those of ``signoff-14``.
+
 Not checked
 -----------
 
-- Run ``signoff-14`` was made with ``--record``, so ``record`` wrote the figures to
-  ``runs/signoff.csv`` and compared none. No run with ``--release`` was made for release
-  1.4.
 - Of the surviving mutants only the one in the repair of SKP symbols was looked at, and
   no test catches it yet.
 - The peer SKP model was not run again, and the rate model has no pair, so it does not

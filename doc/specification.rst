@@ -489,9 +489,10 @@ then starts after the EIEOS that follows the 32nd FTS or the 64th, so at
 up to 64 FTS fewer. Each port must therefore ask for at least 32 FTS more than
 its receiver needs, or 64 more if the link can run L0s at 8 GT/s. With a
 smaller N_FTS the forwarded stream can hold no FTS. It then starts at the SDS
-(at 32 GT/s, where each EIEOS comes twice, at the second EIEOS before it), and
-the ports leave L0s through Recovery. RELOCK must end within the first 32 FTS (130 ns
-at 32 GT/s, against 17 core cycles at least for RELOCK itself), so
+(at 32 GT/s, where each EIEOS comes twice, at the second EIEOS before it), or
+at 8 GT/s only at the ports' Recovery, and the ports leave L0s through
+Recovery. RELOCK must end within the first 32 FTS (130 ns at 32 GT/s, against
+17 core cycles at least for RELOCK itself), so
 ``rx_idle`` must fall early in the exit. No run of the testbench covers an
 L0s exit.
 

@@ -23,10 +23,10 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_7
 
 # Sources
 # rtl/ and tb/ hold release 1.0 as it was signed off, and every later release is a patched
-# copy of them (eco/eco.mk). Releases 1.3 and 1.4 repair the lane as well as the top, so both
-# levels are laid out from release 1.4's copy, which make lays before synthesis. No patch adds
+# copy of them (eco/eco.mk). Releases 1.3 to 1.5 repair the lane as well as the top, so both
+# levels are laid out from release 1.5's copy, which make lays before synthesis. No patch adds
 # an RTL file.
-RELEASE_SRC := $(BUILD)/eco4/src
+RELEASE_SRC := $(BUILD)/eco5/src
 COMMON_RTL := rtl/common/rtm_pkg.sv $(filter-out rtl/common/rtm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_1_0_LANE := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 RTL_1_0_TOP := $(RTL_1_0_LANE) $(sort $(wildcard rtl/top/*.sv))
@@ -300,9 +300,9 @@ signoff:
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	@! test -f $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or an own check failed"; exit 1; }
 
-# Own checks of release 1.4, with the activity of its own testbench
-own-checks: $(ECO4_CHECK_BENCH)
-	$(MAKE) -k $(OWN_CHECKS) POWER_BENCH=$(ECO4_CHECK_BENCH) POWER_BENCH_FILES="$(ECO4_CHECK_BENCH_FILES)"
+# Own checks of release 1.5, with the activity of its own testbench
+own-checks: $(ECO5_CHECK_BENCH)
+	$(MAKE) -k $(OWN_CHECKS) POWER_BENCH=$(ECO5_CHECK_BENCH) POWER_BENCH_FILES="$(ECO5_CHECK_BENCH_FILES)"
 
 # Own checks on an ECO's layout, its patched RTL and its testbench: $(call eco_check_inputs,VAR)
 # An ECO has no placed stage of its own, so the floorplan check reads its final database.

@@ -1,10 +1,10 @@
 {
   "top": "rtm_lane",
   "files": [
-    "build/eco4/src/rtl/common/rtm_pkg.sv",
-    "build/eco4/src/rtl/common/reset_sync.sv",
-    "build/eco4/src/rtl/common/sync_bit.sv",
-    "build/eco4/src/rtl/lane/*.sv"
+    "build/eco5/src/rtl/common/rtm_pkg.sv",
+    "build/eco5/src/rtl/common/reset_sync.sv",
+    "build/eco5/src/rtl/common/sync_bit.sv",
+    "build/eco5/src/rtl/lane/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,15 +44,15 @@
   "bench": {
     "top": "cobh_rtm_tb",
     "files": [
-      "build/eco4/src/rtl/common/clock_gate.sv",
-      "build/eco4/src/rtl/common/sram_64x64.sv",
-      "build/eco4/src/rtl/top/*.sv",
-      "build/eco4/src/tb/rtm_tb_pkg.sv",
-      "build/eco4/src/tb/bench_clock.sv",
-      "build/eco4/src/tb/cobh_rtm_tb.sv",
-      "build/eco4/src/tb/peer_block_model.sv",
-      "build/eco4/src/tb/phy_lane_model.sv",
-      "build/eco4/src/tb/register_host.sv"
+      "build/eco5/src/rtl/common/clock_gate.sv",
+      "build/eco5/src/rtl/common/sram_64x64.sv",
+      "build/eco5/src/rtl/top/*.sv",
+      "build/eco5/src/tb/rtm_tb_pkg.sv",
+      "build/eco5/src/tb/bench_clock.sv",
+      "build/eco5/src/tb/cobh_rtm_tb.sv",
+      "build/eco5/src/tb/peer_block_model.sv",
+      "build/eco5/src/tb/phy_lane_model.sv",
+      "build/eco5/src/tb/register_host.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco4/src/model/lane.py",
+  "model": "build/eco5/src/model/lane.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -30,17 +30,22 @@ ECO2_ISOLATE := 1
 ECO2_PAD_SITES := 1
 ECO2_SPREAD_DENSITY := 0.7
 
-# Releases 1.3 and 1.4 repair the lane as well as the top, so their copies may change the
-# lane's RTL. Both levels are laid out anew from release 1.4's copy in the build's own folders
-# (the Makefile's RELEASE_SRC). Release 1.3's copy is kept for the runs that must fail on it.
+# Releases 1.3 to 1.5 repair the lane as well as the top, so their copies may change the
+# lane's RTL. Both levels are laid out anew from release 1.5's copy in the build's own folders
+# (the Makefile's RELEASE_SRC). The copies of releases 1.3 and 1.4 are kept for the runs that
+# must fail on them.
 ECO3_SRC := $(BUILD)/eco3/src
 ECO3_PATCHES := $(strip $(ECO2_PATCHES) $(sort $(wildcard eco/release-1.3/*.patch)))
 ECO3_LANE_CHANGES := 1
 
-ECO4_SRC := $(RELEASE_SRC)
-ECO4_DIR := $(BUILD)/cobh_rtm
+ECO4_SRC := $(BUILD)/eco4/src
 ECO4_PATCHES := $(strip $(ECO3_PATCHES) $(sort $(wildcard eco/release-1.4/*.patch)))
 ECO4_LANE_CHANGES := 1
+
+ECO5_SRC := $(RELEASE_SRC)
+ECO5_DIR := $(BUILD)/cobh_rtm
+ECO5_PATCHES := $(strip $(ECO4_PATCHES) $(sort $(wildcard eco/release-1.5/*.patch)))
+ECO5_LANE_CHANGES := 1
 
 # Patched sources of one release: $(call patched_sources,NAME,VAR)
 # Unless VAR_LANE_CHANGES is set, the copy must leave the lane's RTL as released.
@@ -76,6 +81,7 @@ $(eval $(call patched_sources,eco,ECO))
 $(eval $(call patched_sources,eco2,ECO2))
 $(eval $(call patched_sources,eco3,ECO3))
 $(eval $(call patched_sources,eco4,ECO4))
+$(eval $(call patched_sources,eco5,ECO5))
 
 # Runs of the patched testbenches, bench-eco, bench-pair, bench-eco2 and bench-pair2 among
 # them, once the patched copy is laid
@@ -83,6 +89,7 @@ $(eval $(call patched_sources,eco4,ECO4))
 -include $(ECO2_SRC)/tb/eco2_runs.mk
 -include $(or $(ECO3_RUN_SRC),$(ECO3_SRC))/tb/eco3_runs.mk
 -include $(or $(ECO4_RUN_SRC),$(ECO4_SRC))/tb/eco4_runs.mk
+-include $(or $(ECO5_RUN_SRC),$(ECO5_SRC))/tb/eco5_runs.mk
 
 # RTL of a patched copy, read when a recipe runs, as a patch can add a file
 eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
@@ -91,13 +98,17 @@ eco_rtl = $(1)/rtl/common/rtm_pkg.sv \
 ECO_RTL = $(call eco_rtl,$(ECO_SRC))
 ECO2_RTL = $(call eco_rtl,$(ECO2_SRC))
 ECO3_RTL = $(call eco_rtl,$(ECO3_SRC))
-ECO4_RTL = $(TOP_RTL)
+ECO4_RTL = $(call eco_rtl,$(ECO4_SRC))
+ECO5_RTL = $(TOP_RTL)
 
-# Files of the copies of releases 1.3 and 1.4, which the build reads by name
+# Files of the copies of releases 1.3 to 1.5, which the build reads by name
 $(addprefix $(ECO3_SRC)/,$(ECO_TREE_FILES)): $(ECO3_SRC)/applied
 	@test -f $@
 
 $(addprefix $(ECO4_SRC)/,$(ECO_TREE_FILES) tb/eco4_runs.mk): $(ECO4_SRC)/applied
+	@test -f $@
+
+$(addprefix $(ECO5_SRC)/,$(ECO_TREE_FILES) tb/eco5_runs.mk): $(ECO5_SRC)/applied
 	@test -f $@
 
 # Netlists wait on the patched copy, and release 1.2's on the content of its RTL alone
@@ -115,13 +126,13 @@ ECO_CHECK_BENCH := $(BUILD)/eco/tb/verilator/$(BENCH_TOP)
 ECO_CHECK_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO2_CHECK_BENCH := $(BUILD)/eco2/tb/verilator/$(BENCH_TOP)
 ECO2_CHECK_BENCH_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
-ECO4_CHECK_BENCH := $(BUILD)/eco4/tb/verilator/$(BENCH_TOP)
-ECO4_CHECK_BENCH_FILES := $(addprefix $(ECO4_SRC)/,$(BENCH_FILES))
+ECO5_CHECK_BENCH := $(BUILD)/eco5/tb/verilator/$(BENCH_TOP)
+ECO5_CHECK_BENCH_FILES := $(addprefix $(ECO5_SRC)/,$(BENCH_FILES))
 
-$(ECO4_CHECK_BENCH): $(ECO4_SRC)/applied
+$(ECO5_CHECK_BENCH): $(ECO5_SRC)/applied
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) \
-	  $(ECO4_RTL) $(patsubst models/%,$(ECO4_SRC)/models/%,$(BENCH_MODELS)) $(ECO4_CHECK_BENCH_FILES) \
+	  $(ECO5_RTL) $(patsubst models/%,$(ECO5_SRC)/models/%,$(BENCH_MODELS)) $(ECO5_CHECK_BENCH_FILES) \
 	  > $(@D)/../verilator.log 2>&1 || (grep "%Error" $(@D)/../verilator.log | head -20; exit 1)
 
 # Folder in which cobh_rtm is an ECO's layout and rtm_lane the released lane
@@ -130,7 +141,7 @@ $(ECO4_CHECK_BENCH): $(ECO4_SRC)/applied
 # Release 1.3's levels are the build's own, so it needs no such folder.
 ECO_LEVELS := $(BUILD)/eco/levels
 ECO2_LEVELS := $(BUILD)/eco2/levels
-ECO4_LEVELS := $(BUILD)
+ECO5_LEVELS := $(BUILD)
 
 # $(call eco_levels,VAR)
 eco_levels = $(if $(filter-out $(BUILD),$($(1)_LEVELS)),mkdir -p $($(1)_LEVELS) && \

@@ -14,7 +14,7 @@ KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
 
 # Release 1.3 hands off both levels as laid out anew from its patched copy.
-HANDOFF_RAW := $(ECO4_DIR)/views
+HANDOFF_RAW := $(ECO5_DIR)/views
 
 TOP_VIEWS := $(HANDOFF)/cobh_rtm.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cobh_rtm_$(corner).lib)
 LANE_HANDOFF_VIEWS := $(HANDOFF)/rtm_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rtm_lane_$(corner).lib)
@@ -26,10 +26,10 @@ HANDOFF_FILES := $(TOP_VIEWS) $(LANE_HANDOFF_VIEWS) \
 
 handoff: $(HANDOFF)/MANIFEST
 
-HANDOFF_SOURCES := "cobh_rtm: release 1.4 ($(ECO4_DIR)), patches $(or $(notdir $(ECO4_PATCHES)),none)" \
-  "rtm_lane: release 1.4 partition ($(BUILD)/rtm_lane), patches $(or $(notdir $(ECO4_PATCHES)),none)"
+HANDOFF_SOURCES := "cobh_rtm: release 1.5 ($(ECO5_DIR)), patches $(or $(notdir $(ECO5_PATCHES)),none)" \
+  "rtm_lane: release 1.5 partition ($(BUILD)/rtm_lane), patches $(or $(notdir $(ECO5_PATCHES)),none)"
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO4_SRC)/applied
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/write_manifest.tcl $(ECO5_SRC)/applied
 	tclsh scripts/write_manifest.tcl $(HANDOFF) $(HANDOFF_SOURCES) > $@.new
 	mv $@.new $@
 	cat $@
@@ -66,7 +66,7 @@ endef
 
 $(eval $(call top_views,ECO))
 $(eval $(call top_views,ECO2))
-$(eval $(call top_views,ECO4))
+$(eval $(call top_views,ECO5))
 
 # Generated views and constraints
 # The writer's own first line names the tool and its build, so it is replaced by a line that
@@ -100,7 +100,7 @@ $(HANDOFF)/cobh_rtm_%.sdc: $(HANDOFF_RAW)/cobh_rtm_%.sdc
 
 # Layout, netlists and parasitics of both levels
 # The kit has one set of extraction rules, so the one SPEF of each level serves every corner.
-HANDOFF_FROM_cobh_rtm := $(ECO4_DIR)
+HANDOFF_FROM_cobh_rtm := $(ECO5_DIR)
 HANDOFF_FROM_rtm_lane := $(BUILD)/rtm_lane
 
 define handoff_copy

@@ -45,7 +45,7 @@ load_ff = 4.0
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["build/eco4/src/models/fakeregfile_64x64.sv"]
+model = ["build/eco5/src/models/fakeregfile_64x64.sv"]
 
 # Hardened lane partition, eight copies
 [[macro]]
@@ -126,12 +126,12 @@ reason = "no register has a writable bit above bit 26"
 [[extra_bench]]
 top = "cobh_rtm_pair_tb"
 files = [
-  "build/eco4/src/tb/rtm_tb_pkg.sv",
-  "build/eco4/src/tb/bench_clock.sv",
-  "build/eco4/src/tb/phy_lane_model.sv",
-  "build/eco4/src/tb/register_host.sv",
-  "build/eco4/src/tb/peer_block_model.sv",
-  "build/eco4/src/tb/cobh_rtm_pair_tb.sv",
+  "build/eco5/src/tb/rtm_tb_pkg.sv",
+  "build/eco5/src/tb/bench_clock.sv",
+  "build/eco5/src/tb/phy_lane_model.sv",
+  "build/eco5/src/tb/register_host.sv",
+  "build/eco5/src/tb/peer_block_model.sv",
+  "build/eco5/src/tb/cobh_rtm_pair_tb.sv",
 ]
 plusargs = ["+test=pair_ahead", "+test=pair_behind", "+test=pair_back_to_back", "+test=pair_spacing",
   "+test=pair_flush", "+test=pair_relock", "+test=pair_lead_relock", "+test=pair_follow_relock"]

@@ -65,7 +65,7 @@ load_ff = 4.0
 # Lane bench, driving the partition's own ports
 [[extra_bench]]
 top = "rtm_lane_tb"
-files = ["build/eco4/src/tb/rtm_lane_tb.sv"]
+files = ["build/eco5/src/tb/rtm_lane_tb.sv"]
 plusargs = ["+test=rx_reset", "+test=tx_start", "+test=idle_line", "+test=header_hunt",
             "+test=eieos_flush", "+test=eieos_after_relock", "+test=zero_block", "+test=eios_broken_idle",
             "+test=eios_broken_idle_stream", "+test=skp_run_marker", "+test=status_epoch"]
@@ -74,7 +74,7 @@ plusargs = ["+test=rx_reset", "+test=tx_start", "+test=idle_line", "+test=header
 # The partition is tested where it stands, so the bench builds the top around it.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco4/src/models/fakeregfile_64x64.sv"]
+model = ["build/eco5/src/models/fakeregfile_64x64.sv"]
 
 # Scan
 [[inserted]]

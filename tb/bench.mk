@@ -1,8 +1,8 @@
 # Top-level testbench of cobh_rtm
 
 BENCH_TOP := cobh_rtm_tb
-# These rules build release 1.0's testbench on its own RTL. Release 1.4's runs, on its patched
-# copy, are in that copy's tb/eco4_runs.mk (bench-eco4, bench-eco4-signoff and the rest).
+# These rules build release 1.0's testbench on its own RTL. Release 1.5's runs, on its patched
+# copy, are in that copy's tb/eco5_runs.mk (bench-eco5, bench-eco5-signoff and the rest).
 BENCH_RTL := $(RTL_1_0_TOP)
 BENCH_FILES := tb/rtm_tb_pkg.sv tb/bench_clock.sv tb/phy_lane_model.sv tb/register_host.sv \
   tb/peer_block_model.sv tb/cobh_rtm_tb.sv

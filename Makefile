@@ -180,6 +180,16 @@ $(BUILD)/rtm_lane/eco.odb: $(BUILD)/rtm_lane/route.odb $(STAMPS)/lane-edits.sum 
 	LEVEL=rtm_lane FAST_LIBS="$(FAST_LIBS)" $(call layout,eco/lane_edits.tcl,$(BUILD)/rtm_lane/lane_edits.log)
 	grep -E "^(lane edit|worst slack)|DRT-0199" $(BUILD)/rtm_lane/lane_edits.log
 
+# Top edits of release 1.5 on the routed database, after the flow's own repair: no chain
+# branch ends on a synchronizer's first stage
+$(eval $(call content_stamp,top-edits,eco/top_edits.tcl))
+
+$(BUILD)/cobh_rtm/eco.odb: $(BUILD)/cobh_rtm/route.odb $(STAMPS)/top-edits.sum | flow/lib/eco.tcl flow/cobh_rtm/eco.tcl
+	LEVEL=cobh_rtm FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/eco.tcl,$(BUILD)/cobh_rtm/eco.log)
+	grep -E "^(worst slack|Number of violations)|DRT-0199" $(BUILD)/cobh_rtm/eco.log | tail -4
+	LEVEL=cobh_rtm FAST_LIBS="$(FAST_LIBS)" $(call layout,eco/top_edits.tcl,$(BUILD)/cobh_rtm/top_edits.log)
+	grep -E "^(top edit|worst slack)|DRT-0199" $(BUILD)/cobh_rtm/top_edits.log
+
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb | flow/lib/finish.tcl flow/lib/report_latency.tcl
 	LEVEL=$* FAST_LIBS="$(FAST_LIBS)" $(call layout,flow/lib/finish.tcl,$(BUILD)/$*/final.log)
 	cat $(BUILD)/$*/reports/final_summary.rpt

@@ -623,20 +623,27 @@ top-level testbench, given in the specification under "Verification".
        row E9 take. The rate model has no pair and merges REFILL into
        FORWARD, so it cannot find this.
      - medium
-     - Fixed in release 1.4. A paired block notes whether its partner
-       shows relock_done when its flush wait ends. If so, and the partner
-       still shows it once the block's lanes have armed, the block starts
-       RELOCK again with its mask and raises the relock code after a cycle
-       without it, so that the partner relocks and both arm on the same
-       marker. This covers each way in which the blocks can reach REFILL
-       apart: a rate that one block did not take, a longer hunt, a wait
-       lost to false locks, a lock timeout and a late wake. A partner that
-       arms within about 5 cycles before the block's flush ends is not yet
-       seen, and the two can then still arm a marker apart (specification,
-       section "Relock of one block"). The rate model has no pair and does
-       not cover the rule.
+     - Fixed in releases 1.4 and 1.5. A paired block notes whether its
+       partner shows relock_done when its flush wait ends, or has shown it
+       for the match window or more when the block's first lane arms. If
+       so, and the partner still shows it once the block's lanes have
+       armed, the block starts RELOCK again with its mask and raises the
+       relock code after a cycle without it, so that the partner relocks
+       and both arm on the same marker. This covers each way in which the
+       blocks can reach REFILL apart: a rate that one block did not take, a
+       longer hunt, a wait lost to false locks, a lock timeout, a late wake
+       and a receive-domain reset. Markers closer together than the
+       window and the arming spread allow are not told apart, so the two
+       can still arm a marker apart on the doubled EIEOS at 32 GT/s, the
+       last EIEOS of an L0s exit, and at 8b/10b the first TS1 after data
+       and the TS1 behind the next SKP ordered set (specification, section
+       "Rejoin checks"). The rate model has no pair and does not cover the
+       rule.
      - ``pair_wake_leader_first``, ``pair_wake_follower_first`` (release
-       1.4), ``pair_relock``, and the model tests of release 1.4
+       1.4), ``pair_rx_reset_follower``, ``pair_rx_reset_leader``,
+       ``pair_wake_rate_sweep`` (release 1.5), ``pair_relock``, the model
+       tests of releases 1.4 and 1.5, and ``pair_rx_reset_8b10b``, a listed
+       miss
    * - E13
      - At 2.5 or 5 GT/s a lane in FORWARD unlocks on four code errors and
        then meets two SKP ordered sets sent back to back. Their COMs lock it

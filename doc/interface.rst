@@ -102,18 +102,25 @@ four symbols, and symbol *n* is ``data[8n+7:8n]``, symbol 0 first in time.
 At 128b/130b every word of an ordered-set block carries the kind of that
 block, and the words of a data block carry DATA. A block with an invalid
 header carries SKP when its first word is four SKP symbols (0xAA), EIOS when
-it is four EIOS symbols (0x66), and DATA otherwise. At 8b/10b only the word
-that holds the COM of an ordered set carries that set's kind, and every other
-word carries DATA. Ordered sets that do not start on a word boundary are
-normal at 8b/10b, because a SKP edit upstream shifts the symbols that follow
-it.
+it is four EIOS symbols (0x66), and DATA otherwise. At 8b/10b a word in which
+an EIOS starts carries kind EIOS. Any other word that holds the COM of an
+ordered set carries the kind of the first set that starts in it, and every
+other word carries DATA. Ordered sets that do not start on a word boundary
+are normal at 8b/10b, because a SKP edit upstream shifts the symbols that
+follow it.
 
 The receive side takes an EIOS with one symbol broken, so that one line error
-never hides the end of a stream. At 8b/10b a set is an EIOS when IDL follows
-its COM in at least two of the next three symbols. Three IDL behind a symbol
-that is neither COM nor IDL, in a word without a COM, are also an EIOS whose
-COM was broken, and that symbol is written as a COM (K28.5) in a word of kind
-EIOS. At 128b/130b an ordered-set block whose symbols 1 to 3 are EIOS symbols
+never hides the end of a stream. At 8b/10b each COM of a word starts an EIOS
+when IDL follows it in at least two of the next three symbols. Three IDL
+behind a symbol that is neither COM nor IDL are also an EIOS whose COM was
+broken, in any symbol of any word, unless an EIOS already starts at an
+earlier COM of the same word. That symbol is written as a COM (K28.5). An
+8b/10b EIOS ends in the word of its COM when that COM is symbol 0 and the only
+COM of the word, and in the next word otherwise. The receive FIFO writes up
+to that word, and the SKP editor and the top's drain take it as the last
+word of the EIOS.
+
+At 128b/130b an ordered-set block whose symbols 1 to 3 are EIOS symbols
 (0x66) is an EIOS when its symbol 0 is none of the other identifiers (TS1,
 TS2, SKP or 00h). A block is an EIEOS only when its sync header and its first
 seven symbols match the EIEOS of the rate. Any other ordered-set block whose
@@ -123,8 +130,10 @@ The IDLE marker is a word with valid = 1, kind = 7 and every other bit 0. The
 top writes it in place of a lane's slot, and it tells the transmit path to
 finish the stream and raise ``tx_idle``. It never appears on ``rx_word``.
 
-A SKP ordered set is counted once: at 128b/130b by its block-start word, at
-8b/10b by the word that carries kind SKP.
+A SKP ordered set is counted once, at its set start (see "SKP commands"): at
+128b/130b on its block-start word, and at 8b/10b on a SKP symbol after any
+other symbol, whatever kind its word carries. A set that shares its word with
+an EIOS, or follows another set in the same word, is therefore counted too.
 
 Top level: ``cobh_rtm``
 -----------------------
@@ -589,8 +598,10 @@ Two TS1 at 5 GT/s are only
 36 core cycles apart, and gearing 40-bit symbol words out of 32-bit ``rx_clk``
 words moves the arming cycle by up to one ``rx_clk`` period, so lanes that
 armed one TS1 apart could pass the skew check. Ports send SKP ordered sets on
-every lane at once, also while training, so two markers are a whole SKP
-interval apart. SKP, EIOS, FTS and EIEOS are not markers at 8b/10b.
+every lane at once, also while training, so two markers are at least a TS1
+and a SKP ordered set apart (the first TS1 after data and the TS1 behind the
+next SKP ordered set, 20 symbols with a set of three SKP), and in training a
+whole SKP interval apart. SKP, EIOS, FTS and EIEOS are not markers at 8b/10b.
 
 The lane keeps its record of the last SKP ordered set through a flush, so a
 SKP ordered set received before a flush, with no other ordered set after it,
@@ -690,11 +701,11 @@ command is used by that one set, whether or not the set can take the edit.
 At 8b/10b the editor repacks symbols into four-symbol words. When an IDLE
 marker arrives with one to three symbols waiting, the editor fills that word
 with IDL symbols (K28.3) before it writes the marker. It fills the word in
-the same way in the first cycle that brings no word after the word that ends
-an EIOS, because no word follows the EIOS before the marker, and the marker
-then finds nothing to fill. The pad symbols count as added symbols in *e*,
-which leaves the credit adjustment unchanged. The marker itself carries no
-symbols.
+the same way in the first cycle that brings no word after the last word of
+an EIOS (see "Lane word and tag"), because no word follows the EIOS before
+the marker, and the marker then finds nothing to fill. The pad symbols count
+as added symbols in *e*, which leaves the credit adjustment unchanged. The
+marker itself carries no symbols.
 
 Transmit stream and ``tx_idle``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,13 +739,17 @@ Transmit stream and ``tx_idle``
 The transmit stream is the receive stream with only the SKP edits above.
 At 8b/10b it is the same symbol sequence, re-encoded with the transmitter's
 own running disparity, with two exceptions. An EIOS whose COM was broken goes
-out with a whole COM. A symbol in a place where more than half of the block's
-active lanes received COM or SKP is sent as that COM or SKP, except in a row
-that found the top's queue of repaired rows full (see "Cobh-RTM
-specification", section "SKP"). With three or more active lanes, a COM or SKP
-broken by a line error on one lane is therefore sent whole. At 128b/130b the
-blocks are the same, rescrambled with the same LFSR rules, so the forwarded
-bits are unchanged apart from SKP blocks.
+out with a whole COM. A symbol that the top repairs is sent as the COM or SKP
+that won it, by the rules of "Cobh-RTM specification", section "SKP". With
+three or more active lanes a COM or SKP broken by a line error on one lane is
+sent whole. With two, a broken SKP is sent whole, and so is a COM that the
+error turned into a SKP, but a COM turned into another symbol is sent as
+received. A SKP that a line error makes in data is sent on its own
+lane only, and one made in the symbol right after a set's COM or last SKP is
+sent on both lanes, in place of the symbol that followed the set. No symbol
+is repaired in a row that found the top's queue of repaired rows full. At
+128b/130b the blocks are the same, rescrambled with the same LFSR rules, so
+the forwarded bits are unchanged apart from SKP blocks.
 
 Flush
 ~~~~~
@@ -885,15 +900,22 @@ a follower (``skp_leader`` = 0) or a leader with ``skp_paired`` = 1.
   reset send no code unless the block rejoins its partner (next bullet), and
   a block alone never sends it.
 * A paired block rejoins its partner when the ``peer_in`` port that
-  ``CONTROL.partner`` names shows relock_done = 1 in the last cycle of the
-  block's flush wait in RELOCK (the cycle before its ready wait), and still
-  shows it when every active lane has armed within the allowed spread. The
-  block then does not enter REFILL.
-  STATE keeps reading 4, and RELOCK starts again at its lock wait with the
-  active mask unchanged. ``peer_out[6:5]`` shows 00 in the second cycle
-  after the decision and 11 from the third until the block leaves RELOCK,
-  whether the block sent the code before or not, so the partner sees a rise
-  and relocks (next bullet). The lock wait then lasts until that port shows
+  ``CONTROL.partner`` names shows relock_done = 1 in either of two cycles of
+  RELOCK, and still shows it when every active lane has armed within the
+  allowed spread:
+
+  * the last cycle of the block's flush wait (the cycle before its ready
+    wait), or
+  * the cycle in which the sequencer sees the first active lane's
+    ``status[12]`` rise in the ready or arm wait, if the port has then
+    shown relock_done = 1 without a break for the match window M of the
+    rate or more (specification, section "Two blocks of an x16 link").
+
+  The block then does not enter REFILL. STATE keeps reading 4, and RELOCK
+  starts again at its lock wait with the active mask unchanged.
+  ``peer_out[6:5]`` shows 00 in the second cycle after the decision and 11
+  from the third until the block leaves RELOCK, whether the block sent the
+  code before or not, so the partner sees a rise and relocks (next bullet). The lock wait then lasts until that port shows
   relock_done = 0, or until RELOCK_TIMEOUT. A block that was sending the
   code already rejoins only if that port has shown relock_done = 0 since the
   code rose.
@@ -1335,9 +1357,12 @@ ordered sets alone never restart it.
 
 In a paired block a lane-domain reset in REFILL or FORWARD also sends the
 relock code, which restarts the partner in the same way (see "Relock
-code"). A reset in DRAIN sends no code, because a partner still in FORWARD
-would drop the end of its stream, its EIOS, and both blocks restart from
-IDLE after a drain anyway. A core reset sends no code, because ``peer_out``
+code"). After a receive-domain reset the partner's lanes, which stay locked,
+arm a marker before the reset lane's block, so each such reset in a pair
+also costs one rejoin (specification, section "Relock of one block"). A
+reset in DRAIN sends no code, because a partner still in FORWARD would drop
+the end of its stream, its EIOS, and both blocks restart from IDLE after a
+drain anyway. A core reset sends no code, because ``peer_out``
 is 0 while it is asserted, so you must assert ``core_rst_n`` of the two
 blocks of an x16 link together.
 
@@ -1415,15 +1440,23 @@ Where requests meet
        flush wait
      - The block rejoins once its lanes have armed, if the partner still
        shows relock_done (see "Relock code").
-   * - The partner's relock_done falls between the end of a paired block's
-       flush wait and the cycle in which its lanes have all armed
+   * - The partner's relock_done = 1 for the match window or more in the
+       cycle in which a paired block's first active lane arms
+     - The block rejoins once its lanes have armed, if the partner still
+       shows relock_done.
+   * - The partner's relock_done rises after a paired block's flush wait
+       has ended, less than the match window before the block's first
+       active lane arms
+     - Taken as the same marker. The block enters REFILL without the code.
+   * - The partner's relock_done = 0 in the cycle in which a paired
+       block's lanes have all armed, after either check found it
      - The block enters REFILL without the code.
    * - A lane-domain reset in the cycle in which a paired block's lanes have
        all armed and it would rejoin
      - The block restarts RELOCK for the reset with all lanes active and
        makes no rejoin in that cycle. It sends the code only if it was
-       sending it before, and it rejoins after its next flush wait if the
-       partner still shows relock_done then.
+       sending it before, and in the restarted RELOCK it rejoins if either
+       check finds the partner's relock_done again.
    * - A flush and a pop in flight
      - Pops sampled while the flush is held are ignored. A pop issued up to
        two cycles before the flush can still return a word on ``rx_word``.

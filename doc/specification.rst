@@ -142,8 +142,8 @@ Top
      - buffer gate
      - Five ``sram_64x64`` wrappers form 64 rows of 320 bits. SRAM *j* holds
        row bits 64j+63 to 64j, and lane *k* holds bits 40k+39 to 40k. At
-       8b/10b a COM or SKP symbol that a minority of the active lanes
-       received in error is repaired as the row is read (see "SKP").
+       8b/10b a COM or SKP symbol that a line error changed on some of the
+       active lanes is repaired as the row is read (see "SKP").
    * - Lane boundary (eight)
      - lane gate
      - The top's flops next to each lane, the pop counter and the lane's
@@ -498,7 +498,9 @@ L0s exit.
 
 In DRAIN the sequencer keeps popping until the last word of the EIOS of the
 lowest active lane is in the buffer, because the PHY can raise ``rx_idle``
-before the EIOS has crossed the receive path. Without an EIOS, pops stop once
+before the EIOS has crossed the receive path. At 8b/10b that is the word of
+the EIOS's COM or the word after it, by the rule of "Cobh-RTM interfaces",
+section "Lane word and tag". Without an EIOS, pops stop once
 no row has been written for 16 core cycles at 128b/130b or 48 at 8b/10b. It
 then reads out the remaining rows and writes the IDLE marker into every
 active lane's next slot, which costs one credit like a word. It waits for all
@@ -658,9 +660,10 @@ and the other receive FIFOs rise to 12 words at most, so no lane overflows or
 runs empty. The last active lane never leaves, so the mask is never
 empty, and an EIOS or ``rx_idle`` on the lane before it leaves clears the
 mark. The wait keeps a lane whose EIOS is on its way. An EIOS with one symbol
-broken by a line error still sets ``status[1]`` (see "Cobh-RTM interfaces",
-section "Lane word and tag"), so such a lane ends its stream at its EIOS and
-is never taken for a lost line. At 8b/10b the aligner drops lock on the code
+broken by a line error, and one that shares its receive word with a SKP
+ordered set, still sets ``status[1]`` (see "Cobh-RTM interfaces", section
+"Lane word and tag"), so such a lane ends its stream at its EIOS and is never
+taken for a lost line. At 8b/10b the aligner drops lock on the code
 errors behind an EIOS up to one receive word before the EIOS reaches
 ``status[1]`` (16 core cycles at 2.5 GT/s), or two symbols earlier still (9
 core cycles) when the COM's error and a disparity error behind it count
@@ -705,7 +708,7 @@ Rate handshake model
 The rate handshake between the blocks (drain_done and target_rate on the peer
 word) and the rate hunt are checked by a Murphi model, ``model/rate_peer.m``,
 which the sources carry from release 1.3 on.
-``make model MODEL_SOURCE=build/eco4/src/model/rate_peer.m`` runs its
+``make model MODEL_SOURCE=build/eco5/src/model/rate_peer.m`` runs its
 configurations into a folder of their own, with the same rules as the peer
 SKP model (see "Peer SKP model"): a configuration that passes runs on four
 threads and one that must fail on one thread, each for five minutes at most.
@@ -884,28 +887,62 @@ the eight lanes of a block.
 
 At 8b/10b every active lane carries its COM and SKP symbols in the same
 places, because the ports send ordered sets on all lanes at once and the lanes
-are level in the buffer. A symbol that a line error changed on a minority of
-the active lanes is therefore repaired in the top. In the cycle after a row is
+are level in the buffer. A COM or SKP that a line error changed on some of the
+active lanes is therefore repaired in the top. In the cycle after a row is
 written, the buffer counts for each symbol the valid words of the active lanes
-that hold COM there and those that hold SKP there. When more than half hold
-one of them, every other valid word of the row gets that symbol, with its K
-flag, as the row is read. The lanes and the top's count then see the same SKP
-ordered sets, so a set with its COM or any SKP broken on one lane, the
-reference lane included, is edited alike on every lane. Rows that need a
-repair wait in a queue of two entries until they are read, and a row that
-finds the queue full is sent as received. Two active lanes cannot outvote
-each other, so a repair needs three or more. The forwarded symbol is the
-majority's, not the damaged one, and the word's kind stays as the lane found
-it.
+(the voting lanes) that hold COM there and those that hold SKP there. A
+symbol is repaired to COM or SKP by these rules:
+
+* COM wins when more than half of the voting lanes hold it, or when exactly
+  half hold it and all the others hold SKP. With the lane's decoder one
+  flipped line bit can turn a COM into a SKP (the last bit of K28.5
+  0011111010 gives K28.0 with a disparity error), but never a SKP into a
+  COM.
+* SKP wins when more than half of the voting lanes hold it, or when exactly
+  half hold it, none holds COM, and every voting lane held COM or SKP in the
+  symbol before. For symbol 0 that is symbol 3 of the last row written, kept
+  in one flop, which the buffer's clear in a flush and an IDLE marker
+  reset.
+
+Every other valid word of the row gets the winning symbol, with its K flag, as
+the row is read. The lanes and the top's count then see the same SKP ordered
+sets, so a set with its COM or any SKP broken on one lane, the reference lane
+included, is edited alike on every lane. The forwarded symbol is the winner,
+not the damaged one, and the word's kind stays as the lane found it.
+
+One line error on a link of two active lanes splits a symbol evenly, and the
+rules decide such a split toward the set. A SKP that a line error makes in
+data has a data symbol before it, so it is not copied and stays on its own
+lane, which then counts one set more (below). A SKP that a line error makes
+in the symbol right after a set's COM or last SKP is copied to the other
+lane, where the symbol that it replaces is lost too (for example the first
+IDL of an EIOS, a field of a TS1 or a data symbol). Both lanes then carry the
+same set, one SKP longer, so the set lengths and the edits stay equal.
+
+Rows that need a repair wait in a queue of two entries until they are read.
+Every written row is copied into the free entry, and only a row that needs a
+repair keeps it, so the wide OR of the repair masks drives the write pointer
+alone. The repair leaves these cases as received:
+
+* COM against a symbol other than SKP in an even split. The COM starts no set
+  (see "Set starts"), so the lanes still edit the set alike, but the damaged
+  COM is forwarded as it came.
+* Splits that two or more line errors in one symbol leave without a winner,
+  for example 2 SKP, 1 COM and 1 other symbol on four active lanes.
+* A row that finds the queue full.
+
+The write side still finds eligible sets and threshold rows in the reference
+lane's symbols as received (see "Set starts").
 
 A line error can still hide a set from a lane or make it see one more where
-no repair is made (128b/130b, fewer than three active lanes, or a third
-damaged row in the buffer), and the lane's count bit then differs from the
-top's. The lane takes the top's count bit once the two have differed at two
-rows without an edit in a row, so every later command names the same set in
-every lane. It does not take it at the first such row, because a line error
-in the COM or the first SKP of a set can move the start across a word
-boundary, and the lane then counts the set a row before or after the top.
+no repair is made (128b/130b, a split that the rules leave, a SKP made in
+data, or a row that found the queue full), and the lane's count bit then
+differs from the top's. The lane takes the top's count bit once the two have
+differed at two rows without an edit in a row, so every later command names
+the same set in every lane. It does not take it at the first such row,
+because a line error in the COM or the first SKP of a set can move the start
+across a word boundary, and the lane then counts the set a row before or
+after the top.
 
 At 128b/130b a line error in a SKP ordered set leaves the set in place. A
 block with an invalid sync header whose first word is four SKP symbols (0xAA)
@@ -1319,27 +1356,36 @@ from IDLE after a drain anyway.
 The two blocks leave IDLE and hunt for the link's rate each on its own. One
 block can relock at a rate that its partner did not take and hunt, lose a
 wait to lanes locked on a false boundary at a wrong rate, run a lock wait to
-its timeout, or see its line wake after its partner has armed. Its partner
-then refills first and forwards from an earlier marker. A paired block
-therefore notes whether its partner's word shows relock_done when its own
-flush wait (the flush that opens the second wait of RELOCK) ends. If it does,
-the partner has armed on a marker that the block's lanes could not take.
-Once all its active lanes have armed within the allowed spread, and the
-partner still shows relock_done, the block does not enter REFILL. It starts
-RELOCK again at the lock wait with its active mask, drives no code for one
-cycle and then sends the code until it leaves RELOCK, so the partner sees it
-rise also when the block was sending it already. The partner relocks on the
-rise as above. The block's lock wait lasts until the partner's word shows
-relock_done = 0. Both flushes then start in the same cycle, and the partner
-is still in RELOCK when the block's flush ends, so the two refill together. A
-block that already sends the code rejoins only after its partner's word has
-shown relock_done = 0 since the code rose, so a partner that never relocks
-costs one rejoin at most. The block keeps its mask because a lane that never
-locks would otherwise cost it the lock timeout again and bring it back to the
-same case. A partner that arms within about 5 cycles before the block's flush
-ends is not yet seen, and after a rejoin each flush ends on its own block's
-lanes, so in either case the two can still arm one marker apart, as they can
-in a relock through a lane-domain reset.
+its timeout, or see its line wake after its partner has armed. After a
+receive-domain reset the reset lane must lock again, while the partner's
+lanes stay locked through the partner's relock. In each case the partner can
+arm on an earlier marker, refill first and forward. A paired block therefore
+looks for its partner's relock_done at two points of RELOCK:
+
+* in the last cycle of its flush wait (the flush that opens the second wait
+  of RELOCK), and
+* in the cycle in which the first of its active lanes arms in the ready or
+  arm wait, where relock_done counts only when it has shown for the match
+  window M or more (see "Two blocks of an x16 link").
+
+If either check finds the partner ahead, and the partner still shows
+relock_done once all the block's active lanes have armed within the allowed
+spread, the block does not enter REFILL. It starts RELOCK again at the lock
+wait with its active mask, drives no code for one cycle and then sends the
+code until it leaves RELOCK, so the partner sees it rise also when the block
+was sending it already. The partner relocks on the rise as above. The
+block's lock wait lasts until the partner's word shows relock_done = 0. Both
+flushes then start in the same cycle, and the partner is still in RELOCK when
+the block's flush ends, so the two refill together. A block that already
+sends the code rejoins only after its partner's word has shown relock_done =
+0 since the code rose, so a partner that never relocks costs one rejoin at
+most. The block keeps its mask because a lane that never locks would
+otherwise cost it the lock timeout again and bring it back to the same case.
+
+A receive-domain reset of one lane in a pair costs one rejoin, because the
+reset lane's block arms a marker after its partner (see "Rejoin checks"). At
+32 GT/s the partner forwards about 150 core cycles of training before it
+relocks, and both blocks refill one EIEOS interval later.
 
 A commit can cross the code. When a follower takes a lane-domain reset in
 cycle *f* and its leader commits in cycles *f* - 1 to *f* + 3, the commit
@@ -1381,6 +1427,104 @@ each of which adds about 1 ns of latency, and its stream lies further from
 the leader's than the 4 rows of fill difference that the offset table
 allows. Release 1.1 had no code, and a block that relocked alone restarted
 far above the watermark (design review, row E1).
+
+Rejoin checks
+^^^^^^^^^^^^^
+
+The flush-end check alone misses a partner that arms shortly before the
+flush ends. The partner's relock_done reaches the block's sequencer 4 cycles
+after the partner's last lane arms at the earliest: one cycle into the
+all-armed flag, one into REFILL and two of peer latency. At 128b/130b a lane
+restarted by a receive-domain reset locks on the EIEOS just before the
+partner's marker, so its block's flush always ends in that gap, after the
+marker has passed its lanes but before the partner's REFILL is visible. A
+wake can fall into the gap by chance.
+
+The check at the first arm tells the markers apart by time. Let X be the
+largest spread, in core cycles, over which the sixteen lanes of a pair can
+arm on one marker as seen by the sequencers: the largest skew that can pass
+the arming check (see "Lane skew"), one ``rx_clk`` period of gearing and one
+cycle of synchronizer, rounded up. Let I be the usual time between two
+markers, 33 blocks at 128b/130b (an EIEOS and 32 TS1 of training) and a SKP
+interval at 8b/10b (1,180 symbols or more). Let D be any further wait of the
+partner's sequencer between its last lane's arm and REFILL, a few cycles at
+most.
+
+* On the same marker the check never fires. The block's first lane arms at
+  most X cycles after the partner's last lane, so the partner's relock_done
+  has shown for at most X - 4 cycles, which is less than M at every rate.
+* On an earlier marker the check always fires. When the partner arms on one
+  marker and the block on the next, the block's first lane arms at least
+  I - X cycles after the partner's last lane, and relock_done has shown for
+  at least I - X - 4 - D cycles. That is M or more for any D up to the last
+  column below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Largest skew that can pass
+     - X
+     - X - 4
+     - M
+     - I
+     - Largest D
+   * - 32 GT/s
+     - 6.3 ns
+     - 10
+     - 6
+     - 24
+     - 150.8 (134 ns)
+     - 112
+   * - 16 GT/s
+     - 10.9 ns
+     - 16
+     - 12
+     - 48
+     - 301.7 (268 ns)
+     - 233
+   * - 8 GT/s
+     - 16.4 ns
+     - 24
+     - 20
+     - 96
+     - 603.3 (536 ns)
+     - 479
+   * - 5 GT/s
+     - 36.6 ns
+     - 50
+     - 46
+     - 160
+     - 2,655 (2.36 us)
+     - 2,441
+   * - 2.5 GT/s
+     - 43.0 ns
+     - 64
+     - 60
+     - 160
+     - 5,310 (4.72 us)
+     - 5,082
+
+Three cases remain:
+
+* When a rejoin's two flushes end on either side of a marker, the later
+  block's first arm finds the same window and it rejoins again. The flushes
+  of that second rejoin end within about 30 cycles of the marker just taken,
+  far from the next one, so it does not repeat.
+* When it is the partner that arms on the later marker, the partner makes
+  the same check at its own first arm.
+* The flush-end check still catches markers that are too close together for
+  the check at the first arm, when it sees them. At worst it costs one rejoin
+  that was not needed, and that rejoin cannot repeat, because the partner is
+  in RELOCK at the next flush end.
+
+Markers closer together than about M + X + 4 + D cycles cannot be told apart
+by time, so the two blocks can still arm one marker apart when the partner
+takes the first of two such markers and the block the second. These are the
+doubled EIEOS at 32 GT/s (one block apart), the last EIEOS of an L0s exit,
+and at 8b/10b the first TS1 after data and the TS1 behind the next SKP
+ordered set, 20 symbols apart with a set of three SKP. ``pair_rx_reset_8b10b`` meets the last case
+in 1 of its 16 relocks, a listed miss (see "Verification").
 
 Peer SKP model
 ~~~~~~~~~~~~~~
@@ -2268,7 +2412,7 @@ After a reversal the latency therefore misses the pass mark of 40 ns for
 ``latency_reversal_ns``, by up to 1.3 ns. The ``latency_reversal`` run, a
 block alone, reads 8 rows at the start of an interval and 40.62 ns, above
 40 ns for up to 4.01 us at four of its eight start phases (``make
-bench-eco4-misses``). No run holds a pair through a reversal, and a follower
+bench-eco5-misses``). No run holds a pair through a reversal, and a follower
 that starts above its leader, as in ``pair_ahead``, adds its extra rows to
 that figure. The requirement's limit holds at the watermark, where the
 latency is 36.4 ns. After REFILL the fill settles about a row above the
@@ -2669,6 +2813,39 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Each wake leaves all sixteen lanes forwarding from the same marker,
        the two blocks start within the supported offset at 16 GT/s, and no
        traffic error is set in the 1.5 us that follow
+   * - ``pair_rx_reset_follower``, ``pair_rx_reset_leader`` (release 1.5)
+     - Two blocks in the pair bench at 32 GT/s, the reset block's stream
+       4 ns behind its partner's and ``tx_clk`` 3,000 ppm slow. Ten times,
+       ``rx_rst_n`` of one lane of the follower, or of the leader, is held
+       for three ``rx_clk`` cycles in FORWARD, at four phases of the clock
+       and on lanes 4, 7, 2, 5, 0, 3, 6, 1, 4 and 7. The ports retrain with
+       an EIEOS before every 32 TS1, the first after 0 to 29 TS1. They fail
+       on release 1.4
+     - After each reset all sixteen lanes forward from the same marker.
+       Through the 1 us of traffic that follows, every SKP set carries the
+       same edit on all sixteen lanes, no traffic error is set, both blocks
+       stay in FORWARD and no lane starts a new stream
+   * - ``pair_rx_reset_8b10b`` (release 1.5)
+     - The same at 2.5 GT/s in sixteen relocks, alternately in the leader
+       and the follower, with the follower 6 ns behind and ``tx_clk``
+       3,000 ppm fast. The ports retrain with a SKP ordered set after every
+       35 TS1, the first after 0 to 34 TS1, so the first TS1 after data is a
+       marker too. It fails on release 1.5 in 1 of the 16 relocks, where the
+       markers of the two blocks are a TS1 and a SKP ordered set apart (see
+       "Rejoin checks"), and is a listed miss
+     - As ``pair_rx_reset_follower``, with 3 us of traffic
+   * - ``pair_wake_rate_sweep`` (release 1.5)
+     - Two blocks in the pair bench with RELOCK_TIMEOUT 0x2000, the
+       follower's stream 8 ns behind the leader's. Forty times, both blocks
+       wait in IDLE at 32 GT/s with target 16 GT/s while the line leaves
+       electrical idle at 16 GT/s with ``rx_idle`` held. The other
+       direction's blocks then show drain_done, both blocks change rate in
+       IDLE, and ``rx_idle`` of all sixteen lanes falls 40 + 8p core cycles
+       after the next EIEOS on lane 0, for p from 0 to 39, which spans more
+       than an EIEOS interval. It fails on release 1.4
+     - Each wake leaves all sixteen lanes forwarding from the same marker,
+       and through the 600 ns of traffic that follows every SKP set carries
+       the same edit on all sixteen lanes and no traffic error is set
    * - ``idle_rate``
      - EIOS and ``rx_idle`` entry, clocks stopped, rate changes both ways at
        every rate
@@ -2732,6 +2909,34 @@ length. Each run prints its figures as ``FIGURE name value``.
        reference lane through the damaged set. Only that lane reports
        symbol_error, every lane stays locked and no FIFO overflows or runs
        empty
+   * - ``skp_line_error_x2_slow`` (release 1.5)
+     - A block alone on an x2 link, lanes 0 and 1, with lanes 2 to 7 in
+       electrical idle for good and RELOCK_TIMEOUT 0x2000, at 5 GT/s with
+       ``rx_clk`` 300 ppm slow and ``tx_clk`` 300 ppm fast, so that sets are
+       added. The twenty cases of ``skp_lengths_rx_slow`` follow one another
+       on one stream, in turn on lane 0 and lane 1, each set two symbols
+       further into its word, with the other sets carrying 3 SKP symbols.
+       Then an x4 link on lanes 0 to 3 takes two cases with one symbol
+       broken on two lanes. It fails on release 1.4
+     - The damaged set and the two after it take the same edit on every
+       active lane, at least one of the two an edit, and every lane keeps
+       its stream offset from the lowest lane that the error leaves whole.
+       Only the damaged lanes report symbol_error, the active lanes stay
+       locked and in the mask, and no FIFO overflows or runs empty. A
+       failing case is followed by an electrical idle and a retrain
+   * - ``skp_line_error_x2_fast`` (release 1.5)
+     - The same with ``rx_clk`` 300 ppm fast and ``tx_clk`` 300 ppm slow, so
+       that sets are removed, and three cases of its own first: the first
+       SKP of two broken on lane 0, the second of two on lane 1 and the
+       third of five on lane 1, each set one symbol into its word. It fails
+       on release 1.5 in 1 of its 25 cases (4 SKP, the first broken on lane
+       0), where the lanes stay in step but neither of the next two sets
+       takes an edit, and is a listed miss. The fill sits at the target
+       there, where several sets in a row can go unedited, so the run's
+       demand for an edit is stricter than the fill rule. A variant of the
+       run that refills to the watermark plus 4, so that every set takes a
+       remove, passed all 25 cases; it is not part of the testbench
+     - As ``skp_line_error_x2_slow``
    * - ``lane_lost_5``, ``lane_lost_32``
      - L0 data at 5 or 32 GT/s with ``tx_clk`` 300 ppm slow. Lane 2 (5 GT/s)
        or lane 5 (32 GT/s) receives zeros for 40 or 98 words and then its
@@ -2775,7 +2980,7 @@ length. Each run prints its figures as ``FIGURE name value``.
      - Power-on with every clock running and every reset asserted for
        100 ns. RELOCK_TIMEOUT is written to 0x1000 at once, and TS1 at
        2.5 GT/s arrive on lanes 0 to 6 while lane 7 stays in electrical
-       idle. ``make bench-eco4-power-on`` builds the bench with random
+       idle. ``make bench-eco5-power-on`` builds the bench with random
        initial values and runs it for seeds 1 to 30. It fails on release
        1.2 in 5 of the 30 power-on states
      - Lane 7 is out of the active mask in every read of STATE that starts
@@ -2842,6 +3047,18 @@ length. Each run prints its figures as ``FIGURE name value``.
        ``rx_idle`` rising 5 ns, 35 ns, and 5 to 35 ns spread over the lanes
        both ways after the line goes idle. It fails on release 1.3
      - As ``eios_broken_lane``
+   * - ``eios_behind_skp_2g5``, ``eios_behind_skp_5g`` (release 1.5)
+     - L0 at 2.5 or 5 GT/s. Each stream ends with data, two TS1, a SKP
+       ordered set of 1 to 5 SKP symbols and the EIOS, with the set's COM in
+       each of the four symbols of its receive word. Each of these twenty
+       cases runs four times: the EIOS whole, or with its COM or one IDL
+       broken on most lanes, every lane taking each symbol in turn, and
+       every ``rx_idle`` rising 1 us or 5 ns after the line goes idle. The
+       ports then train again at the same rate. They fail on release 1.4
+     - Every lane forwards its stream up to and including its EIOS, shows
+       the EIOS in ``status[1]``, stays in the active mask and raises
+       ``tx_idle`` with less than a word of zeros after it. ERRORS shows no
+       overflow or underrun
    * - ``rate_hunt_drain_done`` (release 1.3)
      - 2.5 GT/s with RELOCK_TIMEOUT at 2000. The ports ask for 8 GT/s, one
        peer shows no drain_done so the block stays at 2.5 GT/s, and the
@@ -2873,9 +3090,11 @@ at the same step with the streams as sent, and no overflow or underrun may be
 set in the 1.5 us that follow. Each exit from electrical idle gives a
 ``<case>_forward_ns`` figure.
 
-The runs marked release 1.3 or release 1.4 are not yet in the sign-off list.
-``make bench-eco4`` runs those of the single-block testbench, and ``make
-bench-pair4`` the pair runs.
+The runs marked release 1.3, 1.4 or 1.5 are not yet in the sign-off list.
+``make bench-eco5`` runs those of the single-block testbench, and ``make
+bench-pair5`` the pair runs. The two listed misses run apart, by ``make
+bench-eco5-misses`` (``skp_line_error_x2_fast``, with ``latency_reversal``)
+and ``make bench-pair5-misses`` (``pair_rx_reset_8b10b``).
 
 On release 1.2 the SKP runs of release 1.1 (``skp_cases`` and the pair runs)
 also check that the finder stage leaves every decision on the set that it

@@ -113,8 +113,8 @@ one ``rtm_lane`` as its design and drives every partition port itself.
 sign-off configuration of ``rtm_lane`` lists it as an extra bench, so its
 runs count for the lane's coverage and mutant checks (not at a release,
 where only the top-level testbench counts). Each of them simulates under
-1 us. The last five runs come with release 1.3 and run with the others by
-``make lane-bench-eco4``. They loop over relocks, cases or bit offsets and
+1 us. The last six runs come with release 1.3 and run with the others by
+``make lane-bench-eco5``. They loop over relocks, cases or bit offsets and
 simulate up to 350 us, which takes under a second.
 
 .. list-table::

@@ -34,3 +34,5 @@ signoff-13-lane,rtm_lane,final,24,17124,2509.3,62.5,155.4,172.0,115.7,0.0,9.0,,0
 signoff-13-top,cobh_rtm,final,24,13135,1498.0,,91.4,111.2,109.7,0.0,10.5,,0,8.5,release-1.3
 signoff-14-lane,rtm_lane,final,24,17143,2512.3,62.6,135.7,99.1,100.6,0.0,10.2,,0,3.1,release-1.4
 signoff-14-top,cobh_rtm,final,24,15615,1792.9,,88.6,101.5,96.8,0.0,10.8,,0,15.3,release-1.4
+signoff-15-lane,rtm_lane,final,24,17293,2523.0,62.9,120.2,66.7,65.9,0.0,10.9,,0,1.1,release-1.5
+signoff-15-top,cobh_rtm,final,24,15340,1770.4,,62.4,80.3,85.5,0.0,9.8,,0,9.9,release-1.5

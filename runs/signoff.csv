@@ -12,19 +12,19 @@ cobh_rtm,bench_latency_start_ns,38.48
 cobh_rtm,bench_load_end_ns,7495
 cobh_rtm,bench_load_start_ns,3495
 cobh_rtm,bench_partner_offset_cycles,-7.6
-cobh_rtm,cell_area_um2,1792.93
+cobh_rtm,cell_area_um2,1770.45
 cobh_rtm,core_area_um2,53218.9
 cobh_rtm,die_area_um2,55483.5
 cobh_rtm,excepted_endpoints,1096
 cobh_rtm,exceptions,17
-cobh_rtm,hold_slack_ns,0.010594
+cobh_rtm,hold_slack_ns,0.009953
 cobh_rtm,max_delays_ns,11.8889
 cobh_rtm,period_ns,0.888889
-cobh_rtm,power_mw,114.705
-cobh_rtm,setup_slack_ns,0.096427
-cobh_rtm,synth_cells,8346
-cobh_rtm,timed_endpoints,11036
-cobh_rtm,wire_length_um,138798
+cobh_rtm,power_mw,114.681
+cobh_rtm,setup_slack_ns,0.07784
+cobh_rtm,synth_cells,8410
+cobh_rtm,timed_endpoints,11072
+cobh_rtm,wire_length_um,136149
 cobh_rtm_eco,bench_core_words_per_cycle,1
 cobh_rtm_eco,bench_idle_end_ns,23335
 cobh_rtm_eco,bench_idle_start_ns,21335
@@ -60,16 +60,16 @@ rtm_lane,bench_latency_start_ns,38.48
 rtm_lane,bench_load_end_ns,7495
 rtm_lane,bench_load_start_ns,3495
 rtm_lane,bench_partner_offset_cycles,-7.6
-rtm_lane,cell_area_um2,2512.32
+rtm_lane,cell_area_um2,2523.04
 rtm_lane,core_area_um2,4057
 rtm_lane,die_area_um2,4343.99
 rtm_lane,excepted_endpoints,1067
 rtm_lane,exceptions,17
-rtm_lane,hold_slack_ns,0.009609
+rtm_lane,hold_slack_ns,0.010598
 rtm_lane,max_delays_ns,11.8889
 rtm_lane,period_ns,0.888889
-rtm_lane,power_mw,7.97399
-rtm_lane,setup_slack_ns,0.107926
-rtm_lane,synth_cells,15781
+rtm_lane,power_mw,7.9747
+rtm_lane,setup_slack_ns,0.079145
+rtm_lane,synth_cells,15801
 rtm_lane,timed_endpoints,15716
-rtm_lane,wire_length_um,68814.1
+rtm_lane,wire_length_um,70774.2
